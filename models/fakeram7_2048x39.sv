@@ -1,0 +1,29 @@
+// Behavioural model of the 2048x39 single-port SRAM macro.
+module fakeram7_2048x39 (
+  output logic [38:0] rd_out,
+  input  logic [10:0] addr_in,
+  input  logic        we_in,
+  input  logic [38:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [38:0] memory [2048];
+
+  // Read data is defined only in the cycle after an enabled access
+  always_ff @(posedge clk) begin
+    if (ce_in && $isunknown({we_in, addr_in})) begin
+      for (int word = 0; word < 2048; word++) begin
+        memory[word] <= 'x;
+      end
+    end else if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
