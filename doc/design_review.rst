@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second review of the plan added cases
+R11 to R14. Each row gives the failing case, its severity, the fix now in the
+plan and the interface specification, and the test or run that covers it.
+Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With four credits a parser that sends on every credit queues three
+       headers, and a sustained stream sees 31 to 33 cycles of latency.
+     - Serious
+     - Two credits, the queue wait in the latency table, and three cycles
+       taken out of the pipeline (one-cycle root step, no spine register
+       ahead of T0 and T1, T3's correction register is the result register).
+       Worst case 26 cycles.
+     - ``test=workload``, ``test=burst``, and the worst latency over every
+       run
+   * - R2
+     - A header every six cycles always bypasses the FIFO and never returns
+       its credit, so the parser stalls for good.
+     - Serious
+     - One credit pulse per issued header, bypassed or not.
+     - ``test=light``
+   * - R3
+     - A reset while the parser holds credits, followed by new credit
+       pulses, lets the parser overfill the FIFO, and headers are lost.
+     - Serious
+     - The parser's count and the block share ``rst_n`` and both start at
+       two credits. ``hdr_valid`` is ignored in reset. A header without
+       credit is dropped and flagged in the next result.
+     - ``test=reset``, ``test=overrun``
+   * - R4
+     - A class write and a node write in adjacent slots landed out of issue
+       order, so a lookup in flight returned a stale class.
+     - Serious
+     - Every write lands where the lookup that it displaced would have read
+       the word.
+     - ``test=writes``
+   * - R5
+     - A boundary search compared a port against the old boundary and then
+       took the new offset of the same entry.
+     - Moderate
+     - Each search stage reads a boundary and its offset together, and a
+       boundary write lands at the stage that compares its entry.
+     - ``test=ports``
+   * - R6
+     - A walk that matches nothing reads no class word. The unknown address
+       reaches T0 and corrupts the table in simulation, and silicon returns
+       a wrong rule with no flag.
+     - Moderate
+     - A miss reads class word 0, the chunk's default. Every memory is
+       enabled only for a valid access, with its address held at zero
+       otherwise. Error flags are ORed only over words actually read.
+     - ``test=empty``, and the four-state run after reset
+   * - R7
+     - A node holding 0* and 1*, with key bits 10000, took result base + 2
+       instead of + 1, since the count ran below the chunk value.
+     - Moderate
+     - Five candidate counts, one below each position that the key can
+       match, and the count of the longest match is used.
+     - ``test=mixed``
+   * - R8
+     - The second cycle of the level loop needs about 1.09 ns at the slow
+       corner against 807 ps.
+     - Serious
+     - All counts are made on the raw word in loop cycle 1. Loop cycle 2
+       decodes one error position, corrects only the selected bits and
+       bases, and moves the counts by one.
+     - ``test=errors`` (flips below, at and above the chunk value), and the
+       placed slow-corner timing of both loop cycles in the run records
+   * - R9
+     - With the partitions flush against the die edges, the 1,152
+       pass-through port buffers could only sit in the row channel, 102 um
+       away.
+     - Moderate
+     - An 8-um band of top rows along the north and south edges. The die is
+       about 370 by 232 um.
+     - The top's electrical check and the floorplan check of port buffer
+       placement
+   * - R10
+     - The top's share of the IR limit was too small for single feed points
+       on a 40-um bump checkerboard.
+     - Moderate
+     - 0.5% in the partition and 2.5% at the top, bumps on a 30-um
+       checkerboard with several source points per pad.
+     - IR analysis at both levels with the bump sources named at the top
+   * - R11
+     - A node unlinked from its level-4 parent by one write and reused as a
+       level-1 node by the next write is overwritten before an older lookup
+       reads it at level 5. That lookup returns a wrong class with valid
+       check bits and no flag.
+     - Serious
+     - The ordering promise holds per word and level. A node that moves to
+       another level is rewritten only after the acknowledgement of the
+       write that unlinked it. Stated in the interface specification.
+     - ``test=writes`` (a level-5 node reused at level 1 under continuous
+       lookups, after the acknowledgement)
+   * - R12
+     - A port equal to a boundary had no defined interval, and the padding
+       worked only if a pass means port > boundary. Port 65535 passed the
+       0xFFFF padding under the other reading.
+     - Moderate
+     - A pass is port > boundary, so a boundary is the last port of the
+       interval below it. Stated in the interface specification.
+     - ``test=ports`` (ports equal to a boundary, 0 and 65535). The padding
+       itself is exercised only when ``PORT_BOUNDARIES`` is not 2^n - 1.
+   * - R13
+     - The plan did not say whether reset keeps the port and protocol
+       configuration. A design that clears those flops returns wrong rules
+       with no flag after a reset.
+     - Moderate
+     - Reset clears control state only. Boundaries, offsets and the
+       protocol map keep their values. Writes without an acknowledgement are
+       repeated.
+     - ``test=reset`` (lookups after a mid-traffic reset without reloading)
+   * - R14
+     - The top's IR analysis had no load for the four partitions, whose
+       SRAMs alone draw 48 mW, so both levels could pass while the total
+       drop exceeds 3%.
+     - Moderate
+     - Each partition's total power, SRAMs included, is taken from its own
+       sign-off run and applied at its M6 supply pins in the top's analysis.
+     - IR analysis at the top, once both levels are routed (not run yet)

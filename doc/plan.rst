@@ -1,0 +1,307 @@
+Mashhad-PCL plan
+================
+
+Mashhad-PCL is the ingress range-and-prefix classifier of one port of a
+two-port 200G SmartNIC. It classifies one header key every three cycles at
+1.125 GHz (888.9 ps), which is 375 M keys/s against the 297.6 Mpps of 200GbE
+at 64 bytes. Four copies of one hardened lookup partition each walk a 32-bit
+address chunk through a tree-bitmap trie. A spine between them takes headers
+in, searches the two L4 port ranges, maps the protocol, and joins the four
+chunk classes and the three L4 classes through four cross-product tables into
+one rule ID and action. The parser's 576-bit receive bus passes through the
+partitions on its way to the packet buffer, registered once in each.
+
+The block is built in ASAP7 with OpenROAD-flow-scripts and the project's own
+floorplan, power grid, clock and repair scripts. The port-level behaviour is
+specified in the interface specification (this folder), which this plan does
+not repeat.
+
+The trie follows the Tree Bitmap node (the encyclopedia article Longest
+prefix match, section Trie-based approaches) and the pipelined lookup of
+J. Matoušek, Optimalizace vyhledání nejdelšího prefixu síťové adresy s
+využitím částečné dynamické rekonfigurace FPGA (section 3, Optimalizace LPM
+algoritmu Tree Bitmap). Where that paper gives each pipeline stage its own
+memory, a fixed slot schedule here shares two node banks among five levels.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Clock
+     - 888.9 ps (1.125 GHz), one domain
+   * - Throughput
+     - one header every 3 cycles
+   * - Latency, hdr_valid to res_valid
+     - 21 to 26 cycles (limit 30)
+   * - Pass-through
+     - exactly 2 cycles
+   * - Partition
+     - about 21,000 cells, 4 SRAMs (3,520 um2 of macros)
+   * - Top's own logic
+     - about 13,000 cells, 4 SRAMs (13,550 um2 of macros)
+   * - Memories
+     - 20 in all
+   * - Routing layers
+     - partition M1 to M6, top to M7, M8 and M9 power only
+
+Sizes and margins
+-----------------
+
+Partition outline. The macros take 2 x 1,404.5 (256x128) + 361.2 (128x64) +
+351.1 (256x32) = 3,521 um2. With 21,000 cells of about 0.13 um2 (2,730 um2)
+at 53% utilization the outline is 11,790 um2, about 115 by 102 um. The 84-um
+banks set the least height.
+
+Top. The four 2048x39 tables are 20.33 by 166.6 um each (13,550 um2). The
+spine is about 140 um wide and as tall as both partition rows and the channel
+between them (2 x 102 + 12 = 216 um). With 8-um bands of top rows along the
+north and south die edges the die is about 370 by 232 um.
+
+Level loop. At the slow corner with 5% derate and 27 ps of setup
+uncertainty, a cycle leaves about 820 ps of logic. A single cycle of bank read
+(218 ps, 240 with the 10% derate of a typical-only view), syndrome, correction,
+32-bit popcount, 8-bit add and address mux comes to about 1.09 ns, so the
+level takes two cycles. A three-cycle loop would put all five levels on one
+phase of the slot counter, and a four-cycle loop would add ten cycles of
+latency.
+
+Latency. The minimum of 21 cycles is made up as follows. The bound of 30
+leaves four cycles for wires that placement shows cannot cross in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Input register
+     - 1
+   * - Wait for slot 0
+     - 0 to 2
+   * - Wait behind the one header that two credits allow ahead
+     - 0 to 3
+   * - Partition input register
+     - 1
+   * - Root read
+     - 1
+   * - Five levels
+     - 10
+   * - Level-5 evaluation, class read, partition output register
+     - 2
+   * - Three join steps, the last ending in the result register
+     - 6
+   * - Total
+     - 21 to 26
+
+Credits. Two credits are enough. With the credit pulse one cycle after issue
+and a header needing one cycle into the input register, a parser that answers
+within four cycles keeps the FIFO from running dry. Four credits would let a
+burst queue three headers, and the last would wait up to eight cycles.
+
+Pipeline
+--------
+
+A free-running slot counter (0, 1, 2) issues one header in slot 0 whenever one
+is held. Cycle *I* below is the issue cycle. A write travels in the slot of
+the lookup that it displaces and lands where that lookup would have read the
+word, so writes never contend with lookups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Partition (cycle *I* + 1 is partition cycle 0)
+     - Spine
+   * - *I*
+     -
+     - Issue mux: FIFO head or input register
+   * - *I* + 1
+     - Input register, root address
+     - Search stage 1, protocol map, slot buffer written
+   * - *I* + 2
+     - Root data, correction, level-1 address
+     - Search stages 2 to *n* follow, one a cycle
+   * - *I* + 3, *I* + 4
+     - Level 1 (bank A), loop cycles 1 and 2
+     -
+   * - *I* + 5, *I* + 6
+     - Level 2 (bank B)
+     -
+   * - *I* + 7, *I* + 8
+     - Level 3 (bank A)
+     - L4 sum parked by cycle *I* + 8
+   * - *I* + 9, *I* + 10
+     - Level 4 (bank B)
+     -
+   * - *I* + 11, *I* + 12
+     - Level 5 (bank A), class address
+     -
+   * - *I* + 13
+     - Class data
+     -
+   * - *I* + 14
+     - Output register
+     - Class correction, T0 and T1 addresses
+   * - *I* + 15
+     -
+     - T0 and T1 data, correction into registers
+   * - *I* + 16
+     -
+     - T2 address
+   * - *I* + 17
+     -
+     - T2 data, correction into a register
+   * - *I* + 18
+     -
+     - T3 address, with the parked L4 sum
+   * - *I* + 19
+     -
+     - T3 data, correction into the result register
+   * - *I* + 20
+     -
+     - ``res_valid``
+
+Bank A is read at partition edges 2, 6 and 10 and bank B at 4 and 8. Modulo 3
+bank A is read in phases 2, 0 and 1 and bank B in 1 and 2, so keys three
+cycles apart never meet on a port, and bank B has a free phase.
+
+Level loop. One evaluation unit serves each bank, pipelined in two stages, and
+the level is the slot phase.
+
+* Loop cycle 1 works on the raw word as it leaves the bank: the syndrome and
+  overall parity, the count of external-bitmap bits below the chunk value, and
+  the five candidate counts of internal-bitmap bits below the positions that
+  the chunk value can match (0, 1 + v1, 3 + v2, 7 + v3, 15 + v4, whose masks
+  depend only on the key). These are registered with the raw bitmaps and
+  bases.
+* Loop cycle 2 decodes the syndrome to one error position, corrects only the
+  bases and the bits that the key selects, moves each count by one when the
+  flipped bit lies under its mask, picks the longest internal match and its
+  count, adds the bases and drives the other bank's address pins (level 5
+  drives the class array).
+
+If loop cycle 1 misses with the full 32-bit counts, the node's 41 reserved
+data bits can carry software-written prefix counts per byte of each bitmap, so
+that the hardware counts at most eight bits.
+
+Configuration data for the partition is held in four 128-bit entries, one per
+slot in flight, until it lands. Spine writes are held in an eight-entry slot
+buffer, which also parks each header's tag and L4 sum.
+
+Port search. Each field has ``PORT_BOUNDARIES`` boundaries in flops (15 to 63,
+planned 31), padded with constant entries to 2^n - 1, and searched one tree
+level a cycle. Each stage reads a boundary and its offset together, and a
+boundary write travels down the same pipeline to the stage that compares its
+entry, so a search never mixes an old boundary with a new offset.
+
+Join chain. Each step takes two cycles: add and address into the table, then
+read and correction into a register. The partitions' raw class words are
+corrected on the spine side inside the first add, so no spine register stands
+between a partition output and T0 or T1. T3's correction register is the
+result register.
+
+Floorplan
+---------
+
+Two rows of partitions form mirrored pairs across a north-south spine. West
+instances are placed R0 and east instances MY, so every partition faces the
+spine with the same edge. The rows are not flipped, so the pass-through pins
+of the north and south partitions line up across the row channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Chunk
+     - Place
+     - Orientation
+   * - ``u_src_high``
+     - source bits 63:32
+     - north-west
+     - R0
+   * - ``u_src_low``
+     - source bits 31:0
+     - north-east
+     - MY
+   * - ``u_dst_high``
+     - destination bits 63:32
+     - south-west
+     - R0
+   * - ``u_dst_low``
+     - destination bits 31:0
+     - south-east
+     - MY
+
+Partition (west instance). Bank A stands on the west edge in MY, with its pins
+facing east. Bank B is placed MX with its pins facing west, across a loop
+channel of about 30 um. Bank A has its address pins at the north end and its
+data at the south, and bank B the opposite, so both hops of the loop cross
+only the channel. The root and class arrays sit east of bank B, pins toward
+the logic, next to the spine-facing edge, which carries the key,
+configuration, class, clock, reset and scan pins on M4 and M6. The
+pass-through enters on the north edge and leaves on the south edge on M5 over
+the west half, and its register row sits at mid-height beside it.
+
+Top. The spine holds the four join tables standing north-south in two facing
+pairs, with the join logic in the channel of each pair. Intake and the port
+searches fill a north band above the tables and the result logic a south band.
+The join registers sit at the table ends rather than in the middle of the
+channel, since a table is 167 um tall. The 8-um bands of top rows along the
+north and south edges hold the buffers of the top ports.
+
+Clocks and scan
+---------------
+
+There is one clock, ``clk``. The partition builds its own tree from its
+``clk`` pin at the middle of the spine-facing edge. The top's tree drives its
+registers, the tables and the four partition pins, early by each partition's
+insertion delay from its timing view. SRAM clock pins hang on the register
+tree, not on a macro tree of their own. Registers at ports are held near the
+mean clock arrival at both levels.
+
+Clock gates through ``clock_gate`` serve every register bank with a shared
+enable: boundaries, offsets, the protocol map, FIFO entries, configuration
+data and the key pipeline. Their test enable is ``scan_enable``. The
+pass-through register is clocked every cycle.
+
+Full scan uses muxed-D scan flops with only an inverted output and no
+asynchronous reset. They are swapped in after the floorplan and stitched by
+location after global placement: four chains per partition and four at the
+top, 20 top port pairs in all. Shift runs at 100 MHz.
+
+Power
+-----
+
+Partitions have M1/M2 followpins and M5/M6 straps, with their supply pins on
+M6. The top has M5/M6 straps in the spine and M8/M9 over the whole die, joined
+to the partitions' M6 by stacked vias. M7 carries top signals only. The SRAMs'
+M4 supply pins are crossed by M5 straps.
+
+The static IR-drop limit of 3% per rail is shared as 0.5% in the partition and
+2.5% at the top, since the partition is fed over all its M6 pins while the top
+is fed from bumps. Power enters from a micro-bump array, VDD and VSS in a
+checkerboard at 30 um pitch with 12-um pads, modelled as several source points
+per pad on the M9 straps beneath it. For IR analysis each 256x128 draws 4 mW,
+each 128x64 and 256x32 2 mW and each 2048x39 5 mW. The top's analysis carries
+each partition's own power, SRAMs included, from that partition's sign-off
+run at its M6 supply pins.
+
+Threshold voltage. LVT is used first, and SLVT only on critical paths, held
+below 25% of cells by the project's own count.
+
+Verification
+------------
+
+A reference model written from the interface specification predicts every
+result. The self-checking top-level testbench drives a parser that keeps the
+credit rule and checks each result, the latency of each header and the
+pass-through in every cycle. Its runs are a sustained workload that measures
+throughput and latency and gives the activity for power, mixed IPv4 and IPv6
+traffic, writes in adjacent slots under lookups, planted errors in every
+memory kind, boundary writes under searches, reset in mid-traffic, light
+traffic through the FIFO bypass, a burst after reset, a header without
+credit, and an empty trie. The partitions are tested where they stand, by the
+top's bench.
