@@ -441,7 +441,10 @@ result.
    d. Read class word *best match*, or class word 0 if there is none, and
       correct it. Class word 0 holds the chunk's default class.
 
-   Node indices and class indices are 8 bits, sums modulo 256.
+   Node indices and class indices are 8 bits, sums modulo 256. A root
+   entry or node that is uncorrectable ends the walk, nothing in it is
+   used, and the class word of the best match found before it is read, or
+   class word 0 if there is none.
 
 2. Each port field *x* is searched against its boundaries. Let *n* be the
    least integer with 2^n - 1 at least ``PORT_BOUNDARIES``, and let entries
