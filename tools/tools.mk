@@ -1,0 +1,24 @@
+# SYNTHESIS, LAYOUT, EQUIVALENCE AND SIMULATION PROGRAMS
+SYNTH_EXE   ?= gatesyn
+LAYOUT_EXE  ?= $(shell command -v laypnr)
+EQUIV_EXE   ?= eqcheck
+SIM_EXE     ?= poppy
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Synthesis of one level, with its run record as the argument. The caller exports SYNTH_TOP, SYNTH_FILES, SYNTH_LIBS, SYNTH_SDC and SYNTH_NETLIST.
+SYNTH_SCRIPT = $(TOOLS_DIR)synth.tcl
+synth_cmd    = $(SYNTH_EXE) --run-record $(1) $(SYNTH_SCRIPT)
+SYNTH_SDC_DIR = /opt/signoff
+
+# The layout flow runs its stages in this program.
+FLOW_EXE = $(LAYOUT_EXE)
+
+# Equivalence of a layout netlist against the RTL
+EQUIV_CMD = $(TOOLS_DIR)equivalence.sh
+
+# Four-state simulation
+SIM_CMD = $(SIM_EXE) sim
+
+# Lines of the synthesis log that give the period reached
+SYNTH_SUMMARY = FLOW-04[0-2]
