@@ -213,8 +213,8 @@ held, the oldest held header issues: the FIFO's head if the FIFO is not empty,
 else the input register's header directly. ``hdr_credit`` is high in the cycle
 after each issue.
 
-A header that arrives while the FIFO holds two headers after that cycle's
-issue is dropped. It gives no result. The ``overrun`` bit is set in the first
+A header on ``hdr_data`` in cycle *t* is dropped when the FIFO still holds
+two headers after the issue of cycle *t* + 1. It gives no result. The ``overrun`` bit is set in the first
 result that leaves the block at least two cycles after the cycle in which the
 dropped header was on ``hdr_data``, and only in that result. With the credit
 rule above a drop happens only when the parser sends without a credit.
@@ -237,14 +237,17 @@ three cycles.
 Reset
 -----
 
-``rst_n`` is sampled at the rising edge of ``clk``. While it is low:
+``rst_n`` is sampled at the rising edge of ``clk``. From the cycle after
+the first edge at which it is sampled low, and for as long as it stays low:
 
 * ``hdr_valid`` is ignored, and a header sent then is neither held nor
   counted as dropped.
 * The input register, the FIFO, the slot counter, the overrun flag and every
   pipeline valid bit are cleared. Headers in flight are lost and give no
   result.
-* ``hdr_credit`` and ``res_valid`` are low.
+* ``hdr_credit`` and ``res_valid`` are low. In the first cycle of reset
+  they still show the values registered before it, and the parser's own
+  reset discards them.
 
 Reset does not change the memories, the port boundaries and their offsets, or
 the protocol map, so a lookup after reset uses the configuration written
@@ -571,7 +574,7 @@ ports:
      - Scan
 
 ``key_valid`` and ``cfg_valid`` are never high together, and consecutive
-valid cycles are a multiple of three cycles apart. The partition checks this
+valid cycles since the last reset are a multiple of three cycles apart. The partition checks this
 by assertion. Its input register samples ``key_*`` and ``cfg_*`` in partition
 cycle 0. Memory accesses then take place at these clock edges, counted from
 the edge that loads the input register:

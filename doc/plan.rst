@@ -51,6 +51,13 @@ Main figures
 Sizes and margins
 -----------------
 
+Partition size. At the first synthesis the partition came to 5,300 cells
+(1,571 registers) against the estimate of 21,000. The estimate follows a
+pipeline with one evaluation unit for each of the five levels, while the slot
+schedule here shares one unit between the levels of each bank, and each unit
+counts and corrects only what the key selects. The outline is therefore set
+from the synthesized size, at the same 53% utilization.
+
 Partition outline. The macros take 2 x 1,404.5 (256x128) + 361.2 (128x64) +
 351.1 (256x32) = 3,521 um2. With 21,000 cells of about 0.13 um2 (2,730 um2)
 at 53% utilization the outline is 11,790 um2, about 115 by 102 um. The 84-um
@@ -193,7 +200,10 @@ buffer, which also parks each header's tag and L4 sum.
 
 Port search. Each field has ``PORT_BOUNDARIES`` boundaries in flops (15 to 63,
 planned 31), padded with constant entries to 2^n - 1, and searched one tree
-level a cycle. Each stage reads a boundary and its offset together, and a
+level a cycle. The count moves the top's size most. At the first synthesis
+the top's own logic came to 6,900 cells with 15 boundaries, 8,700 with 31 and
+12,200 with 63, so the build uses 63, nearest the planned 13,000. The search
+then takes six levels, and the L4 sum is still parked by cycle *I* + 8. Each stage reads a boundary and its offset together, and a
 boundary write travels down the same pipeline to the stage that compares its
 entry, so a search never mixes an old boundary with a new offset.
 

@@ -1,7 +1,7 @@
 // Shared sizes of the classifier.
 package pcl_pkg;
 
-  localparam int PORT_BOUNDARIES = 31;  // default of the top's parameter, 15 to 63
+  localparam int PORT_BOUNDARIES = 63;  // default of the top's parameter, 15 to 63; 63 brings the top nearest its planned size
 
   // SPINE
   localparam int OFFSET_BITS       = 11;  // join offsets, summed modulo 2048
