@@ -20,5 +20,11 @@ EQUIV_CMD = $(TOOLS_DIR)equivalence.sh
 # Four-state simulation
 SIM_CMD = $(SIM_EXE) sim
 
+# A file list under a top module, with further options or plusargs. Netlists run from their cell models without
+# the models' timing.
+SIM_THREADS ?= 4
+sim_run     = $(SIM_CMD) -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) $(3)
+SIM_NETLIST = -nospecify
+
 # Lines of the synthesis log that give the period reached
 SYNTH_SUMMARY = FLOW-04[0-2]
