@@ -1,0 +1,224 @@
+include tools/tools.mk
+
+LEVELS  := trie_partition mashhad_pcl
+BUILD   := build
+THREADS ?= 8
+
+.PHONY: all synth floorplan place route gds layout views ci-flow equivalence floorplan-check early clean-flow
+all: layout
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS      = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+CELL_GROUPS   = AO INVBUF OA SEQ SIMPLE
+kit_libs      = $(foreach group,$(CELL_GROUPS),$(firstword $(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(1)_$(2)_nldm_2*.lib*))))
+memory_libs   = $(foreach memory,$(MEMORIES_$(1)),$(KIT_LIBS)/$(memory).lib)
+memory_lefs   = $(foreach memory,$(MEMORIES_$(1)),$(PLATFORM_DIR)/lef/$(memory).lef)
+MEMORIES_trie_partition = fakeram_256x128 fakeram7_128x64 fakeram7_256x32
+MEMORIES_mashhad_pcl    = fakeram7_2048x39 $(MEMORIES_trie_partition)
+SLOW_LIBS     = $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS) $(call kit_libs,RVT,SS)
+FAST_LIBS     = $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF) $(call kit_libs,RVT,FF)
+TYPICAL_LIBS  = $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT) $(call kit_libs,RVT,TT)
+TOP_LAYER_trie_partition = M6
+TOP_LAYER_mashhad_pcl    = M7
+
+# Cells that neither synthesis nor repair may pick. Scan flops come only from the swap after the floorplan.
+KIT_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
+SYNTH_DONT_USE = $(KIT_DONT_USE) SDF* *_ASAP7_75t_SL
+
+# DESIGNS
+# Each level's RTL list is the "files" list of its design description.
+DESIGN_DIR ?= designs
+rtl_files   = $(shell jq -r '.files[]' $(DESIGN_DIR)/$(1).json)
+
+# PARTITION VIEWS FOR THE TOP
+results             = $(BUILD)/$(1)/results/asap7/$(1)/base
+PARTITION_RESULTS   = $(call results,trie_partition)
+PARTITION_VIEW_DIR  = $(BUILD)/trie_partition/views
+PARTITION_VIEW_LEF  = $(PARTITION_VIEW_DIR)/trie_partition.lef
+PARTITION_VIEW_SLOW = $(PARTITION_VIEW_DIR)/trie_partition_slow.lib
+PARTITION_VIEW_FAST = $(PARTITION_VIEW_DIR)/trie_partition_fast.lib
+PARTITION_VIEW_TYPICAL = $(PARTITION_VIEW_DIR)/trie_partition_typical.lib
+PARTITION_GDS       = $(BUILD)/trie_partition/final.gds
+
+# SETTINGS BY LEVEL
+SYNTH_LIBS_trie_partition  = $(call kit_libs,LVT,SS) $(call kit_libs,RVT,SS) $(call memory_libs,trie_partition)
+SYNTH_LEFS_trie_partition  = $(KIT_LEFS) $(call memory_lefs,trie_partition)
+SYNTH_LIBS_mashhad_pcl     = $(call kit_libs,LVT,SS) $(call kit_libs,RVT,SS) $(call memory_libs,mashhad_pcl) $(PARTITION_VIEW_SLOW)
+SYNTH_LEFS_mashhad_pcl     = $(KIT_LEFS) $(call memory_lefs,mashhad_pcl) $(PARTITION_VIEW_LEF)
+SYNTH_BOXES_mashhad_pcl    = trie_partition
+VIEWS_mashhad_pcl          = $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_FAST)
+FINAL_INPUTS_mashhad_pcl   = $(PARTITION_GDS)
+FLOORPLAN_SCRIPTS_trie_partition = $(addprefix flow/scripts/,dont_use.tcl partition_pins.tcl partition_macros.tcl scan_swap.tcl partition_pdn.tcl)
+FLOORPLAN_SCRIPTS_mashhad_pcl    = $(addprefix flow/scripts/,dont_use.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl)
+PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl top_ports.tcl)
+CTS_SCRIPTS   = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tcl)
+ROUTE_SCRIPTS = flow/scripts/routed_repair.tcl
+FINISH_SCRIPTS_mashhad_pcl = flow/scripts/top_final.tcl
+
+# The layout flow of a level runs in build/LEVEL from the netlist of synthesis, which it takes as it is.
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS="$(KIT_DONT_USE)" \
+	PARTITION_LEF=$(PARTITION_VIEW_LEF) PARTITION_SLOW=$(PARTITION_VIEW_SLOW) PARTITION_FAST=$(PARTITION_VIEW_FAST) \
+	PARTITION_GDS=$(PARTITION_GDS) \
+	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+
+define level_rules
+# SYNTHESIS OF $(1)
+$(BUILD)/$(1)/synth/$(1).v: $(SYNTH_SCRIPT) constraints/$(1).flow.sdc $(DESIGN_DIR)/$(1).json $(call rtl_files,$(1)) $(filter-out %_fast.lib,$(VIEWS_$(1)))
+	mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" SYNTH_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_LEFS="$(SYNTH_LEFS_$(1))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BOXES_$(1))" SYNTH_SDC=constraints/$(1).flow.sdc \
+	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_NETLIST=$$@ SYNTH_STAGES=$$(@D)/stages SYNTH_REPORTS=$$(@D) \
+	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" SYNTH_THREADS=$(THREADS) \
+	$(call synth_cmd,$$(@D)/run.json) > $$(@D)/synth.log 2>&1 || (tail -40 $$(@D)/synth.log; false)
+	grep -E "$(SYNTH_SUMMARY)" $$(@D)/synth.log | tail -3
+
+# The flow's first stage takes the netlist and the constraints. A new one restarts the flow there.
+$(BUILD)/$(1)/stamps/synth: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).flow.sdc
+	mkdir -p $$(@D) $(call results,$(1))
+	cp -p $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp -p constraints/$(1).flow.sdc $(call results,$(1))/1_2_yosys.sdc
+	rm -f $(call results,$(1))/1_synth.odb
+	touch $$@
+
+# A changed setting or hook restarts the flow at its stage.
+$(BUILD)/$(1)/stamps/floorplan: flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS_$(1)) $(VIEWS_$(1))
+	mkdir -p $$(@D)
+	rm -f $(call results,$(1))/2_*.odb
+	touch $$@
+$(BUILD)/$(1)/stamps/place: $(PLACE_SCRIPTS)
+	mkdir -p $$(@D)
+	rm -f $(call results,$(1))/3_*.odb
+	touch $$@
+$(BUILD)/$(1)/stamps/cts: $(CTS_SCRIPTS)
+	mkdir -p $$(@D)
+	rm -f $(call results,$(1))/4_*.odb
+	touch $$@
+$(BUILD)/$(1)/stamps/route: $(ROUTE_SCRIPTS) $(FINISH_SCRIPTS_$(1))
+	mkdir -p $$(@D)
+	rm -f $(call results,$(1))/5_*.odb $(call results,$(1))/6_*.odb
+	touch $$@
+
+FLOW_INPUTS_$(1) = $(addprefix $(BUILD)/$(1)/stamps/,synth floorplan place cts route)
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) gds-$(1) report-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $$(FLOW_INPUTS_$(1))
+	$(call flow_make,$(1)) floorplan
+global-place-$(1): $$(FLOW_INPUTS_$(1))
+	$(call flow_make,$(1)) 3_3_place_gp
+	$(MAKE) --no-print-directory $(BUILD)/$(1)/global_placed.def
+place-$(1): $$(FLOW_INPUTS_$(1))
+	$(call flow_make,$(1)) place
+	$(MAKE) --no-print-directory $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.png
+cts-$(1): place-$(1)
+	$(call flow_make,$(1)) cts
+global-route-$(1): $$(FLOW_INPUTS_$(1))
+	$(call flow_make,$(1)) grt
+route-$(1): $$(FLOW_INPUTS_$(1))
+	$(call flow_make,$(1)) route
+
+# Routed, filled and streamed, with the final DEF, netlist and picture
+gds-$(1): $(call results,$(1))/6_final.odb
+	$(MAKE) --no-print-directory $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+$(call results,$(1))/6_final.odb: $$(FLOW_INPUTS_$(1)) $(FINAL_INPUTS_$(1))
+	$(call flow_make,$(1)) finish
+$(BUILD)/$(1)/final.def: $(call results,$(1))/6_final.odb
+	FLOW_DB=$$< FLOW_DEF=$$@ FLOW_NETLIST=$(BUILD)/$(1)/final.v \
+	$(FLOW_EXE) -exit -no_init flow/scripts/write_views.tcl > $(BUILD)/$(1)/write_final.log 2>&1
+$(BUILD)/$(1)/final.gds: $(call results,$(1))/6_final.odb
+	cp $(call results,$(1))/6_final.gds $$@
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def
+	PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS="$(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)))" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+# Timing, size and crowding at placement
+report-$(1): $(call results,$(1))/3_place.odb
+	FLOW_DB=$$< FLOW_SDC=$(call results,$(1))/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_SLOW_LIBS="$(SLOW_LIBS) $(call memory_libs,$(1)) $(filter %_slow.lib,$(VIEWS_$(1)))" \
+	FLOW_FAST_LIBS="$(FAST_LIBS) $(call memory_libs,$(1)) $(filter %_fast.lib,$(VIEWS_$(1)))" \
+	FLOW_CONGESTION=$(BUILD)/$(1)/congestion.rpt MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_LAYER_$(1)) \
+	$(FLOW_EXE) -exit -no_init -threads $(THREADS) flow/scripts/stage_report.tcl > $(BUILD)/$(1)/placed_report.txt 2>&1
+	grep -E "^size|^wns|^tns|^worst|overflow|Total" $(BUILD)/$(1)/placed_report.txt | head -20
+
+# Layout as DEF and netlist, for sign-off's early check, the floorplan check and equivalence
+$(BUILD)/$(1)/placed.def: $(call results,$(1))/3_place.odb
+	FLOW_DB=$$< FLOW_DEF=$$@ FLOW_NETLIST=$(BUILD)/$(1)/placed.v \
+	$(FLOW_EXE) -exit -no_init flow/scripts/write_views.tcl > $(BUILD)/$(1)/write_views.log 2>&1
+$(BUILD)/$(1)/global_placed.def: $(call results,$(1))/3_3_place_gp.odb
+	FLOW_DB=$$< FLOW_DEF=$$@ FLOW_NETLIST=$(BUILD)/$(1)/global_placed.v \
+	$(FLOW_EXE) -exit -no_init flow/scripts/write_views.tcl > $(BUILD)/$(1)/write_views.log 2>&1
+
+# Layout picture
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def
+	PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS="$(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)))" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
+layout: gds
+
+# PARTITION VIEWS
+# From the routed partition with its extracted wires, one session for each corner, so that each view keeps its
+# own clock-to-output. The slow session writes the abstract.
+define view_rule
+$(1): $(PARTITION_RESULTS)/6_final.odb constraints/trie_partition.flow.sdc flow/scripts/partition_views.tcl
+	mkdir -p $(PARTITION_VIEW_DIR)
+	VIEW_CORNER=$(2) VIEW_LIBS="$(3) $(call memory_libs,trie_partition)" VIEW_DB=$$< VIEW_SDC=constraints/trie_partition.flow.sdc \
+	VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	VIEW_DIR=$(PARTITION_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(FLOW_EXE) -exit -no_init flow/scripts/partition_views.tcl \
+	  > $(PARTITION_VIEW_DIR)/$(2).log 2>&1 || (tail -20 $(PARTITION_VIEW_DIR)/$(2).log; false)
+endef
+$(eval $(call view_rule,$(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_LEF) &,slow,$(SLOW_LIBS)))
+$(eval $(call view_rule,$(PARTITION_VIEW_FAST),fast,$(FAST_LIBS)))
+$(eval $(call view_rule,$(PARTITION_VIEW_TYPICAL),typical,$(TYPICAL_LIBS)))
+views: $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_TYPICAL) $(PARTITION_VIEW_FAST)
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, with the flow's own checks, then equivalence of that netlist to the RTL.
+ci-flow: global-place-trie_partition
+	FLOW_DB=$(PARTITION_RESULTS)/3_3_place_gp.odb FLOW_SDC=constraints/trie_partition.flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_SLOW_LIBS="$(SLOW_LIBS) $(call memory_libs,trie_partition)" \
+	$(FLOW_EXE) -exit -no_init flow/scripts/flow_checks.tcl > $(BUILD)/trie_partition/flow_checks.log 2>&1 || true
+	grep -E "^(FAULT|FLOW CHECKS)" $(BUILD)/trie_partition/flow_checks.log
+	grep -q "^FLOW CHECKS PASS" $(BUILD)/trie_partition/flow_checks.log
+	$(MAKE) --no-print-directory equivalence
+
+EQ_LEVEL ?= trie_partition
+equivalence: $(BUILD)/$(EQ_LEVEL)/global_placed.def
+	EQ_TOP=$(EQ_LEVEL) EQ_FILES="$(call rtl_files,$(EQ_LEVEL))" EQ_NETLIST=$(BUILD)/$(EQ_LEVEL)/global_placed.v \
+	EQ_LIBS="$(SLOW_LIBS) $(call memory_libs,$(EQ_LEVEL))" EQ_STAGES=$(BUILD)/$(EQ_LEVEL)/synth/stages \
+	EQ_DIR=$(BUILD)/$(EQ_LEVEL)/equivalence EQ_REMOVE_PORTS="scan_out" EQ_CONSTANTS="scan_enable: 0" EQ_CLOCKS="clk" \
+	EQ_THREADS=$(THREADS) $(EQUIV_CMD)
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+	for level in $(LEVELS); do \
+	  CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/placed.def CHECK_CONFIG=flow/$$level/config.mk \
+	  CHECK_SYNTH_AREA=$(BUILD)/$$level/synth/synth_cells.txt \
+	  CHECK_LEFS="$(KIT_LEFS) $(call memory_lefs,mashhad_pcl) $(PARTITION_VIEW_LEF)" \
+	  openroad -exit -no_init scripts/floorplan_check.tcl > $(BUILD)/$$level/floorplan_check.log 2>&1; \
+	  grep -E "^(FAULT|FLOORPLAN|scan chain|utilization)" $(BUILD)/$$level/floorplan_check.log; \
+	  grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$$level/floorplan_check.log || exit 1; \
+	done
+
+# SIGN-OFF'S EARLY CHECK
+# The top's sign-off reads the partition at the typical corner too.
+early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def) $(PARTITION_VIEW_TYPICAL)
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def || exit 1; \
+	done
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# PROJECT CHECKS
+include scripts/checks.mk

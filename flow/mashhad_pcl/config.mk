@@ -1,0 +1,67 @@
+export PLATFORM       = asap7
+export DESIGN_NAME    = mashhad_pcl
+export FLOW_SCRIPTS   = flow/scripts
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, with the partition as a hardened block.
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE            = constraints/mashhad_pcl.flow.sdc
+export FLOW_SDC            = constraints/mashhad_pcl.flow.sdc
+
+# LIBRARIES
+# LVT first, SLVT for repair only. RVT is read for the port driver and the clock gate of the RTL.
+# The partitions' memories are read too, for the derates of flat timing.
+export ASAP7_USE_VT  = LVT SLVT RVT
+export CORNERS       = slow fast
+export MEMORIES      = fakeram7_2048x39 fakeram_256x128 fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_FAST)
+
+# FLOORPLAN
+# Two partitions west and two east of a 140-um spine, a channel under 12 um between the rows, and 8-um bands
+# of top rows along the north and south edges. The tables stand 12 um above the core's south edge and 5 um
+# from the partitions.
+export DIE_AREA        = 0 0 331.592 203.60
+export CORE_AREA       = 0.54 0.54 331.052 203.06
+export SPINE_WIDTH     = 140.0
+export ROW_CHANNEL     = 11.9
+export EDGE_BAND       = 8.0
+export TABLE_EDGE_GAP  = 5.0
+export TABLE_SOUTH_BAND = 12.0
+export FOOTPRINT_TCL   = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL         = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# PLACEMENT
+# The top's own flops form chains 16 to 19. The partitions' chains pass through the ports in the RTL.
+export SCAN_CHAINS     = 4
+export SCAN_CHAIN_FIRST = 16
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PLACE_DENSITY   = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_ports.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The tree reaches the partitions' registers through the insertion delay of their views, and the skew bound
+# keeps the port registers near the mean arrival.
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -max_skew 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/routed_repair.tcl
+
+# FINISHING
+# The stream takes in the routed partition's own layout.
+export ADDITIONAL_GDS   = $(PARTITION_GDS)
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final.tcl

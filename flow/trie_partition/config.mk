@@ -1,0 +1,55 @@
+export PLATFORM       = asap7
+export DESIGN_NAME    = trie_partition
+export FLOW_SCRIPTS   = flow/scripts
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE            = constraints/trie_partition.flow.sdc
+export FLOW_SDC            = constraints/trie_partition.flow.sdc
+
+# LIBRARIES
+# LVT first, SLVT for repair only. RVT is read for the port driver and the clock gate of the RTL.
+export ASAP7_USE_VT  = LVT SLVT RVT
+export CORNERS       = slow fast
+export MEMORIES      = fakeram_256x128 fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The outline holds the first synthesis (4,299.4 um2, macros included) at 53%. The core is 319 rows tall,
+# the least that holds the 84-um banks, and 1,744 sites wide.
+export DIE_AREA        = 0 0 95.256 87.21
+export CORE_AREA       = 0.54 0.54 94.716 86.67
+export FOOTPRINT_TCL   = $(FLOW_SCRIPTS)/partition_pins.tcl
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
+export LOOP_CHANNEL    = 30.0
+export PASS_BAND_DENSITY = 0.55
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL         = $(FLOW_SCRIPTS)/partition_pdn.tcl
+
+# PLACEMENT
+export SCAN_CHAINS     = 4
+export SCAN_CHAIN_FIRST = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PLACE_DENSITY   = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The skew bound keeps the port registers near the mean arrival, where the budgets count from.
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -max_skew 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/routed_repair.tcl

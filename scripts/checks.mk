@@ -1,0 +1,124 @@
+# PROJECT CHECKS
+# Each check reruns on every call, prints one PASS or FAIL line and then fails make on FAIL. A missing input
+# fails it. Inputs are variables, so that the final netlists and layouts can take the place of the placed ones.
+CHECKS_DIR = $(BUILD)/checks
+MODEL_FILES = $(sort $(wildcard models/*.sv))
+
+.PHONY: checks four-state scan-shift flat-timing vt-share
+checks: four-state scan-shift flat-timing vt-share
+
+# A check passes when every one of its runs printed its pass line and ended with status 0.
+check_verdict = failed=""; \
+	for log in $(2); do \
+	  grep -q '^$(3)' $$log 2>/dev/null && grep -q '^exit status 0$$' $$log || failed="$$failed $$(basename $$log .log)"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "$(1) PASS"; else echo "$(1) FAIL:$$failed (logs in $(dir $(firstword $(2))))"; false; fi
+
+# CELL MODELS
+# The kit models only its RVT cells, so the run-time copy repeats each model for LVT and SLVT. Flop outputs get
+# 10 ps, so that a flop behind a gated or buffered clock can't take its neighbour's new value in a zero-delay run.
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS    = $(CHECKS_DIR)/cells.v
+$(CELL_MODELS): $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	@test -n "$^"
+	@for flavour in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e 's/^\(\s*\)buf (Q/\1buf #(0.01) (Q/' $^ $(CELL_MODEL_DIR)/empty.v; \
+	done > $@
+
+# FOUR-STATE SIMULATION
+# The RTL, then the synthesized netlist of each level: the partition's under the top's RTL, and the top's with
+# the partition's netlist in all four instances.
+FOUR_STATE_NETLIST_trie_partition ?= $(BUILD)/trie_partition/synth/trie_partition.v
+FOUR_STATE_NETLIST_mashhad_pcl    ?= $(BUILD)/mashhad_pcl/synth/mashhad_pcl.v
+FOUR_STATE_RUNS = rtl trie_partition mashhad_pcl
+four_state_files_rtl            = $(call rtl_files,mashhad_pcl)
+four_state_files_trie_partition = $(filter-out rtl/trie_partition.sv,$(call rtl_files,mashhad_pcl)) $(FOUR_STATE_NETLIST_trie_partition)
+four_state_files_mashhad_pcl    = $(FOUR_STATE_NETLIST_mashhad_pcl) $(FOUR_STATE_NETLIST_trie_partition)
+four_state_options_trie_partition = $(SIM_NETLIST)
+four_state_options_mashhad_pcl    = $(SIM_NETLIST)
+
+.PHONY: $(addprefix four-state-,$(FOUR_STATE_RUNS))
+four-state: $(addprefix four-state-,$(FOUR_STATE_RUNS))
+	@$(call check_verdict,FOUR-STATE,$(FOUR_STATE_RUNS:%=$(CHECKS_DIR)/four_state/%.log),FOUR-STATE PASS)
+
+$(addprefix four-state-,$(FOUR_STATE_RUNS)): four-state-%: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/four_state
+	@printf '%s\n' $(four_state_files_$*) $(MODEL_FILES) scripts/four_state.sv $(CELL_MODELS) > $(CHECKS_DIR)/four_state/$*.f
+	@$(call sim_run,$(CHECKS_DIR)/four_state/$*.f,four_state_tb,$(four_state_options_$*)) \
+	  > $(CHECKS_DIR)/four_state/$*.log 2>&1; echo "exit status $$?" >> $(CHECKS_DIR)/four_state/$*.log
+	@grep -E '^(cycle|four-state:|FOUR-STATE)' $(CHECKS_DIR)/four_state/$*.log | sed 's/^/$*: /' || true
+
+# SCAN SHIFT
+# Chains are flushed on the netlist with scan inserted. The top runs with the partition's netlist in all four
+# instances, so its chains 0 to 15 pass through the partitions' own chains.
+SCAN_NETLIST_trie_partition ?= $(firstword $(wildcard $(BUILD)/trie_partition/final.v) $(BUILD)/trie_partition/placed.v)
+SCAN_NETLIST_mashhad_pcl    ?= $(firstword $(wildcard $(BUILD)/mashhad_pcl/final.v) $(BUILD)/mashhad_pcl/placed.v)
+SCAN_RUNS = trie_partition mashhad_pcl
+scan_files_trie_partition = $(SCAN_NETLIST_trie_partition)
+scan_files_mashhad_pcl    = $(SCAN_NETLIST_mashhad_pcl) $(SCAN_NETLIST_trie_partition)
+scan_bench_trie_partition = scan_shift_partition
+scan_bench_mashhad_pcl    = scan_shift_top
+scan_flops = $$(grep -cE '^\s*SDF\w+\s' $(1))
+
+.PHONY: $(addprefix scan-shift-,$(SCAN_RUNS))
+scan-shift: $(addprefix scan-shift-,$(SCAN_RUNS))
+	@$(call check_verdict,SCAN-SHIFT,$(SCAN_RUNS:%=$(CHECKS_DIR)/scan_shift/%.log),SCAN-SHIFT PASS)
+
+$(addprefix scan-shift-,$(SCAN_RUNS)): scan-shift-%: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	@echo "$*: $(scan_files_$*)"
+	@printf '%s\n' $(scan_files_$*) $(MODEL_FILES) scripts/scan_shift.sv $(CELL_MODELS) > $(CHECKS_DIR)/scan_shift/$*.f
+	@flops=$(call scan_flops,$(SCAN_NETLIST_$*)); \
+	if [ $* = mashhad_pcl ]; then \
+	  flops=$$((flops + $$(grep -cE '^\s*trie_partition\s' $(SCAN_NETLIST_mashhad_pcl)) * $(call scan_flops,$(SCAN_NETLIST_trie_partition)))); \
+	fi; \
+	$(call sim_run,$(CHECKS_DIR)/scan_shift/$*.f,$(scan_bench_$*),$(SIM_NETLIST) +flops=$$flops) \
+	  > $(CHECKS_DIR)/scan_shift/$*.log 2>&1; echo "exit status $$?" >> $(CHECKS_DIR)/scan_shift/$*.log
+	@grep -E '^(chain|scan-shift:|SCAN-SHIFT)' $(CHECKS_DIR)/scan_shift/$*.log | sed 's/^/$*: /' || true
+
+# FLAT TIMING
+# One session for each corner and mode, as sign-off times them. Parasitics come from sign-off's extraction and
+# are read only when both levels are routed; with either level placed the figures are estimates.
+FLAT_NETLIST_trie_partition ?= $(firstword $(wildcard $(BUILD)/trie_partition/final.v) $(BUILD)/trie_partition/placed.v)
+FLAT_NETLIST_mashhad_pcl    ?= $(firstword $(wildcard $(BUILD)/mashhad_pcl/final.v) $(BUILD)/mashhad_pcl/placed.v)
+FLAT_PARASITICS ?= $(if $(filter-out %/final.v,$(FLAT_NETLIST_trie_partition) $(FLAT_NETLIST_mashhad_pcl)),no,yes)
+FLAT_SPEF_DIR_trie_partition ?= $(BUILD)/signoff/trie_partition/parasitics
+FLAT_SPEF_DIR_mashhad_pcl    ?= $(BUILD)/signoff/mashhad_pcl/parasitics
+FLAT_SDC_func  ?= constraints/mashhad_pcl.func.sdc
+FLAT_SDC_shift ?= constraints/mashhad_pcl.shift.sdc
+FLAT_LIBS_slow  = $(SLOW_LIBS) $(call memory_libs,mashhad_pcl)
+FLAT_LIBS_fast  = $(FAST_LIBS) $(call memory_libs,mashhad_pcl)
+FLAT_THREADS ?= 4
+FLAT_RUNS = slow-func slow-shift fast-func fast-shift
+FLAT_ESTIMATE = flat timing: no parasitics, so its figures are estimates and not sign-off's
+flat_spef   = $(if $(filter yes,$(FLAT_PARASITICS)),$(FLAT_SPEF_DIR_$(1))/$(2).spef)
+flat_corner = $(word 1,$(subst -, ,$(1)))
+flat_mode   = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+	@$(if $(filter no,$(FLAT_PARASITICS)),echo "$(FLAT_ESTIMATE)")
+	@$(call check_verdict,FLAT TIMING,$(FLAT_RUNS:%=$(CHECKS_DIR)/flat_timing/%.log),FLAT TIMING PASS)
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@FLAT_CORNER=$(call flat_corner,$*) FLAT_MODE=$(call flat_mode,$*) FLAT_SDC=$(FLAT_SDC_$(call flat_mode,$*)) \
+	FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
+	FLAT_TOP_NETLIST=$(FLAT_NETLIST_mashhad_pcl) FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_trie_partition) \
+	FLAT_TOP_SPEF="$(call flat_spef,mashhad_pcl,$(call flat_corner,$*))" \
+	FLAT_PARTITION_SPEF="$(call flat_spef,trie_partition,$(call flat_corner,$*))" \
+	sta -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
+	  > $(CHECKS_DIR)/flat_timing/$*.log 2>&1; echo "exit status $$?" >> $(CHECKS_DIR)/flat_timing/$*.log
+	@grep -E '^(flat timing|no parasitics|parasitics|worst|boundary|FLAT TIMING)' $(CHECKS_DIR)/flat_timing/$*.log || true
+
+# SLVT SHARE
+VT_LAYOUT_trie_partition ?= $(firstword $(wildcard $(BUILD)/trie_partition/final.def) $(BUILD)/trie_partition/placed.def)
+VT_LAYOUT_mashhad_pcl    ?= $(firstword $(wildcard $(BUILD)/mashhad_pcl/final.def) $(BUILD)/mashhad_pcl/placed.def)
+
+vt-share:
+	@mkdir -p $(CHECKS_DIR)
+	@tclsh scripts/vt_share.tcl $(VT_LAYOUT_trie_partition) $(VT_LAYOUT_mashhad_pcl) > $(CHECKS_DIR)/vt_share.log 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/vt_share.log; \
+	grep -q '^VT SHARE' $(CHECKS_DIR)/vt_share.log || echo "VT SHARE FAIL: no verdict (log in $(CHECKS_DIR)/vt_share.log)"; \
+	[ $$status = 0 ] && grep -q '^VT SHARE PASS' $(CHECKS_DIR)/vt_share.log

@@ -1,0 +1,351 @@
+set level $::env(CHECK_LEVEL)
+set faults {}
+proc fault { text } {
+  upvar #0 faults faults
+  lappend faults $text
+  puts "FAULT: $text"
+}
+
+# SETTINGS
+# The flow's settings of the level, from its configuration
+set settings [dict create]
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] "\n"] {
+  if { [regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } { dict set settings $name $value }
+}
+close $config
+proc setting { name } {
+  upvar #0 settings settings
+  if { ![dict exists $settings $name] } { error "the configuration sets no $name" }
+  return [dict get $settings $name]
+}
+
+# LAYOUT
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set micron [expr { double([$block getDbUnitsPerMicron]) }]
+proc um { value } { return [expr { $value / $::micron }] }
+set die [$block getDieArea]
+# The rows that DEF keeps are cut around the macros, so the core is the configuration's.
+lassign [setting CORE_AREA] core_left core_bottom core_right core_top
+set core [odb::Rect]
+$core init [expr { round($core_left * $micron) }] [expr { round($core_bottom * $micron) }] \
+  [expr { round($core_right * $micron) }] [expr { round($core_top * $micron) }]
+
+proc instance { pattern } {
+  foreach inst [$::block getInsts] {
+    if { [string match $pattern [$inst getName]] && [[$inst getMaster] isBlock] } { return $inst }
+  }
+  fault "no macro matches $pattern"
+  return ""
+}
+
+# ROUTING LAYERS
+set top_layer [dict get { trie_partition M6 mashhad_pcl M7 } $level]
+if { [setting MAX_ROUTING_LAYER] ne $top_layer } { fault "signals route up to [setting MAX_ROUTING_LAYER], not $top_layer" }
+if { [setting MIN_ROUTING_LAYER] ne "M2" } { fault "signals route from [setting MIN_ROUTING_LAYER], not M2" }
+set top_number [string range $top_layer 1 end]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in { POWER GROUND } } { continue }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if { [string range $layer 1 end] > $top_number } { fault "port [$bterm getName] lies on $layer, above $top_layer" }
+    }
+  }
+}
+# Supply straps: the partition's pins on M6, and M7 left to the top's signals
+foreach net [$block getNets] {
+  if { [$net getSigType] ni { POWER GROUND } } { continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } { continue }
+      set layer [[$box getTechLayer] getName]
+      if { $level eq "trie_partition" && [string range $layer 1 end] > 6 } { fault "supply strap on $layer in the partition" }
+      if { $layer eq "M7" && [um [expr { max([$box getDX], [$box getDY]) }]] > 2.0 } { fault "supply strap on M7, which carries signals only" }
+    }
+  }
+}
+
+# UTILIZATION
+# The outline follows from the first synthesis at 53%. Placement may add scan, buffers and taps on top.
+set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+if { $level eq "trie_partition" } {
+  set report [open $::env(CHECK_SYNTH_AREA)]
+  regexp {Chip area for module '\S+': ([0-9.]+)} [read $report] -> synth_area
+  close $report
+  set outline_utilization [expr { 100.0 * $synth_area / $core_area }]
+  puts [format "utilization of the synthesized netlist: %.1f%%" $outline_utilization]
+  if { abs($outline_utilization - 53.0) > 2.0 } { fault [format "outline utilization %.1f%%, not 53%%" $outline_utilization] }
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { ![string match FILLER* [$master getName]] } {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+puts [format "utilization placed: %.1f%% of the core, cells %.1f%% of the area that macros leave" \
+  [expr { 100.0 * ($cell_area + $macro_area) / $core_area }] [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]]
+if { $cell_area > 0.7 * ($core_area - $macro_area) } { fault "placed cells fill over 70% of the area that macros leave" }
+
+# MACROS
+# Orientation, side and order of each macro. West to east for the partition, by place for the top.
+proc expect_macro { pattern orientation } {
+  set inst [instance $pattern]
+  if { $inst eq "" } { return "" }
+  if { [$inst getOrient] ne $orientation } { fault "[$inst getName] is [$inst getOrient], not $orientation" }
+  return $inst
+}
+proc left { inst } { return [um [[$inst getBBox] xMin]] }
+proc right { inst } { return [um [[$inst getBBox] xMax]] }
+proc bottom { inst } { return [um [[$inst getBBox] yMin]] }
+proc upper { inst } { return [um [[$inst getBBox] yMax]] }
+
+if { $level eq "trie_partition" } {
+  set bank_a [expect_macro u_bank_a?u_macro MY]
+  set bank_b [expect_macro u_bank_b?u_macro MX]
+  set root [expect_macro u_root_ram?u_macro MY]
+  set class [expect_macro u_class_ram?u_macro MY]
+  if { abs([left $bank_a] - [um [$core xMin]]) > 0.1 } { fault "bank A is not on the west edge" }
+  set channel [expr { [left $bank_b] - [right $bank_a] }]
+  if { abs($channel - [setting LOOP_CHANNEL]) > 0.5 } { fault [format "loop channel of %.2f um, not %s" $channel [setting LOOP_CHANNEL]] }
+  foreach array [list $root $class] {
+    if { [left $array] < [right $bank_b] } { fault "[$array getName] is not east of bank B" }
+  }
+  if { [bottom $root] < [upper $class] } { fault "the root array is not north of the class array" }
+} else {
+  set partitions [dict create u_src_high {R0 west north} u_src_low {MY east north} u_dst_high {R0 west south} u_dst_low {MY east south}]
+  set middle_x [expr { [um [expr { [$die xMin] + [$die xMax] }]] / 2.0 }]
+  set middle_y [expr { [um [expr { [$die yMin] + [$die yMax] }]] / 2.0 }]
+  dict for { name place } $partitions {
+    lassign $place orientation side row
+    set inst [expect_macro $name $orientation]
+    if { $inst eq "" } { continue }
+    if { ($side eq "west") != ([right $inst] < $middle_x) } { fault "$name is not on the $side side" }
+    if { ($row eq "north") != ([bottom $inst] > $middle_y) } { fault "$name is not in the $row row" }
+  }
+  set channel [expr { [bottom [instance u_src_high]] - [upper [instance u_dst_high]] }]
+  if { $channel > 12.0 } { fault [format "row channel of %.2f um, over 12" $channel] }
+  set band_south [expr { [bottom [instance u_dst_high]] - [um [$die yMin]] }]
+  set band_north [expr { [um [$die yMax]] - [upper [instance u_src_high]] }]
+  if { $band_south < 8.0 || $band_north < 8.0 } { fault [format "edge bands of %.2f and %.2f um, under 8" $band_south $band_north] }
+  set previous ""
+  foreach { table orientation } { t2 R180 t0 R0 t1 R180 t3 R0 } {
+    set inst [expect_macro u_join?u_table_$table?u_macro $orientation]
+    if { $previous ne "" && [left $inst] < [right $previous] } { fault "join table $table is out of order" }
+    set previous $inst
+  }
+}
+
+# KEEP-OUTS
+# No cell within the halo of a macro, and no two macros overlapping.
+set halo [expr { int([setting MACRO_ROWS_HALO_X] * $micron) - 1 }]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_boxes [list [$inst getName] [$inst getBBox]]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } { continue }
+  set box [$inst getBBox]
+  foreach entry $macro_boxes {
+    lassign $entry name macro
+    if { [$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo &&
+         [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo } {
+      fault "[$inst getName] stands in the keep-out of $name"
+    }
+  }
+}
+foreach first $macro_boxes {
+  foreach second $macro_boxes {
+    lassign $first name_a a
+    lassign $second name_b b
+    if { [string compare $name_a $name_b] >= 0 } { continue }
+    if { [$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin] } {
+      fault "macros $name_a and $name_b overlap"
+    }
+  }
+}
+
+# PINS
+# The edge and layer of each port. The pass-through keeps bit i of both buses at one x.
+proc pin_place { name } {
+  set bterm [$::block findBTerm $name]
+  if { $bterm eq "NULL" } { fault "no port $name"; return {} }
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set edge ""
+  if { abs($x - [um [$::die xMax]]) < 0.5 } { set edge east }
+  if { abs($x - [um [$::die xMin]]) < 0.5 } { set edge west }
+  if { abs($y - [um [$::die yMax]]) < 0.5 } { set edge north }
+  if { abs($y - [um [$::die yMin]]) < 0.5 } { set edge south }
+  return [list $edge [[$box getTechLayer] getName] $x $y]
+}
+proc expect_pins { pattern edge layers { x_range {} } } {
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    if { ![string match $pattern [$bterm getName]] } { continue }
+    incr count
+    lassign [pin_place [$bterm getName]] found layer x y
+    if { $found ne $edge } { fault "port [$bterm getName] is on the $found edge, not $edge" }
+    if { $layer ni $layers } { fault "port [$bterm getName] is on $layer, not $layers" }
+    if { [llength $x_range] && ($x < [lindex $x_range 0] || $x > [lindex $x_range 1]) } {
+      fault "port [$bterm getName] at x $x lies outside $x_range"
+    }
+  }
+  if { !$count } { fault "no port matches $pattern" }
+}
+
+if { $level eq "trie_partition" } {
+  foreach pattern { key_* cfg_* class_* clk rst_n scan_* } {
+    expect_pins $pattern east { M4 M6 }
+  }
+  expect_pins rx_in* north M5 [list 0 [expr { [um [$die xMax]] / 2.0 }]]
+  expect_pins rx_out* south M5 [list 0 [expr { [um [$die xMax]] / 2.0 }]]
+  set bits 288
+} else {
+  set spine [list [right [instance u_src_high]] [left [instance u_src_low]]]
+  foreach pattern { hdr_* clk rst_n scan_enable scan_in* } {
+    expect_pins $pattern north { M5 M7 } $spine
+  }
+  foreach pattern { res_* scan_out* } {
+    expect_pins $pattern south { M5 M7 } $spine
+  }
+  expect_pins rx_in* north M5
+  expect_pins rx_out* south M5
+  set bits 576
+  # Bits 0 to 287 over the west column, the rest over the east one
+  for { set bit 0 } { $bit < $bits } { incr bit } {
+    set x [lindex [pin_place "rx_in\[$bit\]"] 2]
+    if { ($bit < 288) != ($x < [um [$die xMax]] / 2.0) } { fault "rx_in\[$bit\] is over the wrong column" }
+  }
+}
+if { $level eq "mashhad_pcl" } {
+  # Each port's buffer stands in the band of top rows along its edge.
+  set reach [expr { [setting EDGE_BAND] + 1.0 }]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" } { continue }
+    lassign [pin_place [$bterm getName]] edge layer x y
+    set near 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr { $edge eq "north" ? [um [expr { [$die yMax] - [$box yMin] }]] : [um [expr { [$box yMax] - [$die yMin] }]] }]
+      if { $distance <= $reach } { set near 1 }
+    }
+    if { !$near } { fault "port [$bterm getName] has no buffer in the band along its edge" }
+  }
+}
+for { set bit 0 } { $bit < $bits } { incr bit } {
+  set x_in [lindex [pin_place "rx_in\[$bit\]"] 2]
+  set x_out [lindex [pin_place "rx_out\[$bit\]"] 2]
+  if { abs($x_in - $x_out) > 0.001 } { fault "rx_in\[$bit\] and rx_out\[$bit\] stand apart ($x_in, $x_out)" }
+}
+
+# SCAN CHAINS
+# Each chain runs from its scan_in port through the SI pins to its scan_out port, through any buffers that
+# repair put on the way. Every scan flop of the level lies on one chain.
+# The pins that a net reaches directly or through buffers and inverters
+proc reach { net } {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] } { continue }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] { lappend found [list port [$bterm getName] $bterm] }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|HB)} $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } { lappend nets [$output getNet] }
+        }
+      } else {
+        lappend found [list [[$iterm getMTerm] getName] [$inst getName] $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+set chains [setting SCAN_CHAINS]
+set first [setting SCAN_CHAIN_FIRST]
+set on_chain [dict create]
+set lengths {}
+set limit [llength [$block getInsts]]
+for { set chain $first } { $chain < $first + $chains } { incr chain } {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended 0
+  while { $net ne "NULL" && $length <= $limit } {
+    set loads [reach $net]
+    if { [lsearch -exact -index 1 $loads "scan_out\[$chain\]"] >= 0 } {
+      set ended 1
+      break
+    }
+    set next "NULL"
+    foreach load $loads {
+      lassign $load pin name iterm
+      if { $pin ne "SI" } { continue }
+      set flop [$iterm getInst]
+      if { [dict exists $on_chain $name] } { fault "$name lies on two chains" }
+      dict set on_chain $name $chain
+      set next [[$flop findITerm QN] getNet]
+      incr length
+      break
+    }
+    set net $next
+  }
+  if { !$ended } { fault "chain $chain does not reach scan_out\[$chain\]" }
+  lappend lengths $length
+  puts "scan chain $chain: $length flops"
+}
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match SDFH* $master] } { incr flops }
+  if { [string match DFF* $master] } { fault "[$inst getName] is a flop without scan" }
+}
+if { [dict size $on_chain] != $flops } { fault "[expr { $flops - [dict size $on_chain] }] of $flops scan flops are on no chain" }
+if { [llength $lengths] && [tcl::mathfunc::max {*}$lengths] > 1.05 * [tcl::mathfunc::min {*}$lengths] + 1 } {
+  fault "chains differ in length: $lengths"
+}
+if { $level eq "mashhad_pcl" } {
+  # Partition p chain i is top chain 4p+i.
+  set index 0
+  foreach partition { u_src_high u_src_low u_dst_high u_dst_low } {
+    set inst [instance $partition]
+    for { set chain 0 } { $chain < 4 } { incr chain } {
+      set port [expr { 4 * $index + $chain }]
+      set loads [reach [[$block findBTerm "scan_in\[$port\]"] getNet]]
+      if { [lsearch -exact -index 1 $loads $partition] < 0 ||
+           [[lindex [lsearch -inline -exact -index 1 $loads $partition] 2] getMTerm] ne [[$inst findITerm "scan_in\[$chain\]"] getMTerm] } {
+        fault "scan_in\[$port\] does not reach $partition chain $chain"
+      }
+      if { [lsearch -exact -index 1 [reach [[$inst findITerm "scan_out\[$chain\]"] getNet]] "scan_out\[$port\]"] < 0 } {
+        fault "$partition chain $chain does not reach scan_out\[$port\]"
+      }
+    }
+    incr index
+  }
+}
+
+# VERDICT
+if { [llength $faults] } {
+  puts "FLOORPLAN CHECK FAIL: $level, [llength $faults] faults"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS: $level"
