@@ -1,0 +1,137 @@
+Runs
+====
+
+Every run of the layout flow that decided something, at the slow corner (SS,
+5% derates, 27 ps setup uncertainty) unless marked. Slack and TNS are in ps,
+area is standard-cell area in um2 without macros. Hold is the worst hold
+slack at the fast corner. Overflow is the global router's count, DRC the
+router's violations after detailed routing. A dash marks a figure that the
+stage does not give. The records beside this table give the cause and fix of
+each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - p1
+     - trie_partition
+     - placement
+     - +54.4
+     - 0
+     - -6.2
+     - 0
+     - -
+     - 1,055
+     - place_partition
+   * - p2
+     - trie_partition
+     - placement
+     - +21.9
+     - 0
+     - -3.6
+     - 0
+     - -
+     - 1,051
+     - place_partition
+   * - p3
+     - trie_partition
+     - placement
+     - +11.1
+     - 0
+     - -3.1
+     - 0
+     - -
+     - 1,053
+     - place_partition
+   * - t0
+     - mashhad_pcl
+     - placement
+     - -24.5
+     - not kept
+     - not kept
+     - not kept
+     - -
+     - not kept
+     - place_top
+   * - t1
+     - mashhad_pcl
+     - placement
+     - +4.7
+     - 0
+     - +2.0
+     - not kept
+     - -
+     - 2,196
+     - place_top
+   * - t2
+     - mashhad_pcl
+     - placement
+     - +36.5
+     - 0
+     - -0.1
+     - 18
+     - -
+     - 2,226
+     - place_top
+   * - t3
+     - mashhad_pcl
+     - placement
+     - -27.5
+     - -39.1
+     - -0.3
+     - 0
+     - -
+     - 2,232
+     - place_top
+   * - t4
+     - mashhad_pcl
+     - placement
+     - -20.3
+     - -20.3
+     - -0.4
+     - 0
+     - -
+     - 2,201
+     - place_top
+   * - t5
+     - mashhad_pcl
+     - placement
+     - +64.1
+     - 0
+     - -0.1
+     - 0
+     - -
+     - 2,206
+     - place_top
+   * - t6
+     - mashhad_pcl
+     - placement
+     - +50.3
+     - 0
+     - 0.0
+     - 0
+     - -
+     - 2,208
+     - place_top
+   * - t7
+     - mashhad_pcl
+     - placement
+     - +48.8
+     - 0
+     - -0.3
+     - 0
+     - -
+     - 2,217
+     - place_top
+
+Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
+clocks, before the clock tree.
