@@ -54,7 +54,7 @@ FLOORPLAN_SCRIPTS_trie_partition = $(addprefix flow/scripts/,dont_use.tcl partit
 FLOORPLAN_SCRIPTS_mashhad_pcl    = $(addprefix flow/scripts/,dont_use.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl top_ports.tcl)
 CTS_SCRIPTS   = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tcl)
-ROUTE_SCRIPTS = flow/scripts/routed_repair.tcl
+ROUTE_SCRIPTS = $(ROUTED_REPAIR_TCL)
 FINISH_SCRIPTS_mashhad_pcl = flow/scripts/top_final.tcl
 
 # The layout flow of a level runs in build/LEVEL from the netlist of synthesis, which it takes as it is.
@@ -62,7 +62,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(BUILD)/$(1) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	PARTITION_LEF=$(PARTITION_VIEW_LEF) PARTITION_SLOW=$(PARTITION_VIEW_SLOW) PARTITION_FAST=$(PARTITION_VIEW_FAST) \
-	PARTITION_GDS=$(PARTITION_GDS) \
+	PARTITION_GDS=$(PARTITION_GDS) POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
 define level_rules
@@ -131,9 +131,13 @@ $(BUILD)/$(1)/final.def: $(call results,$(1))/6_final.odb
 	$(FLOW_EXE) -exit -no_init flow/scripts/write_views.tcl > $(BUILD)/$(1)/write_final.log 2>&1
 $(BUILD)/$(1)/final.gds: $(call results,$(1))/6_final.odb
 	cp $(call results,$(1))/6_final.gds $$@
+# The picture is drawn large, since the viewer leaves out cells of a few pixels, and scaled down for the README.
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def
-	PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS="$(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)))" \
+	PICTURE_DEF=$$< PICTURE=$(BUILD)/$(1)/final_large.png PICTURE_WIDTH=2400 PICTURE_WIRES=$(TOP_LAYER_$(1)) \
+	PICTURE_LEFS="$(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)))" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	PICTURE_SOURCE=$(BUILD)/$(1)/final_large.png PICTURE=$$@ PICTURE_WIDTH=800 \
+	klayout -zz -r flow/scripts/scale_picture.py >> $(BUILD)/$(1)/picture.log 2>&1
 
 # Timing, size and crowding at placement
 report-$(1): $(call results,$(1))/3_place.odb
@@ -154,7 +158,8 @@ $(BUILD)/$(1)/global_placed.def: $(call results,$(1))/3_3_place_gp.odb
 
 # Layout picture
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def
-	PICTURE_DEF=$$< PICTURE=$$@ PICTURE_LEFS="$(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)))" \
+	PICTURE_DEF=$$< PICTURE=$$@ PICTURE_WIDTH=2000 PICTURE_WIRES=none \
+	PICTURE_LEFS="$(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)))" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -222,3 +227,4 @@ clean-flow:
 
 # PROJECT CHECKS
 include scripts/checks.mk
+include tb/bench.mk

@@ -42,9 +42,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=trie +seed=2",
+      "+test=order +seed=3",
+      "+test=ecc +seed=4",
+      "+test=ports +seed=5",
+      "+test=reset +seed=6",
+      "+test=light +seed=7",
+      "+test=overrun +seed=8",
+      "+test=empty +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=sweep +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

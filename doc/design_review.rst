@@ -24,8 +24,8 @@ Bench runs are named by their plusargs.
        taken out of the pipeline (one-cycle root step, no spine register
        ahead of T0 and T1, T3's correction register is the result register).
        Worst case 26 cycles.
-     - ``test=workload``, ``test=burst``, and the worst latency over every
-       run
+     - ``test=workload``, ``test=reset`` (two headers in the first two cycles
+       after every reset), and the worst latency over every run
    * - R2
      - A header every six cycles always bypasses the FIFO and never returns
        its credit, so the parser stalls for good.
@@ -46,7 +46,7 @@ Bench runs are named by their plusargs.
      - Serious
      - Every write lands where the lookup that it displaced would have read
        the word.
-     - ``test=writes``
+     - ``test=order``
    * - R5
      - A boundary search compared a port against the old boundary and then
        took the new offset of the same entry.
@@ -69,7 +69,7 @@ Bench runs are named by their plusargs.
      - Moderate
      - Five candidate counts, one below each position that the key can
        match, and the count of the longest match is used.
-     - ``test=mixed``
+     - ``test=trie``
    * - R8
      - The second cycle of the level loop needs about 1.09 ns at the slow
        corner against 807 ps.
@@ -77,7 +77,8 @@ Bench runs are named by their plusargs.
      - All counts are made on the raw word in loop cycle 1. Loop cycle 2
        decodes one error position, corrects only the selected bits and
        bases, and moves the counts by one.
-     - ``test=errors`` (flips below, at and above the chunk value), and the
+     - ``test=ecc`` (flips below, at and above the chunk value),
+       ``test=sweep`` (every bit of every word kind), and the
        placed slow-corner timing of both loop cycles in the run records
    * - R9
      - With the partitions flush against the die edges, the 1,152
@@ -104,7 +105,7 @@ Bench runs are named by their plusargs.
      - The ordering promise holds per word and level. A node that moves to
        another level is rewritten only after the acknowledgement of the
        write that unlinked it. Stated in the interface specification.
-     - ``test=writes`` (a level-5 node reused at level 1 under continuous
+     - ``test=order`` (a level-5 node reused at level 1 under continuous
        lookups, after the acknowledgement)
    * - R12
      - A port equal to a boundary had no defined interval, and the padding

@@ -28,6 +28,11 @@ model = ["models/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# The partition is tested where it stands, by the top's bench, which also needs the join tables.
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
 # PORT BUDGETS, REVISION 0
 # Set from the placed top's arrivals at each partition pin; doc/budgets.rst derives them.
 [[timing.port]]
