@@ -64,7 +64,8 @@
     "fakeram7_128x64",
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "trie_partition"
   ],
   "platform": "asap7",
   "flow": {

@@ -122,3 +122,10 @@ vt-share:
 	status=$$?; cat $(CHECKS_DIR)/vt_share.log; \
 	grep -q '^VT SHARE' $(CHECKS_DIR)/vt_share.log || echo "VT SHARE FAIL: no verdict (log in $(CHECKS_DIR)/vt_share.log)"; \
 	[ $$status = 0 ] && grep -q '^VT SHARE PASS' $(CHECKS_DIR)/vt_share.log
+
+# SUPPLY FEED POINTS
+# The micro-bump plan gives sign-off its feed points on the top's M9 straps; rerun after a change of the grid.
+.PHONY: bumps
+bumps: $(BUILD)/mashhad_pcl/final.def
+	python3 scripts/bump_sources.py $< signoff/mashhad_pcl.bumps.toml
+	sed -i 's|from $<|from the top'"'"'s final DEF|' signoff/mashhad_pcl.bumps.toml

@@ -1,4 +1,4 @@
-include = "signoff/mashhad_pcl.limits.toml"
+include = ["signoff/mashhad_pcl.limits.toml", "signoff/mashhad_pcl.bumps.toml"]
 design = "designs/mashhad_pcl.json"
 
 [files]
