@@ -228,3 +228,4 @@ clean-flow:
 # PROJECT CHECKS
 include scripts/checks.mk
 include tb/bench.mk
+include ci.mk

@@ -1,0 +1,32 @@
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks at both levels, the partition's flow through global placement with its own
+# checks and the equivalence proof, the floorplan check of the placed partition, sign-off's early check of
+# each level, and the padding run of the bench. The top is synthesized for its early check with the partition
+# as a black box, since its views come only from the routed partition.
+CI_DIR       = $(BUILD)/ci
+CI_TOP_NETLIST = $(CI_DIR)/mashhad_pcl/mashhad_pcl.v
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early padding
+	@echo "CI PASS"
+
+ci-function:
+	signoff run signoff/trie_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trie_partition
+	signoff run signoff/mashhad_pcl.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mashhad_pcl
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory place-trie_partition
+	$(MAKE) --no-print-directory floorplan-check LEVELS=trie_partition
+
+$(CI_TOP_NETLIST): $(SYNTH_SCRIPT) constraints/mashhad_pcl.flow.sdc $(DESIGN_DIR)/mashhad_pcl.json $(call rtl_files,mashhad_pcl)
+	mkdir -p $(@D)
+	SYNTH_TOP=mashhad_pcl SYNTH_FILES="$(call rtl_files,mashhad_pcl)" \
+	SYNTH_LIBS="$(call kit_libs,LVT,SS) $(call kit_libs,RVT,SS) $(call memory_libs,mashhad_pcl)" \
+	SYNTH_LEFS="$(KIT_LEFS) $(call memory_lefs,mashhad_pcl)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_BLACKBOXES=trie_partition SYNTH_SDC=constraints/mashhad_pcl.flow.sdc SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_THREADS=$(THREADS) $(call synth_cmd,$(@D)/run.json) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; false)
+
+ci-early: $(CI_TOP_NETLIST)
+	signoff run signoff/trie_partition.toml --early $(BUILD)/trie_partition/placed.def --out $(CI_DIR)/early_trie_partition
+	signoff run signoff/mashhad_pcl.toml --early $(CI_TOP_NETLIST) --out $(CI_DIR)/early_mashhad_pcl
