@@ -169,7 +169,8 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
-layout: gds
+# Both levels to GDS, with every view of the partition that sign-off reads
+layout: gds-trie_partition views gds-mashhad_pcl
 
 # PARTITION VIEWS
 # From the routed partition with its extracted wires, one session for each corner, so that each view keeps its
@@ -209,7 +210,7 @@ floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
 	for level in $(LEVELS); do \
 	  CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/placed.def CHECK_CONFIG=flow/$$level/config.mk \
 	  CHECK_SYNTH_AREA=$(BUILD)/$$level/synth/synth_cells.txt \
-	  CHECK_LEFS="$(KIT_LEFS) $(call memory_lefs,mashhad_pcl) $(PARTITION_VIEW_LEF)" \
+	  CHECK_LEFS="$(KIT_LEFS) $(call memory_lefs,mashhad_pcl) $(wildcard $(PARTITION_VIEW_LEF))" \
 	  openroad -exit -no_init scripts/floorplan_check.tcl > $(BUILD)/$$level/floorplan_check.log 2>&1; \
 	  grep -E "^(FAULT|FLOORPLAN|scan chain|utilization)" $(BUILD)/$$level/floorplan_check.log; \
 	  grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$$level/floorplan_check.log || exit 1; \
