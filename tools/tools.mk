@@ -28,3 +28,7 @@ SIM_NETLIST = -nospecify
 
 # Lines of the synthesis log that give the period reached
 SYNTH_SUMMARY = FLOW-04[0-2]
+
+# Repair on extracted wires after detailed routing, with the layout program's own command, as a hook of the
+# flow's routing stage
+ROUTED_REPAIR_TCL = $(TOOLS_DIR)routed_repair.tcl

@@ -1,7 +1,7 @@
 # TIMING ON EXTRACTED WIRES
 # The last repair before routing went by estimates. This one extracts the routed wires, repairs setup and
 # hold at both corners, routes the changes and keeps only rounds that gain. The hold margin covers the few
-# picoseconds by which hold inside the partition reads worse in flat timing.
+# picoseconds by which hold reads worse in flat timing than in one level alone.
 source $::env(FLOW_SCRIPTS)/dont_use.tcl
 set_propagated_clock [all_clocks]
 repair_routed_timing -setup_margin 2 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
