@@ -48,10 +48,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# The tree reaches the partitions' registers through the insertion delay of their views, and the skew bound
-# keeps the port registers near the mean arrival.
+# The tree reaches the partitions' registers through the insertion delay of their views.
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/pre_cts.tcl
-export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -59,7 +57,6 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/routed_repair.tcl
 
 # FINISHING
 # The stream takes in the routed partition's own layout.

@@ -1,5 +1,6 @@
-# PICTURE OF A PLACED LEVEL
-# The cells and macros without the supply grid, drawn in the viewer's own window off screen.
+# PICTURE OF A LEVEL
+# The cells, macros and the wires of one routing layer without the supply grid, drawn in the viewer's own
+# window off screen. Wires on the lower layers would hide the cells.
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
@@ -10,8 +11,17 @@ gui::show {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] in { ROUTING CUT } && [$layer getName] ne $::env(PICTURE_WIRES) } {
+      gui::set_display_controls "Layers/[$layer getName]" visible false
+    }
+  }
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.05 $::env(PICTURE)
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
 } false

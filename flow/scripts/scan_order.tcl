@@ -52,7 +52,7 @@ proc prune { net sources } {
 
 # CHAIN ENDS
 # A chain starts on the net behind its scan input's buffers and ends at the pin that drives its scan
-# output, through any buffers before the port.
+# output, through the buffers that serve that port alone. A buffer that also drives logic stays where it is.
 set sources {}
 set ends {}
 set entries {}
@@ -68,6 +68,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   while { 1 } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } { break }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 2 } { break }
     set end [[$driver getInst] findITerm A]
     set net [$end getNet]
   }
@@ -134,19 +135,28 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   lappend last_groups [take_nearest [lindex $exits $chain]]
 }
 
-# The other leaves north to south into chains of about equal length
-set groups [lsort -real -decreasing -index 2 $::scan_groups]
-set per_chain 0.0
-foreach group $groups {
-  set per_chain [expr { $per_chain + [llength [lindex $group 0]] / double($chains) }]
+# The other leaves north to south into chains of equal length. A leaf at the border of two chains is split
+# between them, and both parts keep their leaf buffer.
+set total [llength $flops]
+set need {}
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set share [expr { ($total * ($chain + 1)) / $chains - ($total * $chain) / $chains }]
+  lappend need [expr { $share - [llength [lindex $first_groups $chain 0]] - [llength [lindex $last_groups $chain 0]] }]
 }
-set taken 0
 set chain_groups [lrepeat $chains {}]
-foreach group $groups {
-  set count [llength [lindex $group 0]]
-  set chain [expr { min($chains - 1, int(($taken + $count / 2.0) / $per_chain)) }]
-  lset chain_groups $chain [concat [lindex $chain_groups $chain] [list $group]]
-  incr taken $count
+set chain 0
+foreach group [lsort -real -decreasing -index 2 $::scan_groups] {
+  set members [lsort -command [list apply { { a b } {
+    expr { [lindex [$a getLocation] 1] < [lindex [$b getLocation] 1] ? 1 : -1 }
+  } }] [lindex $group 0]]
+  while { [llength $members] } {
+    if { $chain < $chains - 1 && [lindex $need $chain] <= 0 } { incr chain }
+    set count [expr { $chain < $chains - 1 ? min([llength $members], [lindex $need $chain]) : [llength $members] }]
+    set part [lrange $members 0 [expr { $count - 1 }]]
+    set members [lrange $members $count end]
+    lset chain_groups $chain [concat [lindex $chain_groups $chain] [list [list $part {*}[lrange $group 1 2]]]]
+    lset need $chain [expr { [lindex $need $chain] - $count }]
+  }
 }
 
 # Flops of a leaf, each next the nearest to the one before

@@ -51,7 +51,7 @@ foreach port { rst_n scan_enable } {
   if { $source eq "" } { error "$port has no port buffer" }
 
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master ${port}_partitions]
+  set buffer [odb::dbInst_create $block $buffer_master ${port}_partition_buffer]
   $buffer setLocation [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { [$pin_box yMin] - 4 * $micron }]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $source
