@@ -230,3 +230,10 @@ clean-flow:
 include scripts/checks.mk
 include tb/bench.mk
 include ci.mk
+
+# README PICTURE
+# The routed top from its GDS, partitions included, with M4 and M7 shown.
+doc/images/mashhad_pcl.png: $(BUILD)/mashhad_pcl/final.gds flow/scripts/gds_picture.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_GDS=$< PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE=$@ \
+	PICTURE_WIDTH=800 PICTURE_SHOW="M4 M7" $(PYTHON_EXE) flow/scripts/gds_picture.py
