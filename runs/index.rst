@@ -132,6 +132,79 @@ each step.
      - -
      - 2,217
      - place_top
+   * - p4
+     - trie_partition
+     - GDS
+     - -43.4
+     - -258.9
+     - +1.8
+     - 10
+     - 0
+     - 1,386
+     - route_partition
+   * - p5
+     - trie_partition
+     - sign-off
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - route_partition
+   * - p6
+     - trie_partition
+     - sign-off
+     - -29.9
+     - -152.8
+     - +5.8
+     - 2
+     - 0
+     - 1,363
+     - route_partition
+   * - t8
+     - mashhad_pcl
+     - detailed route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 9 to 214
+     - not kept
+     - route_top
+   * - t9
+     - mashhad_pcl
+     - sign-off
+     - +18.3
+     - 0
+     - +9.6
+     - not kept
+     - 0
+     - 3,637
+     - route_top
+   * - t10
+     - mashhad_pcl
+     - sign-off
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - route_top
+   * - t11
+     - mashhad_pcl
+     - sign-off
+     - +10.6
+     - 0
+     - +9.1
+     - 3
+     - 0
+     - 3,751
+     - route_top
 
 Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
-clocks, before the clock tree.
+clocks, before the clock tree. From p4 and t8 on, ``PORT_BOUNDARIES`` is 63,
+and the figures of the sign-off runs are sign-off's own (extracted
+parasitics, slow corner for setup, fast for hold). Sign-off slack at the top
+times the partitions by their views, not flat.
