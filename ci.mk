@@ -30,3 +30,14 @@ $(CI_TOP_NETLIST): $(SYNTH_SCRIPT) constraints/mashhad_pcl.flow.sdc $(DESIGN_DIR
 ci-early: $(CI_TOP_NETLIST)
 	signoff run signoff/trie_partition.toml --early $(BUILD)/trie_partition/placed.def --out $(CI_DIR)/early_trie_partition
 	signoff run signoff/mashhad_pcl.toml --early $(CI_TOP_NETLIST) --out $(CI_DIR)/early_mashhad_pcl
+
+# SIGN-OFF
+# Every level from RTL to GDS, then the sign-off command on each level, the top after the partition whose run
+# it reads, and the project's own checks. All of them run; the target fails if any did.
+.PHONY: signoff
+signoff: layout
+	status=0; \
+	signoff run signoff/trie_partition.toml || status=1; \
+	signoff run signoff/mashhad_pcl.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
