@@ -40,9 +40,9 @@ Main figures
    * - Pass-through
      - exactly 2 cycles
    * - Partition
-     - about 21,000 cells, 4 SRAMs (3,520 um2 of macros)
+     - 5,222 cells (21,000 planned), 4 SRAMs (3,520 um2 of macros)
    * - Top's own logic
-     - about 13,000 cells, 4 SRAMs (13,550 um2 of macros)
+     - 11,682 cells (13,000 planned), 4 SRAMs (13,550 um2 of macros)
    * - Memories
      - 20 in all
    * - Routing layers
@@ -59,14 +59,17 @@ counts and corrects only what the key selects. The outline is therefore set
 from the synthesized size, at the same 53% utilization.
 
 Partition outline. The macros take 2 x 1,404.5 (256x128) + 361.2 (128x64) +
-351.1 (256x32) = 3,521 um2. With 21,000 cells of about 0.13 um2 (2,730 um2)
-at 53% utilization the outline is 11,790 um2, about 115 by 102 um. The 84-um
-banks set the least height.
+351.1 (256x32) = 3,521 um2 by their LEFs. With the planned 21,000 cells of
+about 0.13 um2 the outline would have been about 115 by 102 um. The
+synthesized partition takes 4,299.4 um2, macros included, so at 53% the die is
+95.256 by 87.21 um (core 94.176 by 86.13 um). The 84-um banks set the least
+height, and the core is 319 rows tall.
 
 Top. The four 2048x39 tables are 20.33 by 166.6 um each (13,550 um2). The
-spine is about 140 um wide and as tall as both partition rows and the channel
-between them (2 x 102 + 12 = 216 um). With 8-um bands of top rows along the
-north and south die edges the die is about 370 by 232 um.
+spine is as tall as both partition rows and the channel between them, and
+8-um bands of top rows run along the north and south die edges. The die is
+331.592 by 203.60 um (67,512 um2), against about 370 by 232 um with the
+planned partition.
 
 Level loop. At the slow corner with 5% derate and 27 ps of setup
 uncertainty, a cycle leaves about 820 ps of logic. A single cycle of bank read
