@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top's supply feed points from the micro-bump plan and the M9 straps of a DEF."""
+# BUMP PLAN
 import re
 import sys
 

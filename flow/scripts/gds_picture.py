@@ -1,4 +1,4 @@
-# Layout picture of a GDS for the README: the routing layers in the platform's colours, solid, on black.
+# README PICTURE FROM THE GDS
 import os
 import klayout.db as db
 import klayout.lay as lay
