@@ -92,7 +92,10 @@ FLAT_LIBS_fast  = $(FAST_LIBS) $(call memory_libs,mashhad_pcl)
 FLAT_THREADS ?= 4
 FLAT_RUNS = slow-func slow-shift fast-func fast-shift
 FLAT_ESTIMATE = flat timing: no parasitics, so its figures are estimates and not sign-off's
-flat_spef   = $(if $(filter yes,$(FLAT_PARASITICS)),$(FLAT_SPEF_DIR_$(1))/$(2).spef)
+# Sign-off names its parasitics after the kit's corners.
+FLAT_SPEF_slow = SS
+FLAT_SPEF_fast = FF
+flat_spef   = $(if $(filter yes,$(FLAT_PARASITICS)),$(FLAT_SPEF_DIR_$(1))/$(FLAT_SPEF_$(2)).spef)
 flat_corner = $(word 1,$(subst -, ,$(1)))
 flat_mode   = $(word 2,$(subst -, ,$(1)))
 

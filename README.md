@@ -42,7 +42,7 @@ setup and the fast corner for hold, with extracted parasitics and 5% OCV.
 | bench coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% all, 70% control | top 30 of 30 and 19 of 20, partition 30 of 30 and 20 of 20 | met |
 | power (typical, workload) | | partition 28.2 mW, whole block 153.8 mW | |
-| flat timing | met at SS and FF | see signoff/pending | open |
+| flat timing | met at SS and FF | functional: setup +16.3 ps at SS, hold +0.7 ps at FF; scan shift: hold -8.4 ps at FF on rst_n (make flat-timing, runs/flat_timing.rst) | shift open |
 | partition budgets | one set, revised once from flat timing | revision 0 in force (doc/budgets.rst) | open |
 
 ## Open items
@@ -56,7 +56,10 @@ Each open item stands in `signoff/pending` with its figure and cause:
   that join the partitions' M6 pins to the top's M8/M9 mesh.
 - The top's levels check fails while the partition's own run does.
 - Budget revision 1, from flat timing with extracted parasitics of both
-  levels, is not written yet.
+  levels, is not written yet. Flat timing meets in functional mode, the
+  partition's miss included, so revision 1 can close that miss.
+- Flat timing misses hold in scan shift by 8.4 ps on `rst_n` into the top's
+  own registers.
 
 The RTL is not frozen: the partition's setup miss may still be closed by a
 registered clock-gate enable instead of a budget change.
