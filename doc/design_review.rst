@@ -132,4 +132,6 @@ Bench runs are named by their plusargs.
      - Moderate
      - Each partition's total power, SRAMs included, is taken from its own
        sign-off run and applied at its M6 supply pins in the top's analysis.
-     - IR analysis at the top, once both levels are routed (not run yet)
+     - The top's sign-off drop analysis, which counts each partition with
+       the 28.17 mW of its own run. It reads 5.73% against 2.5% and is
+       listed as open.
