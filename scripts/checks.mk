@@ -109,6 +109,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@FLAT_CORNER=$(call flat_corner,$*) FLAT_MODE=$(call flat_mode,$*) FLAT_SDC=$(FLAT_SDC_$(call flat_mode,$*)) \
 	FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
 	FLAT_TOP_NETLIST=$(FLAT_NETLIST_mashhad_pcl) FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_trie_partition) \
+	FLAT_PARTITION_CONFIG=signoff/trie_partition.toml \
 	FLAT_TOP_SPEF="$(call flat_spef,mashhad_pcl,$(call flat_corner,$*))" \
 	FLAT_PARTITION_SPEF="$(call flat_spef,trie_partition,$(call flat_corner,$*))" \
 	sta -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl \

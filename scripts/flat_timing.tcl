@@ -114,6 +114,133 @@ foreach instance $partitions {
   }
 }
 
+# CLOCK ARRIVALS
+# The mean arrival of the rising edge at the registers of each instance and at the top's own, midway between
+# early and late, as the port budgets count it. Macros and clock gates are no registers of the tree. In scan
+# shift the timer passes no edge through a clock gate whose test enable is held at 1, so the registers behind
+# the gates have no arrival there; they are counted and left out of the mean, as the constraints leave them.
+proc arrival { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side { min max } {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if { $path eq "NULL" } { return "" }
+    lappend times [expr { [$path arrival] * 1e12 }]
+  }
+  return [expr { ([lindex $times 0] + [lindex $times 1]) / 2.0 }]
+}
+set sums {}
+set unclocked 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if { [get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]] } { continue }
+  set time [arrival $pin]
+  if { $time eq "" } {
+    incr unclocked
+    continue
+  }
+  set owner top
+  regexp {^(u_(src|dst)_(high|low))/} [get_full_name $pin] -> owner
+  dict incr counts $owner
+  if { ![dict exists $sums $owner] } { dict set sums $owner 0.0 }
+  dict set sums $owner [expr { [dict get $sums $owner] + $time }]
+}
+puts "clock $label: $unclocked registers without a clock arrival left out"
+if { $unclocked && $mode ne "shift" } { lappend faults "$unclocked registers without a clock arrival" }
+foreach owner [dict keys $sums] {
+  dict set means $owner [expr { [dict get $sums $owner] / [dict get $counts $owner] }]
+  puts [format "clock %s %s: mean arrival %.1f ps over %d registers" $owner $label [dict get $means $owner] \
+    [dict get $counts $owner]]
+}
+if { [llength [dict keys $means]] != 5 } { fail "clock arrivals found for [dict keys $means] only" }
+
+# PORT BUDGETS OF THE PARTITION
+# The functional budgets of the partition's sign-off configuration, {pattern direction ps} in its order, of
+# which the first that matches a port binds.
+proc read_budgets { path } {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set budgets {}
+  foreach block [lrange [split [string map {"\[\[" "\x01"} $text] "\x01"] 1 end] {
+    if { ![string match {timing.port]]*} $block] } { continue }
+    if { ![regexp {modes\s*=\s*\[([^]]*)\]} $block -> modes] || ![string match {*"func"*} $modes] } { continue }
+    if { ![regexp {name\s*=\s*\[([^]]*)\]} $block -> names] } { fail "a port entry without names in $path" }
+    foreach direction { input output } {
+      if { [regexp "${direction}_ns\\s*=\\s*\\\[\\s*\[-0-9.\]+\\s*,\\s*(\[-0-9.\]+)\\s*\\\]" $block -> ns] } {
+        foreach name [regexp -all -inline {"[^"]*"} $names] {
+          lappend budgets [list [string trim $name \"] $direction [expr { $ns * 1000.0 }]]
+        }
+      }
+    }
+  }
+  if { ![llength $budgets] } { fail "no functional port budgets in $path" }
+  return $budgets
+}
+proc budget_of { port direction } {
+  foreach entry $::budgets {
+    lassign $entry pattern side ps
+    if { $side eq $direction && [string match $pattern $port] } { return $ps }
+  }
+  fail "no $direction budget for $port"
+}
+
+# PARTITION PORT TIMING
+# In the slow functional run, for every port of every instance: what the top needs, the latest arrival at an
+# input or the earliest time the top must have an output, counted from the top's mean arrival, against the
+# budget. The top must leave each port its budget. What the partition's own paths allow, from the instance's
+# own mean, is printed beside it; the partition's own sign-off holds it to the budget with a port driver,
+# which takes some 20 ps more. An input is read at the first cell inside the instance, an output at the last.
+if { $corner eq "slow" && $mode eq "func" } {
+  set budgets [read_budgets $::env(FLAT_PARTITION_CONFIG)]
+  set period [get_property [get_clocks clk] period]
+  set uncertainty 27.0
+  set groups {
+    input  {key_*}     input  {cfg_*}      input  {rx_in*}   input {rst_n scan_enable}   input {scan_in*}
+    output {class_*}   output {scan_out*}  output {rx_out*}
+  }
+  foreach instance $partitions {
+    set own [dict get $means $instance]
+    set top [dict get $means top]
+    foreach { direction patterns } $groups {
+      set need ""
+      set allow ""
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $instance/$pattern] {
+          set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+          if { ![llength $ends] } { continue }
+          set end [lindex $ends 0]
+          set inside {}
+          foreach point [get_property $end points] {
+            if { [string match $instance/* [get_full_name [get_property $point pin]]] } { lappend inside $point }
+          }
+          if { ![llength $inside] } { fail "no cell of $instance on the path through [get_full_name $pin]" }
+          set point [lindex $inside [expr { $direction eq "input" ? 0 : "end" }]]
+          set arrival [get_property $point arrival]
+          set required [expr { $arrival + [get_property $end slack] }]
+          if { $direction eq "input" } {
+            set top_side [expr { $arrival - $top }]
+            set own_side [expr { $required - $own }]
+          } else {
+            set top_side [expr { $period - $uncertainty - $required + $top }]
+            set own_side [expr { $period - $uncertainty - $arrival + $own }]
+          }
+          set port [string range [get_full_name $pin] [string length $instance/] end]
+          set budget [budget_of $port $direction]
+          set margin [expr { $budget - $top_side }]
+          if { $need eq "" || $margin < [lindex $need 0] } { set need [list $margin $top_side $budget $port] }
+          if { $allow eq "" || $own_side < [lindex $allow 0] } { set allow [list $own_side $port] }
+        }
+      }
+      if { $need eq "" } { fail "no timed path through $instance [join $patterns]" }
+      lassign $need margin top_side budget port
+      puts [format "budget %s %s %s: the top needs %.0f ps of %.0f (%s, %+.0f), the partition allows %.0f ps (%s)" \
+        $instance [join $patterns] $direction $top_side $budget $port $margin {*}$allow]
+      if { $margin < 0 } { lappend faults "$instance/$port needs [format %.0f $top_side] ps against its budget of [format %.0f $budget]" }
+    }
+  }
+}
+
 # VERDICT
 if { [llength $faults] } {
   fail [join $faults "; "]
