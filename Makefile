@@ -40,6 +40,7 @@ PARTITION_VIEW_LEF  = $(PARTITION_VIEW_DIR)/trie_partition.lef
 PARTITION_VIEW_SLOW = $(PARTITION_VIEW_DIR)/trie_partition_slow.lib
 PARTITION_VIEW_FAST = $(PARTITION_VIEW_DIR)/trie_partition_fast.lib
 PARTITION_VIEW_TYPICAL = $(PARTITION_VIEW_DIR)/trie_partition_typical.lib
+PARTITION_LATENCY   = $(PARTITION_VIEW_DIR)/trie_partition_slow.latency
 PARTITION_GDS       = $(BUILD)/trie_partition/final.gds
 
 # SETTINGS BY LEVEL
@@ -48,7 +49,7 @@ SYNTH_LEFS_trie_partition  = $(KIT_LEFS) $(call memory_lefs,trie_partition)
 SYNTH_LIBS_mashhad_pcl     = $(call kit_libs,LVT,SS) $(call kit_libs,RVT,SS) $(call memory_libs,mashhad_pcl) $(PARTITION_VIEW_SLOW)
 SYNTH_LEFS_mashhad_pcl     = $(KIT_LEFS) $(call memory_lefs,mashhad_pcl) $(PARTITION_VIEW_LEF)
 SYNTH_BOXES_mashhad_pcl    = trie_partition
-VIEWS_mashhad_pcl          = $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_FAST)
+VIEWS_mashhad_pcl          = $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_FAST) $(PARTITION_LATENCY)
 FINAL_INPUTS_mashhad_pcl   = $(PARTITION_GDS)
 FLOORPLAN_SCRIPTS_trie_partition = $(addprefix flow/scripts/,dont_use.tcl partition_pins.tcl partition_macros.tcl scan_swap.tcl partition_pdn.tcl)
 FLOORPLAN_SCRIPTS_mashhad_pcl    = $(addprefix flow/scripts/,dont_use.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl)
@@ -62,12 +63,13 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(BUILD)/$(1) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	PARTITION_LEF=$(PARTITION_VIEW_LEF) PARTITION_SLOW=$(PARTITION_VIEW_SLOW) PARTITION_FAST=$(PARTITION_VIEW_FAST) \
+	PARTITION_LATENCY=$(PARTITION_LATENCY) \
 	PARTITION_GDS=$(PARTITION_GDS) POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
 define level_rules
 # SYNTHESIS OF $(1)
-$(BUILD)/$(1)/synth/$(1).v: $(SYNTH_SCRIPT) constraints/$(1).flow.sdc $(DESIGN_DIR)/$(1).json $(call rtl_files,$(1)) $(filter-out %_fast.lib,$(VIEWS_$(1)))
+$(BUILD)/$(1)/synth/$(1).v: $(SYNTH_SCRIPT) constraints/$(1).flow.sdc $(DESIGN_DIR)/$(1).json $(call rtl_files,$(1)) $(filter-out %_fast.lib %.latency,$(VIEWS_$(1)))
 	mkdir -p $$(@D)
 	SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" SYNTH_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_LEFS="$(SYNTH_LEFS_$(1))" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BOXES_$(1))" SYNTH_SDC=constraints/$(1).flow.sdc \
@@ -183,10 +185,10 @@ $(1): $(PARTITION_RESULTS)/6_final.odb constraints/trie_partition.flow.sdc flow/
 	VIEW_DIR=$(PARTITION_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(FLOW_EXE) -exit -no_init flow/scripts/partition_views.tcl \
 	  > $(PARTITION_VIEW_DIR)/$(2).log 2>&1 || (tail -20 $(PARTITION_VIEW_DIR)/$(2).log; false)
 endef
-$(eval $(call view_rule,$(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_LEF) &,slow,$(SLOW_LIBS)))
+$(eval $(call view_rule,$(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_LEF) $(PARTITION_LATENCY) &,slow,$(SLOW_LIBS)))
 $(eval $(call view_rule,$(PARTITION_VIEW_FAST),fast,$(FAST_LIBS)))
 $(eval $(call view_rule,$(PARTITION_VIEW_TYPICAL),typical,$(TYPICAL_LIBS)))
-views: $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_TYPICAL) $(PARTITION_VIEW_FAST)
+views: $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) $(PARTITION_VIEW_TYPICAL) $(PARTITION_VIEW_FAST)
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, with the flow's own checks, then equivalence of that netlist to the RTL.

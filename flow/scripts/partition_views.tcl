@@ -13,6 +13,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name trie_partition_$corner $::env(VIEW_DIR)/trie_partition_$corner.lib
+
+# MEAN INSERTION DELAY
+# The top balances its own registers against the partition's by this figure, not by the view's longest path.
+set latency [open $::env(VIEW_DIR)/trie_partition_$corner.latency w]
+puts $latency [format "%.1f" [mean_clock_arrival clk]]
+close $latency
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/trie_partition.lef
 }
