@@ -23,18 +23,18 @@ set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram_256x128 */fa
 set outside [at_mean_arrival clk]
 
 # KEY AND CONFIGURATION, FROM THE SPINE'S ISSUE MUX
-set issue [get_ports {key_* cfg_*}]
-set_input_delay {*}$outside -max 650 $issue
-set_input_delay {*}$outside -min 0 $issue
+# The configuration takes less, since its valid bit enables the write buffer's clock gates.
+set_input_delay {*}$outside -max 650 [get_ports {key_*}]
+set_input_delay {*}$outside -min 0 [get_ports {key_*}]
+set_input_delay {*}$outside -max 600 [get_ports {cfg_*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_*}]
 
 # CLASS WORD, TO THE SPINE'S FIRST JOIN STEP
-# The scan outputs share its budget, as they cross the die to the top's south edge.
-set to_spine [get_ports {class_* scan_out[*]}]
-set_output_delay {*}$outside -max 690 $to_spine
-set_output_delay {*}$outside -min 0 $to_spine
+set_output_delay {*}$outside -max 720 [get_ports {class_*}]
+set_output_delay {*}$outside -min 0 [get_ports {class_*}]
 
 # PASS-THROUGH
-set_input_delay {*}$outside -max 620 [get_ports {rx_in[*]}]
+set_input_delay {*}$outside -max 600 [get_ports {rx_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rx_in[*]}]
 set_output_delay {*}$outside -max 560 [get_ports {rx_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rx_out[*]}]
@@ -43,8 +43,10 @@ set_output_delay {*}$outside -min 0 [get_ports {rx_out[*]}]
 # The flow times scan_enable as a functional input, with no case analysis, so that it also repairs hold on the
 # shift paths. The modes of sign-off hold it by case analysis.
 set control [get_ports {rst_n scan_enable}]
-set_input_delay {*}$outside -max 610 $control
+set_input_delay {*}$outside -max 560 $control
 set_input_delay {*}$outside -min 0 $control
-# The scan inputs come from the top's west corner of the spine, across to the far partitions.
-set_input_delay {*}$outside -max 740 [get_ports {scan_in[*]}]
+# The scan ports run between the top's west corner of the spine and the far partitions.
+set_input_delay {*}$outside -max 660 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 690 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -53,5 +53,81 @@ the pin needs.
 All four instances met these budgets in place at run t7. Scan shift takes
 4 ns on every port.
 
-Revision 1 will be set from flat timing with extracted parasitics across both
-levels, once both are routed.
+Revision 1
+----------
+
+Revision 1 is set from flat timing of both routed levels (runs p7 and t12,
+slow corner, functional mode, ``make flat-timing``), after the top's tree was
+made to delay each partition pin until the partition's registers meet the
+mean arrival of the top's own (plan, Clocks and scan). Before that fix the
+partitions ran 24 to 83 ps early, and figures counted from either mean were
+off by that much. For every port of every instance, flat timing gives what the
+top needs, which is the latest arrival at an input or the earliest time the
+top must have an output, counted from the top's mean. It also gives what the
+partition's own paths allow, counted from the instance's mean. The figures are
+the worst of the four instances. The allowance is read at the first cell
+inside the partition, so it is about 20 ps larger than what the partition's
+own sign-off allows with its port driver.
+
+Each budget lies between the two. The configuration inputs now have a budget
+of their own, since ``cfg_valid`` feeds the enables of the write buffer's
+clock gates, whose clock arrives about 80 ps early. The key takes 650 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Revision 0
+     - Revision 1
+     - Top needs
+     - Partition allows
+   * - ``key_*`` in
+     - 650
+     - 650
+     - 617 (``u_dst_low``)
+     - 688
+   * - ``cfg_*`` in
+     - 650
+     - 600
+     - 592 (``u_dst_low``)
+     - 627 (``cfg_valid``)
+   * - ``rx_in`` in
+     - 620
+     - 600
+     - 549 (north row, from the block edge); 210 in the south row, from the
+       neighbour's ``rx_out``
+     - 694
+   * - ``rst_n``, ``scan_enable`` in
+     - 610
+     - 560
+     - 548
+     - 591
+   * - ``scan_in`` in
+     - 740
+     - 660
+     - 636
+     - 707
+   * - ``class_*`` out
+     - 690
+     - 720
+     - 686 (``u_dst_low``, to T1's address through the first add)
+     - 744
+   * - ``scan_out`` out
+     - 690
+     - 690
+     - 600
+     - 743
+   * - ``rx_out`` out
+     - 560
+     - 560
+     - 479 (south row, to the top's output ports)
+     - 696
+
+Every port keeps a least budget of 0 ps at both levels, in both directions.
+An input may then change at the mean clock arrival, and an output need hold
+only until it, which covers any path that either side builds. Hold is checked
+at FF in both levels' sign-off and in flat timing.
+
+With these budgets the partition's own sign-off passes (run p8, setup +22.7
+ps on ``cfg_valid`` into the clock gates). Flat timing checks every port of
+every instance against them, on the top's side, in each run.

@@ -21,15 +21,15 @@ trie_partition,bench_latency_cycles,25
 trie_partition,bench_passthrough_cycles,2
 trie_partition,bench_workload_from_ns,4523
 trie_partition,bench_workload_to_ns,5873.7
-trie_partition,cell_area_um2,1362.72
+trie_partition,cell_area_um2,1330.82
 trie_partition,core_area_um2,6497.47
 trie_partition,die_area_um2,8307.28
 trie_partition,excepted_endpoints,0
 trie_partition,exceptions,2
-trie_partition,hold_slack_ns,0.005752
+trie_partition,hold_slack_ns,0.010422
 trie_partition,period_ns,0.888889
-trie_partition,power_mw,28.1669
-trie_partition,setup_slack_ns,-0.029917
-trie_partition,synth_cells,5228
+trie_partition,power_mw,28.1387
+trie_partition,setup_slack_ns,0.022667
+trie_partition,synth_cells,5253
 trie_partition,timed_endpoints,7690
-trie_partition,wire_length_um,93559.4
+trie_partition,wire_length_um,94417.3

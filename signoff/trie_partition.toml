@@ -33,22 +33,32 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeram7_2048x39"
 model = ["models/fakeram7_2048x39.sv"]
 
-# PORT BUDGETS, REVISION 0
-# Set from the placed top's arrivals at each partition pin; doc/budgets.rst derives them.
+# PORT BUDGETS, REVISION 1
+# Set from flat timing of both routed levels; the partition budgets document derives them.
 [[timing.port]]
-name = ["key_*", "cfg_*"]
+name = ["key_*"]
 modes = ["func"]
 input_ns = [0.0, 0.650]
 
 [[timing.port]]
-name = ["class_*", "scan_out*"]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["class_*"]
+modes = ["func"]
+output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.690]
 
 [[timing.port]]
 name = ["rx_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.620]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["rx_out*"]
@@ -58,12 +68,12 @@ output_ns = [0.0, 0.560]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.740]
+input_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.610]
+input_ns = [0.0, 0.560]
 output_ns = [0.0, 0.690]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
