@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added cases
-R11 to R14. Each row gives the failing case, its severity, the fix now in the
+R11 to R14. The first sign-off of both levels changed the power grid, the
+clock plan and the partition budgets, and a review of those changes against
+the requirements and the plan added R15 to R20. Each row gives the failing case, its severity, the fix now in the
 plan and the interface specification, and the test or run that covers it.
 Bench runs are named by their plusargs.
 
@@ -135,3 +137,59 @@ Bench runs are named by their plusargs.
      - The top's sign-off drop analysis, which counts each partition with
        the 28.17 mW of its own run. It reads 5.73% against 2.5% and is
        listed as open.
+   * - R15
+     - The top's static drop read 5.73% against its 2.5% share. Each
+       partition's 28 mW entered through single-cut stacks from M9 to its M6
+       pins, about 19 ohm each, and crowded into the few stacks under each
+       bump (2.1 mA in one).
+     - Serious
+     - M7 straps over each partition cross its M6 supply pins and the M8
+       straps, which gives some 270 V6 arrays and 100 V7 arrays a net and
+       partition. M9 straps are 1.9 um wide every 6 um, so a pad covers two
+       straps of its net.
+     - The top's sign-off drop analysis (runs t12 to t14)
+   * - R16
+     - Flat timing had the partitions' registers 24 to 83 ps ahead of the
+       top's own at the slow corner, since the tree builder balanced each
+       partition by its view's longest insertion delay. Scan shift missed
+       hold by 8.4 ps at FF on ``rst_n``, and the budgets counted from two
+       different means.
+     - Moderate
+     - Each partition pin is delayed by buffers after the tree is built, to
+       the partition's mean insertion delay written with its views.
+     - Flat timing, both modes and corners, with the mean arrival of every
+       instance and of the top
+   * - R17
+     - The class-word budget of 720 ps sat under the top's need of 724 ps,
+       and the budgets' figures were measured while the partitions were
+       clocked early, which also misstated the south row's ``rx_in``.
+     - Moderate
+     - Revision 1 was taken again from flat timing after the clock fix of
+       R16, with ``key_*`` and ``cfg_*`` budgeted apart. Flat timing now
+       checks every port of every instance against its budget.
+     - Flat timing, slow corner, functional mode
+   * - R18
+     - Revision 1 gave only the latest arrivals, so nothing held the
+       earliest arrival of a port for hold.
+     - Minor
+     - Every port keeps a least budget of 0 ps at both levels: an input may
+       change at the mean clock arrival and an output must hold only until
+       then, which covers any path that either side builds.
+     - Hold at FF in both levels' sign-off and in flat timing
+   * - R19
+     - The edge bands and the row channel, which hold the pass-through port
+       buffers, had no stacks to the M8/M9 mesh, since M8 straps crossed
+       them. With the mesh of R15 the bands' far corners read 4.16%, fed
+       along 95 um of M6 from the spine, and with M8 moved out of the bands
+       alone the channel's west end read 2.85%.
+     - Serious
+     - The M8 straps stand every 20 um, clear of both edge bands and the
+       channel, so stacks reach the M6 straps there every 6 um.
+     - The top's sign-off drop analysis (runs t12 to t14)
+   * - R20
+     - The row channel was taken as 13.18 um, over the 12-um limit on plain
+       channels.
+     - None
+     - No fault: the rows stand at 8.64 and 107.712 um, so the channel is
+       11.862 um. The 8.1-um bands include the core margin.
+     - The floorplan check

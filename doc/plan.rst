@@ -46,7 +46,8 @@ Main figures
    * - Memories
      - 20 in all
    * - Routing layers
-     - partition M1 to M6, top to M7, M8 and M9 power only
+     - partition M1 to M6, top to M7 (with power straps over the partitions),
+       M8 and M9 power only
 
 Sizes and margins
 -----------------
@@ -270,10 +271,14 @@ Clocks and scan
 
 There is one clock, ``clk``. The partition builds its own tree from its
 ``clk`` pin at the middle of the spine-facing edge. The top's tree drives its
-registers, the tables and the four partition pins, early by each partition's
-insertion delay from its timing view. SRAM clock pins hang on the register
-tree, not on a macro tree of their own. Registers at ports are held near the
-mean clock arrival at both levels.
+registers, the tables and the four partition pins. The tree builder balances a
+partition by its view's longest insertion delay, which left the partitions'
+registers 24 to 83 ps ahead of the top's own, so each partition pin is then
+delayed by buffers until the pin's arrival plus the partition's mean
+insertion delay, written with its views, meets the mean arrival at the top's
+registers at the slow corner. SRAM clock pins hang on the register tree, not
+on a macro tree of their own. Registers at ports are held near the mean clock
+arrival at both levels.
 
 Clock gates through ``clock_gate`` serve every register bank with a shared
 enable: boundaries, offsets, the protocol map, FIFO entries, configuration
@@ -290,8 +295,13 @@ Power
 
 Partitions have M1/M2 followpins and M5/M6 straps, with their supply pins on
 M6. The top has M5/M6 straps in the spine and M8/M9 over the whole die, joined
-to the partitions' M6 by stacked vias. M7 carries top signals only. The SRAMs'
-M4 supply pins are crossed by M5 straps.
+to the spine's M6 by stacked vias. Over each partition, M7 straps 0.544 um wide
+every 5.4 um cross its M6 supply pins and the M8 straps, so M7 carries power
+there and top signals elsewhere. M9 straps are 1.9 um wide every 6 um, so
+that each 12-um pad covers two straps of its own net. M8 straps, 1.6 um wide
+every 20 um, keep out of the edge bands and the row channel, so that the
+stacks reach the M6 straps under the port buffers there. The SRAMs' M4 supply
+pins are crossed by M5 straps.
 
 The static IR-drop limit of 3% per rail is shared as 0.5% in the partition and
 2.5% at the top, since the partition is fed over all its M6 pins while the top

@@ -4,18 +4,18 @@ mashhad_pcl,bench_latency_cycles,25
 mashhad_pcl,bench_passthrough_cycles,2
 mashhad_pcl,bench_workload_from_ns,4523
 mashhad_pcl,bench_workload_to_ns,5873.7
-mashhad_pcl,cell_area_um2,3751.13
+mashhad_pcl,cell_area_um2,3617.72
 mashhad_pcl,core_area_um2,66922.2
 mashhad_pcl,die_area_um2,67512.1
 mashhad_pcl,excepted_endpoints,0
 mashhad_pcl,exceptions,2
-mashhad_pcl,hold_slack_ns,0.009107
+mashhad_pcl,hold_slack_ns,0.010451
 mashhad_pcl,period_ns,0.888889
-mashhad_pcl,power_mw,153.752
-mashhad_pcl,setup_slack_ns,0.010648
-mashhad_pcl,synth_cells,11687
+mashhad_pcl,power_mw,152.808
+mashhad_pcl,setup_slack_ns,0.016462
+mashhad_pcl,synth_cells,11663
 mashhad_pcl,timed_endpoints,28714
-mashhad_pcl,wire_length_um,223351
+mashhad_pcl,wire_length_um,218606
 trie_partition,bench_cycles_per_header,3
 trie_partition,bench_latency_cycles,25
 trie_partition,bench_passthrough_cycles,2
