@@ -2,9 +2,10 @@ include tools/tools.mk
 
 LEVELS  := trie_partition mashhad_pcl
 BUILD   := build
+CLOCK_PERIOD_PS := 888.889
 THREADS ?= 8
 
-.PHONY: all synth floorplan place route gds layout views ci-flow equivalence floorplan-check early clean-flow
+.PHONY: all synth floorplan place route gds layout views ci-flow equivalence floorplan-check early clean-flow pictures
 all: layout
 
 # KIT
@@ -41,6 +42,7 @@ PARTITION_VIEW_SLOW = $(PARTITION_VIEW_DIR)/trie_partition_slow.lib
 PARTITION_VIEW_FAST = $(PARTITION_VIEW_DIR)/trie_partition_fast.lib
 PARTITION_VIEW_TYPICAL = $(PARTITION_VIEW_DIR)/trie_partition_typical.lib
 PARTITION_LATENCY   = $(PARTITION_VIEW_DIR)/trie_partition_slow.latency
+PARTITION_BUDGET_VIEW = $(PARTITION_VIEW_DIR)/trie_partition_budget.lib
 PARTITION_GDS       = $(BUILD)/trie_partition/final.gds
 
 # SETTINGS BY LEVEL
@@ -49,7 +51,8 @@ SYNTH_LEFS_trie_partition  = $(KIT_LEFS) $(call memory_lefs,trie_partition)
 SYNTH_LIBS_mashhad_pcl     = $(call kit_libs,LVT,SS) $(call kit_libs,RVT,SS) $(call memory_libs,mashhad_pcl) $(PARTITION_VIEW_SLOW)
 SYNTH_LEFS_mashhad_pcl     = $(KIT_LEFS) $(call memory_lefs,mashhad_pcl) $(PARTITION_VIEW_LEF)
 SYNTH_BOXES_mashhad_pcl    = trie_partition
-VIEWS_mashhad_pcl          = $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_FAST) $(PARTITION_LATENCY)
+VIEWS_mashhad_pcl          = $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_FAST) $(PARTITION_LATENCY) \
+                             $(PARTITION_BUDGET_VIEW)
 FINAL_INPUTS_mashhad_pcl   = $(PARTITION_GDS)
 FLOORPLAN_SCRIPTS_trie_partition = $(addprefix flow/scripts/,dont_use.tcl partition_pins.tcl partition_macros.tcl scan_swap.tcl partition_pdn.tcl)
 FLOORPLAN_SCRIPTS_mashhad_pcl    = $(addprefix flow/scripts/,dont_use.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl)
@@ -62,7 +65,7 @@ FINISH_SCRIPTS_mashhad_pcl = flow/scripts/top_final.tcl
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS="$(KIT_DONT_USE)" \
-	PARTITION_LEF=$(PARTITION_VIEW_LEF) PARTITION_SLOW=$(PARTITION_VIEW_SLOW) PARTITION_FAST=$(PARTITION_VIEW_FAST) \
+	PARTITION_LEF=$(PARTITION_VIEW_LEF) PARTITION_SLOW=$(PARTITION_BUDGET_VIEW) PARTITION_FAST=$(PARTITION_VIEW_FAST) \
 	PARTITION_LATENCY=$(PARTITION_LATENCY) \
 	PARTITION_GDS=$(PARTITION_GDS) POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
@@ -188,7 +191,14 @@ endef
 $(eval $(call view_rule,$(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_LEF) $(PARTITION_LATENCY) &,slow,$(SLOW_LIBS)))
 $(eval $(call view_rule,$(PARTITION_VIEW_FAST),fast,$(FAST_LIBS)))
 $(eval $(call view_rule,$(PARTITION_VIEW_TYPICAL),typical,$(TYPICAL_LIBS)))
-views: $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) $(PARTITION_VIEW_TYPICAL) $(PARTITION_VIEW_FAST)
+views: $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) $(PARTITION_VIEW_TYPICAL) $(PARTITION_VIEW_FAST) \
+	$(PARTITION_BUDGET_VIEW)
+
+# The top's layout flow reads the slow view with each input's setup time raised to what its budget leaves, so
+# that its repair keeps every partition input within budget, not only within the partition's own paths.
+$(PARTITION_BUDGET_VIEW): $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) signoff/trie_partition.toml scripts/budget_view.py
+	python3 scripts/budget_view.py $(PARTITION_VIEW_SLOW) signoff/trie_partition.toml $(PARTITION_LATENCY) \
+	  $(CLOCK_PERIOD_PS) $@
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, with the flow's own checks, then equivalence of that netlist to the RTL.
@@ -233,9 +243,12 @@ include scripts/checks.mk
 include tb/bench.mk
 include ci.mk
 
-# README PICTURE
-# The routed top from its GDS, partitions included, with M4 and M7 shown.
-doc/images/mashhad_pcl.png: $(BUILD)/mashhad_pcl/final.gds flow/scripts/gds_picture.py
+# LAYOUT PICTURES
+# Each routed level from its GDS, the top with its partitions, showing M4 and its top routing layer.
+PICTURE_SHOW_trie_partition = M3 M4
+PICTURE_SHOW_mashhad_pcl    = M4 M7
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+doc/images/%.png: $(BUILD)/%/final.gds flow/scripts/gds_picture.py
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_GDS=$< PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE=$@ \
-	PICTURE_WIDTH=800 PICTURE_SHOW="M4 M7" $(PYTHON_EXE) flow/scripts/gds_picture.py
+	PICTURE_WIDTH=800 PICTURE_SHOW="$(PICTURE_SHOW_$*)" $(PYTHON_EXE) flow/scripts/gds_picture.py

@@ -23,11 +23,12 @@ set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram_256x128 */fa
 set outside [at_mean_arrival clk]
 
 # KEY AND CONFIGURATION, FROM THE SPINE'S ISSUE MUX
-# The configuration takes less, since its valid bit enables the write buffer's clock gates.
-set_input_delay {*}$outside -max 650 [get_ports {key_*}]
-set_input_delay {*}$outside -min 0 [get_ports {key_*}]
-set_input_delay {*}$outside -max 600 [get_ports {cfg_*}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_*}]
+# The configuration's valid bit takes less, since it enables the write buffer's clock gates.
+set issue [get_ports {key_* cfg_addr* cfg_data* cfg_target*}]
+set_input_delay {*}$outside -max 650 $issue
+set_input_delay {*}$outside -min 0 $issue
+set_input_delay {*}$outside -max 600 [get_ports cfg_valid]
+set_input_delay {*}$outside -min 0 [get_ports cfg_valid]
 
 # CLASS WORD, TO THE SPINE'S FIRST JOIN STEP
 set_output_delay {*}$outside -max 720 [get_ports {class_*}]
@@ -43,7 +44,7 @@ set_output_delay {*}$outside -min 0 [get_ports {rx_out[*]}]
 # The flow times scan_enable as a functional input, with no case analysis, so that it also repairs hold on the
 # shift paths. The modes of sign-off hold it by case analysis.
 set control [get_ports {rst_n scan_enable}]
-set_input_delay {*}$outside -max 560 $control
+set_input_delay {*}$outside -max 580 $control
 set_input_delay {*}$outside -min 0 $control
 # The scan ports run between the top's west corner of the spine and the far partitions.
 set_input_delay {*}$outside -max 660 [get_ports {scan_in[*]}]

@@ -56,22 +56,30 @@ All four instances met these budgets in place at run t7. Scan shift takes
 Revision 1
 ----------
 
-Revision 1 is set from flat timing of both routed levels (runs p7 and t12,
-slow corner, functional mode, ``make flat-timing``), after the top's tree was
-made to delay each partition pin until the partition's registers meet the
+Revision 1 is set from flat timing of both routed levels, after the top's tree
+was made to delay each partition pin until the partition's registers meet the
 mean arrival of the top's own (plan, Clocks and scan). Before that fix the
 partitions ran 24 to 83 ps early, and figures counted from either mean were
 off by that much. For every port of every instance, flat timing gives what the
 top needs, which is the latest arrival at an input or the earliest time the
 top must have an output, counted from the top's mean. It also gives what the
-partition's own paths allow, counted from the instance's mean. The figures are
-the worst of the four instances. The allowance is read at the first cell
-inside the partition, so it is about 20 ps larger than what the partition's
-own sign-off allows with its port driver.
+partition's own paths allow, counted from the instance's mean. The allowance
+is read at the first cell inside the partition, so it is about 20 ps larger
+than what the partition's own sign-off allows with its port driver.
 
-Each budget lies between the two. The configuration inputs now have a budget
-of their own, since ``cfg_valid`` feeds the enables of the write buffer's
-clock gates, whose clock arrives about 80 ps early. The key takes 650 ps.
+Each budget lies between the two. The first split (runs p7 and t12) left the
+top 40 to 60 ps on most inputs, but the top's layout repairs only against the
+partition's real view, which allows more than the budget, so in run t14 it
+took 631 ps on ``cfg_addr`` and 596 ps on ``rst_n`` against budgets of 600 and
+560, while the whole paths met. Two changes followed. The top's layout flow
+now reads a budgeted copy of the slow view, in which each input's setup time
+is raised to what its budget leaves (the period less the partition's mean
+insertion delay, the budget and the setup uncertainty). And ``cfg_valid``,
+which enables the write buffer's clock gates about 80 ps early, has a budget
+of its own, while the other configuration inputs share the key's.
+
+The table gives the final set and the flat figures of runs p9 and t15, the
+worst of the four instances.
 
 .. list-table::
    :header-rows: 1
@@ -84,50 +92,58 @@ clock gates, whose clock arrives about 80 ps early. The key takes 650 ps.
    * - ``key_*`` in
      - 650
      - 650
-     - 617 (``u_dst_low``)
+     - 541 (``u_dst_high``)
      - 688
-   * - ``cfg_*`` in
+   * - ``cfg_valid`` in
      - 650
      - 600
-     - 592 (``u_dst_low``)
-     - 627 (``cfg_valid``)
+     - 467 (``u_dst_low``)
+     - 631
+   * - ``cfg_addr``, ``cfg_data``, ``cfg_target`` in
+     - 650
+     - 650
+     - 558 (``u_dst_high``)
+     - 683
    * - ``rx_in`` in
      - 620
      - 600
-     - 549 (north row, from the block edge); 210 in the south row, from the
+     - 541 (north row, from the block edge); 284 in the south row, from the
        neighbour's ``rx_out``
-     - 694
+     - 690
    * - ``rst_n``, ``scan_enable`` in
      - 610
-     - 560
-     - 548
-     - 591
+     - 580
+     - 541 (``u_dst_high``)
+     - 613
    * - ``scan_in`` in
      - 740
      - 660
-     - 636
-     - 707
+     - 586 (``u_dst_low``)
+     - 684
    * - ``class_*`` out
      - 690
      - 720
-     - 686 (``u_dst_low``, to T1's address through the first add)
-     - 744
+     - 716 (``u_dst_low``, to T1's address through the first add)
+     - 745
    * - ``scan_out`` out
      - 690
      - 690
-     - 600
-     - 743
+     - 651 (``u_src_high``)
+     - 732
    * - ``rx_out`` out
      - 560
      - 560
-     - 479 (south row, to the top's output ports)
-     - 696
+     - 506 (south row, to the top's output ports)
+     - 674
 
 Every port keeps a least budget of 0 ps at both levels, in both directions.
 An input may then change at the mean clock arrival, and an output need hold
 only until it, which covers any path that either side builds. Hold is checked
 at FF in both levels' sign-off and in flat timing.
 
-With these budgets the partition's own sign-off passes (run p8, setup +22.7
-ps on ``cfg_valid`` into the clock gates). Flat timing checks every port of
-every instance against them, on the top's side, in each run.
+With these budgets the partition's own sign-off passes (run p9, setup +17.3
+ps on ``cfg_valid`` into the clock gates) and all four instances meet them in
+place. Flat timing checks every port of every instance against them in each
+run. The class word has the least room on the top's side (4 ps), since the
+budgeted view holds only the inputs. The outputs are held by the flat check
+alone.

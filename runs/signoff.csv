@@ -4,32 +4,32 @@ mashhad_pcl,bench_latency_cycles,25
 mashhad_pcl,bench_passthrough_cycles,2
 mashhad_pcl,bench_workload_from_ns,4523
 mashhad_pcl,bench_workload_to_ns,5873.7
-mashhad_pcl,cell_area_um2,3617.72
+mashhad_pcl,cell_area_um2,3590.95
 mashhad_pcl,core_area_um2,66922.2
 mashhad_pcl,die_area_um2,67512.1
 mashhad_pcl,excepted_endpoints,0
 mashhad_pcl,exceptions,2
-mashhad_pcl,hold_slack_ns,0.010451
+mashhad_pcl,hold_slack_ns,0.00939
 mashhad_pcl,period_ns,0.888889
-mashhad_pcl,power_mw,152.808
-mashhad_pcl,setup_slack_ns,0.016462
-mashhad_pcl,synth_cells,11663
+mashhad_pcl,power_mw,153.211
+mashhad_pcl,setup_slack_ns,0.028859
+mashhad_pcl,synth_cells,11493
 mashhad_pcl,timed_endpoints,28714
-mashhad_pcl,wire_length_um,218606
+mashhad_pcl,wire_length_um,217673
 trie_partition,bench_cycles_per_header,3
 trie_partition,bench_latency_cycles,25
 trie_partition,bench_passthrough_cycles,2
 trie_partition,bench_workload_from_ns,4523
 trie_partition,bench_workload_to_ns,5873.7
-trie_partition,cell_area_um2,1330.82
+trie_partition,cell_area_um2,1353.53
 trie_partition,core_area_um2,6497.47
 trie_partition,die_area_um2,8307.28
 trie_partition,excepted_endpoints,0
 trie_partition,exceptions,2
-trie_partition,hold_slack_ns,0.010422
+trie_partition,hold_slack_ns,0.00944
 trie_partition,period_ns,0.888889
-trie_partition,power_mw,28.1387
-trie_partition,setup_slack_ns,0.022667
-trie_partition,synth_cells,5253
+trie_partition,power_mw,28.2541
+trie_partition,setup_slack_ns,0.017296
+trie_partition,synth_cells,5229
 trie_partition,timed_endpoints,7690
-trie_partition,wire_length_um,94417.3
+trie_partition,wire_length_um,94332.3

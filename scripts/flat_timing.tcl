@@ -196,7 +196,8 @@ if { $corner eq "slow" && $mode eq "func" } {
   set period [get_property [get_clocks clk] period]
   set uncertainty 27.0
   set groups {
-    input  {key_*}     input  {cfg_*}      input  {rx_in*}   input {rst_n scan_enable}   input {scan_in*}
+    input  {key_*}     input  {cfg_valid}  input {cfg_addr* cfg_data* cfg_target*}   input {rx_in*}
+    input  {rst_n scan_enable}             input {scan_in*}
     output {class_*}   output {scan_out*}  output {rx_out*}
   }
   foreach instance $partitions {

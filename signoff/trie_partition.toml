@@ -41,9 +41,14 @@ modes = ["func"]
 input_ns = [0.0, 0.650]
 
 [[timing.port]]
-name = ["cfg_*"]
+name = ["cfg_valid"]
 modes = ["func"]
 input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["class_*"]
@@ -73,7 +78,7 @@ input_ns = [0.0, 0.660]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.560]
+input_ns = [0.0, 0.580]
 output_ns = [0.0, 0.690]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
