@@ -57,7 +57,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-# Supply straps: the partition's pins on M6, and M7 left to the top's signals
+# Supply straps: the partition's pins on M6, and M7 straps at the top only over the partitions
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "trie_partition" } { lappend partition_boxes [$inst getBBox] }
+}
 foreach net [$block getNets] {
   if { [$net getSigType] ni { POWER GROUND } } { continue }
   foreach swire [$net getSWires] {
@@ -65,7 +69,13 @@ foreach net [$block getNets] {
       if { [$box isVia] } { continue }
       set layer [[$box getTechLayer] getName]
       if { $level eq "trie_partition" && [string range $layer 1 end] > 6 } { fault "supply strap on $layer in the partition" }
-      if { $layer eq "M7" && [um [expr { max([$box getDX], [$box getDY]) }]] > 2.0 } { fault "supply strap on M7, which carries signals only" }
+      if { $layer ne "M7" || [um [expr { max([$box getDX], [$box getDY]) }]] <= 2.0 } { continue }
+      set over 0
+      foreach outline $partition_boxes {
+        if { [$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] &&
+             [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax] } { set over 1 }
+      }
+      if { !$over } { fault "supply strap on M7 outside the partitions, where M7 carries signals only" }
     }
   }
 }
