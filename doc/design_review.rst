@@ -165,8 +165,10 @@ Bench runs are named by their plusargs.
        clocked early, which also misstated the south row's ``rx_in``.
      - Moderate
      - Revision 1 was taken again from flat timing after the clock fix of
-       R16, with ``key_*`` and ``cfg_*`` budgeted apart. Flat timing now
-       checks every port of every instance against its budget.
+       R16, with ``cfg_valid`` budgeted apart from the key and the other
+       configuration inputs. The top's layout flow reads a budgeted view of
+       the partition, so that it keeps every input within budget, and flat
+       timing checks every port of every instance against its budget.
      - Flat timing, slow corner, functional mode
    * - R18
      - Revision 1 gave only the latest arrivals, so nothing held the

@@ -70,7 +70,14 @@ Top. The four 2048x39 tables are 20.33 by 166.6 um each (13,550 um2). The
 spine is as tall as both partition rows and the channel between them, and
 8-um bands of top rows run along the north and south die edges. The die is
 331.592 by 203.60 um (67,512 um2), against about 370 by 232 um with the
-planned partition.
+planned partition. The partition rows stand at 8.64 and 107.712 um, so the
+row channel is 11.862 um and each band 8.1 um with the core margin.
+
+Freeze. The RTL is frozen at the commit that set ``PORT_BOUNDARIES`` to 63
+(1c2dcfc), from which both levels were laid out and signed off with budget
+revision 1 (runs p9 and t15). The outlines above are fixed with it. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and is recorded with that reason.
 
 Level loop. At the slow corner with 5% derate and 27 ps of setup
 uncertainty, a cycle leaves about 820 ps of logic. A single cycle of bank read

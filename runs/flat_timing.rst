@@ -1,27 +1,56 @@
 Flat timing
 ===========
 
-Flat timing was run in the open timer on both levels' final netlists, the top
+Flat timing is run in the open timer on both levels' final netlists, the top
 linked with all four partition instances, the partition's extracted
-parasitics from its sign-off run read for each instance, and the top's from
-its own (run t11), at SS and FF in both modes (``make flat-timing``).
+parasitics from its sign-off run read for each instance and the top's from
+its own, at SS and FF in both modes (``make flat-timing``). Besides the worst
+paths, each run prints the mean clock arrival at the registers of every
+instance and of the top, and the slow functional run checks every port of
+every instance against the partition budgets of its sign-off configuration.
+
+Runs p9 and t15
+---------------
+
+All four runs pass.
 
 ::
 
-   worst setup slow func: 16.3 ps, u_dst_low/u_node_b.syndrome[1] to u_dst_low/u_bank_a.u_macro/addr_in[7]
-   worst hold fast func: 0.7 ps, rst_n to u_l4.u_destination_port.gen_stage[5].u_stage.lookup
-   worst hold slow shift: -3.6 ps, rst_n to u_l4.u_protocol.write
-   worst hold fast shift: -8.4 ps, rst_n to u_l4.u_destination_port.gen_stage[5].u_stage.lookup
+   worst setup slow func: 27.4 ps, u_dst_low/u_node_b.syndrome[0] to u_dst_low/u_bank_a.u_macro/addr_in[6]
+   worst hold fast func: 9.4 ps, u_l4.u_source_port.gen_stage[4]...boundary[2] to ...gen_entry[2]...boundary[11]/SI
+   worst hold slow shift: 28.5 ps, u_dst_high/class_error[0] to u_dst_high/class_valid/SI
+   worst hold fast shift: 9.9 ps, u_src_low/rx_out[14] to u_src_low/rx_out[71]/SI
+   clock top slow func: mean arrival 322.5 ps over 5728 registers
+   clock u_dst_high slow func: mean arrival 338.2 ps over 1575 registers
+   clock u_src_low slow func: mean arrival 321.2 ps over 1575 registers
+   budget u_dst_low class_* output: the top needs 716 ps of 720 (class_data[19], +4), the partition allows 748 ps
+   FLAT TIMING PASS
 
-The functional mode meets in place at both corners. In particular the
-partition's own miss of 29.9 ps on the write-buffer clock-gate enables (run
-p6) does not appear flat: ``cfg_valid`` arrives well before the 650-ps budget
-of revision 0, which is the figure that revision 1 of the budgets can take.
-Across the partition boundaries the worst setup slack is +41.7 ps (``rst_n``
-into ``u_dst_high``) and +77.7 ps on the class words into T0 and T1.
+The instances sit 1 to 16 ps from the top's mean at SS and 1 to 10 ps at FF.
+Every port keeps its budget; the class word of ``u_dst_low`` has the least
+room (4 ps), and every input keeps 39 ps or more. The budget table of revision
+1 gives the worst figure of each port group.
 
-Scan shift misses hold on ``rst_n`` into the top's own registers. Their input
-budget counts from the mean clock arrival, and the flat view takes that mean
-over the partitions' registers too, which are clocked later than the top's
-own; the same paths pass in the top's sign-off run. The miss is listed as
-open.
+In scan shift the timer passes no edge through a clock gate whose test enable
+is held at 1, so 10,261 registers behind the gates have no clock arrival
+there. They are counted and left out of the mean; in the functional mode a
+register without an arrival is a fault.
+
+The budget check was seen to fail on a copy of the partition's configuration
+with the key and configuration budgets cut to 400 ps:
+
+::
+
+   budget u_dst_high key_* input: the top needs 541 ps of 400 (key_chunk[24], -141), the partition allows 690 ps (key_valid)
+   FLAT TIMING FAIL slow func: u_src_high/key_chunk[10] needs 472 ps against its budget of 400; ...
+
+Runs p6 and t11
+---------------
+
+Before the clock fix, functional mode met (setup +16.3 ps at SS, hold +0.7
+ps at FF), but scan shift missed hold on ``rst_n`` into the top's own
+registers by 3.6 ps at SS and 8.4 ps at FF. The partitions' registers ran 24
+to 83 ps ahead of the top's own at SS (``u_dst_low`` 260.6 ps against the
+top's 343.1 ps), so the block's mean arrival, which the top's port budgets
+count from, came early for the top's registers. The top's tree now delays
+each partition pin to the top's mean (plan, Clocks and scan).

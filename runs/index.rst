@@ -202,6 +202,76 @@ each step.
      - 0
      - 3,751
      - route_top
+   * - p7
+     - trie_partition
+     - sign-off
+     - +14.9
+     - 0
+     - +10.5
+     - not kept
+     - 0
+     - 1,327
+     - closure
+   * - p8
+     - trie_partition
+     - sign-off
+     - +22.7
+     - 0
+     - +10.4
+     - not kept
+     - 0
+     - 1,331
+     - closure
+   * - t12
+     - mashhad_pcl
+     - sign-off
+     - +53.6
+     - 0
+     - +9.8
+     - not kept
+     - 0
+     - 3,594
+     - closure
+   * - t13
+     - mashhad_pcl
+     - drop only
+     - -
+     - -
+     - -
+     - not kept
+     - 0
+     - not kept
+     - closure
+   * - t14
+     - mashhad_pcl
+     - sign-off
+     - +16.5
+     - 0
+     - +10.5
+     - not kept
+     - 0
+     - 3,618
+     - closure
+   * - p9
+     - trie_partition
+     - sign-off
+     - +17.3
+     - 0
+     - +9.4
+     - not kept
+     - 0
+     - 1,354
+     - closure
+   * - t15
+     - mashhad_pcl
+     - sign-off
+     - +28.9
+     - 0
+     - +9.4
+     - not kept
+     - 0
+     - 3,591
+     - closure
 
 Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
 clocks, before the clock tree. From p4 and t8 on, ``PORT_BOUNDARIES`` is 63,

@@ -10,59 +10,64 @@ a spine between them holds header intake, two port-range binary searches over
 cross-product tables. The parser's 576-bit receive bus passes through the
 partitions with two cycles of delay.
 
-**Status: not signed off.** The design is laid out to GDS at both levels; the
-open items are listed below and in `signoff/pending`.
+**Status: signed off.** Both levels pass the sign-off command (SIGNOFF PASS,
+runs p9 and t15), and the RTL is frozen. The project's own checks pass on the
+final layouts.
 
 ![Top level, routed](doc/images/mashhad_pcl.png)
 
 ## Targets and results
 
-Figures come from the sign-off command's runs on the routed layouts (runs p6
-and t11 in [runs/](runs/index.rst), commit of this README), unless the row names
+Figures come from the sign-off command's runs on the routed layouts (runs p9
+and t15 in [runs/](runs/index.rst), commit of this README), unless the row names
 another source. Sign-off timing is at the slow corner (SS, 0.63 V, 100 C) for
 setup and the fast corner for hold, with extracted parasitics and 5% OCV.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| clock | 1.125 GHz (888.9 ps) | partition setup -29.9 ps, hold +5.8 ps; top setup +10.6 ps, hold +9.1 ps (partitions by their views) | partition open |
+| clock | 1.125 GHz (888.9 ps) | partition setup +17.3 ps, hold +9.4 ps; top setup +28.9 ps, hold +9.4 ps (partitions by their views) | met |
 | throughput | 1 header / 3 cycles | 3.000 cycles per header (bench workload run) | met |
 | latency | 30 cycles | 25 with the credit rule kept, 27 for a header sent without credit (bench, all runs) | met |
 | pass-through | exactly 2 cycles | 2 in every cycle of every run (bench) | met |
-| partition size | 21,000 cells planned, 42,000 at most | 5,222 logic cells after synthesis | met, see doc/plan.rst |
-| top's own size | 13,000 cells planned, 26,000 at most | 11,682 logic cells with 63 boundaries | met |
-| all levels | about 97,000 cells, 20 SRAMs | 32,570 cells, 20 SRAMs | see doc/plan.rst |
-| partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um (floorplan check) | met |
-| die | | 331.592 x 203.60 um | |
-| row channel | 12 um at most | checked by the floorplan check | met |
-| SLVT share | under 25% of cells | 4.6% partition, 13.5% top, 7.8% whole block (make vt-share) | met |
-| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 5.73% VDD and 5.07% VSS top | top open |
+| partition size | 21,000 cells planned, 42,000 at most | 5,223 logic cells after synthesis | met, see the plan, Sizes and margins |
+| top's own size | 13,000 cells planned, 26,000 at most | 11,488 logic cells with 63 boundaries | met |
+| all levels | about 97,000 cells, 20 SRAMs | 32,380 cells, 20 SRAMs | see the plan, Sizes and margins |
+| partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um (floorplan check) | met, frozen |
+| die | | 331.592 x 203.60 um (67,512 um2) | frozen |
+| row channel | 12 um at most | 11.862 um (floorplan check) | met |
+| SLVT share | under 25% of cells | 8.1% partition, 15.1% top, 10.5% whole block (make vt-share) | met |
+| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.93% VDD and 1.69% VSS top | met |
 | DRC, LVS | clean | clean at both levels | met |
-| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 and 393 flops a partition chain (make scan-shift) | met |
+| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 and 393 flops a partition chain, 1,431 a top chain (make scan-shift) | met |
 | four-state after reset | no unknown control output | none (make four-state, RTL and both synthesized netlists) | met |
 | bench coverage | 90% of lines and branches | 100% and 100% | met |
-| mutants | 85% all, 70% control | top 30 of 30 and 19 of 20, partition 30 of 30 and 20 of 20 | met |
-| power (typical, workload) | | partition 28.2 mW, whole block 153.8 mW | |
-| flat timing | met at SS and FF | functional: setup +16.3 ps at SS, hold +0.7 ps at FF; scan shift: hold -8.4 ps at FF on rst_n (make flat-timing, runs/flat_timing.rst) | shift open |
-| partition budgets | one set, revised once from flat timing | revision 0 in force (doc/budgets.rst) | open |
+| mutants | 85% all, 70% control | top 100% and 95%, partition 100% and 100% | met |
+| power (typical, workload) | | partition 28.3 mW, whole block 153.2 mW | |
+| flat timing | met at SS and FF | functional: setup +27.4 ps at SS, hold +9.4 ps at FF; scan shift: hold +28.5 ps at SS, +9.9 ps at FF; every port of the four instances within its budget (make flat-timing; run record Flat timing) | met |
+| partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances (Partition budgets, Revision 1) | met |
 
-## Open items
+## Closure
 
-Each open item stands in `signoff/pending` with its figure and cause:
+The first full pass ended with the partition 29.9 ps short on setup, the
+top's static drop at 5.73%, and flat timing short on scan-shift hold. The
+run record [Budgets, partition clocks and the top's power grid](runs/closure.rst)
+gives the steps that closed them:
 
-- The partition misses setup by 29.9 ps at SS on the enables of its four
-  write-buffer clock gates, which `cfg_valid` reaches late for the gates'
-  early clock under the 650-ps budget of revision 0.
-- The top's static drop is 5.73% against 2.5%, at the least-width via stacks
-  that join the partitions' M6 pins to the top's M8/M9 mesh.
-- The top's levels check fails while the partition's own run does.
-- Budget revision 1, from flat timing with extracted parasitics of both
-  levels, is not written yet. Flat timing meets in functional mode, the
-  partition's miss included, so revision 1 can close that miss.
-- Flat timing misses hold in scan shift by 8.4 ps on `rst_n` into the top's
-  own registers.
+- The top's tree now delays each partition's clock pin until the partition's
+  registers meet the top's own mean arrival; they had run 24 to 83 ps early.
+- Budget revision 1 comes from flat timing of both routed levels, and the
+  top's layout flow reads a budgeted view of the partition so that it keeps
+  every input within budget.
+- M7 straps over the partitions, M9 straps every 6 um and M8 straps clear of
+  the edge bands and the row channel feed the partitions and the port
+  buffers.
 
-The RTL is not frozen: the partition's setup miss may still be closed by a
-registered clock-gate enable instead of a budget change.
+The plan's changes were reviewed again; the design review lists them as R15
+to R20.
+
+RTL freeze: the RTL is frozen at commit 1c2dcfc, and the outlines above are
+fixed with it. An RTL change now needs a reason from a report, a review or a
+failing test.
 
 ## Using the repository
 
@@ -85,6 +90,7 @@ Other targets:
 | `make bench` | every bench run in the project's simulator |
 | `make padding` | the port-search runs with 40 boundaries, so that padding entries are searched |
 | `make report-trie_partition`, `make report-mashhad_pcl` | timing, size and congestion after placement |
+| `make pictures` | the layout pictures of both levels in doc/images |
 
 The sign-off command `signoff` is a tool that the project needs; only its
 verdict SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
