@@ -40,9 +40,9 @@ Main figures
    * - Pass-through
      - exactly 2 cycles
    * - Partition
-     - 5,222 cells (21,000 planned), 4 SRAMs (3,520 um2 of macros)
+     - 5,223 cells after synthesis (21,000 planned), 4 SRAMs (3,520 um2 of macros)
    * - Top's own logic
-     - 11,682 cells (13,000 planned), 4 SRAMs (13,550 um2 of macros)
+     - 11,488 cells after synthesis (13,000 planned), 4 SRAMs (13,550 um2 of macros)
    * - Memories
      - 20 in all
    * - Routing layers
