@@ -61,18 +61,40 @@ CTS_SCRIPTS   = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tc
 ROUTE_SCRIPTS = $(ROUTED_REPAIR_TCL)
 FINISH_SCRIPTS_mashhad_pcl = flow/scripts/top_final.tcl
 
+# CONTENT STAMPS
+# A stage restarts when the content of its inputs in the repository changes, not their dates, since a
+# checkout is laid anew with new dates while the build folder is kept. Each stamp holds the inputs' hashes
+# and is rewritten only when they differ, so that the stages behind it see the date of the last change.
+content = $(BUILD)/content/$(1).sha
+define content_rule
+$(call content,$(1)): FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
 # The layout flow of a level runs in build/LEVEL from the netlist of synthesis, which it takes as it is.
+# Its own rules follow the dates of the hooks and settings, which the content stamps stand in for.
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	PARTITION_LEF=$(PARTITION_VIEW_LEF) PARTITION_SLOW=$(PARTITION_BUDGET_VIEW) PARTITION_FAST=$(PARTITION_VIEW_FAST) \
 	PARTITION_LATENCY=$(PARTITION_LATENCY) \
 	PARTITION_GDS=$(PARTITION_GDS) POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) \
-	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
+	$(foreach file,$(wildcard flow/scripts/*.tcl),-o $(file))
 
 define level_rules
+$(call content_rule,synth-$(1),$(SYNTH_SCRIPT) constraints/$(1).flow.sdc $(DESIGN_DIR)/$(1).json $(call rtl_files,$(1)))
+$(call content_rule,floorplan-$(1),flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS_$(1)))
+$(call content_rule,place-$(1),$(PLACE_SCRIPTS))
+$(call content_rule,cts-$(1),$(CTS_SCRIPTS))
+$(call content_rule,route-$(1),$(ROUTE_SCRIPTS) $(FINISH_SCRIPTS_$(1)))
+
 # SYNTHESIS OF $(1)
-$(BUILD)/$(1)/synth/$(1).v: $(SYNTH_SCRIPT) constraints/$(1).flow.sdc $(DESIGN_DIR)/$(1).json $(call rtl_files,$(1)) $(filter-out %_fast.lib %.latency,$(VIEWS_$(1)))
+$(BUILD)/$(1)/synth/$(1).v: $(call content,synth-$(1)) $(filter-out %_fast.lib %.latency,$(VIEWS_$(1)))
 	mkdir -p $$(@D)
 	SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" SYNTH_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_LEFS="$(SYNTH_LEFS_$(1))" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BOXES_$(1))" SYNTH_SDC=constraints/$(1).flow.sdc \
@@ -82,7 +104,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(SYNTH_SCRIPT) constraints/$(1).flow.sdc $(DESIGN_D
 	grep -E "$(SYNTH_SUMMARY)" $$(@D)/synth.log | tail -3
 
 # The flow's first stage takes the netlist and the constraints. A new one restarts the flow there.
-$(BUILD)/$(1)/stamps/synth: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).flow.sdc
+$(BUILD)/$(1)/stamps/synth: $(BUILD)/$(1)/synth/$(1).v $(call content,synth-$(1))
 	mkdir -p $$(@D) $(call results,$(1))
 	cp -p $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
 	cp -p constraints/$(1).flow.sdc $(call results,$(1))/1_2_yosys.sdc
@@ -90,19 +112,19 @@ $(BUILD)/$(1)/stamps/synth: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).flow.sdc
 	touch $$@
 
 # A changed setting or hook restarts the flow at its stage.
-$(BUILD)/$(1)/stamps/floorplan: flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS_$(1)) $(VIEWS_$(1))
+$(BUILD)/$(1)/stamps/floorplan: $(call content,floorplan-$(1)) $(VIEWS_$(1))
 	mkdir -p $$(@D)
 	rm -f $(call results,$(1))/2_*.odb
 	touch $$@
-$(BUILD)/$(1)/stamps/place: $(PLACE_SCRIPTS)
+$(BUILD)/$(1)/stamps/place: $(call content,place-$(1))
 	mkdir -p $$(@D)
 	rm -f $(call results,$(1))/3_*.odb
 	touch $$@
-$(BUILD)/$(1)/stamps/cts: $(CTS_SCRIPTS)
+$(BUILD)/$(1)/stamps/cts: $(call content,cts-$(1))
 	mkdir -p $$(@D)
 	rm -f $(call results,$(1))/4_*.odb
 	touch $$@
-$(BUILD)/$(1)/stamps/route: $(ROUTE_SCRIPTS) $(FINISH_SCRIPTS_$(1))
+$(BUILD)/$(1)/stamps/route: $(call content,route-$(1))
 	mkdir -p $$(@D)
 	rm -f $(call results,$(1))/5_*.odb $(call results,$(1))/6_*.odb
 	touch $$@
@@ -178,10 +200,12 @@ gds: $(addprefix gds-,$(LEVELS))
 layout: gds-trie_partition views gds-mashhad_pcl
 
 # PARTITION VIEWS
+$(eval $(call content_rule,views,constraints/trie_partition.flow.sdc flow/scripts/partition_views.tcl))
+$(eval $(call content_rule,budget-view,signoff/trie_partition.toml scripts/budget_view.py))
 # From the routed partition with its extracted wires, one session for each corner, so that each view keeps its
 # own clock-to-output. The slow session writes the abstract.
 define view_rule
-$(1): $(PARTITION_RESULTS)/6_final.odb constraints/trie_partition.flow.sdc flow/scripts/partition_views.tcl
+$(1): $(PARTITION_RESULTS)/6_final.odb $(call content,views)
 	mkdir -p $(PARTITION_VIEW_DIR)
 	VIEW_CORNER=$(2) VIEW_LIBS="$(3) $(call memory_libs,trie_partition)" VIEW_DB=$$< VIEW_SDC=constraints/trie_partition.flow.sdc \
 	VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
@@ -196,7 +220,7 @@ views: $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) $(PARTI
 
 # The top's layout flow reads the slow view with each input's setup time raised to what its budget leaves, so
 # that its repair keeps every partition input within budget, not only within the partition's own paths.
-$(PARTITION_BUDGET_VIEW): $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) signoff/trie_partition.toml scripts/budget_view.py
+$(PARTITION_BUDGET_VIEW): $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) $(call content,budget-view)
 	python3 scripts/budget_view.py $(PARTITION_VIEW_SLOW) signoff/trie_partition.toml $(PARTITION_LATENCY) \
 	  $(CLOCK_PERIOD_PS) $@
 
