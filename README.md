@@ -80,6 +80,10 @@ mutants) at both levels, the partition's flow through global placement with
 its own checks and the equivalence proof of that netlist, the floorplan check,
 the early sign-off check of both levels, and the bench's padding run.
 
+The layout stages restart when the content of their inputs in the
+repository changes, not their dates, so a fresh checkout over a kept `build/`
+rebuilds only what changed.
+
 Other targets:
 
 | target | what it does |
