@@ -32,7 +32,7 @@ configuration 600) and passed the partition's sign-off with setup +22.7 ps
 on ``cfg_valid``.
 
 Power grid. Run t12 brought M7 straps over the partitions and M9 straps of
-1.9 um every 6 um. The partitions fell from 5.7% to 1.3 to 1.8%, but the far
+1.9 um every 6 um. The partitions fell from 5.7% to 1.5 to 1.7%, but the far
 corners of the edge bands read 4.16%: the M8 straps crossed the bands, so no
 stack reached the bands' M6 straps, which took their current along 95 um of
 M6 from the spine. Run t13 moved M8 out of the bands and the channel's west
