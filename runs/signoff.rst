@@ -96,3 +96,14 @@ The drop items of the top's run:
 
    drop/VDD: 1.927 % (at most 2.5), 13.5 mV at u_dst_high (48.204, 50.577)
    drop/VSS: 1.6857 % (at most 2.5), 11.8 mV at u_src_low (283.356, 149.265)
+
+Release bars
+------------
+
+Both levels were also run with ``--release``, on the same layouts and into
+folders of their own, and pass with the record check included:
+
+::
+
+   SIGNOFF PASS trie_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
