@@ -90,6 +90,7 @@ FLAT_SDC_shift ?= constraints/mashhad_pcl.shift.sdc
 FLAT_LIBS_slow  = $(SLOW_LIBS) $(call memory_libs,mashhad_pcl)
 FLAT_LIBS_fast  = $(FAST_LIBS) $(call memory_libs,mashhad_pcl)
 FLAT_THREADS ?= 4
+FLAT_SCRIPT ?= scripts/flat_timing.tcl
 FLAT_RUNS = slow-func slow-shift fast-func fast-shift
 FLAT_ESTIMATE = flat timing: no parasitics, so its figures are estimates and not sign-off's
 # Sign-off names its parasitics after the kit's corners.
@@ -109,10 +110,11 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@FLAT_CORNER=$(call flat_corner,$*) FLAT_MODE=$(call flat_mode,$*) FLAT_SDC=$(FLAT_SDC_$(call flat_mode,$*)) \
 	FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
 	FLAT_TOP_NETLIST=$(FLAT_NETLIST_mashhad_pcl) FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_trie_partition) \
-	FLAT_PARTITION_CONFIG=signoff/trie_partition.toml \
+	FLAT_PARTITION_CONFIG=signoff/trie_partition.toml FLAT_LIB_DIR=$(CHECKS_DIR)/flat_timing/liberty \
+	FLAT_BUDGET_TABLE=$(CHECKS_DIR)/flat_timing/budgets.rst \
 	FLAT_TOP_SPEF="$(call flat_spef,mashhad_pcl,$(call flat_corner,$*))" \
 	FLAT_PARTITION_SPEF="$(call flat_spef,trie_partition,$(call flat_corner,$*))" \
-	sta -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
+	sta -no_init -no_splash -exit -threads $(FLAT_THREADS) $(FLAT_SCRIPT) \
 	  > $(CHECKS_DIR)/flat_timing/$*.log 2>&1; echo "exit status $$?" >> $(CHECKS_DIR)/flat_timing/$*.log
 	@grep -E '^(flat timing|no parasitics|parasitics|worst|boundary|FLAT TIMING)' $(CHECKS_DIR)/flat_timing/$*.log || true
 
