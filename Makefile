@@ -266,13 +266,4 @@ clean-flow:
 include scripts/checks.mk
 include tb/bench.mk
 include ci.mk
-
-# LAYOUT PICTURES
-# Each routed level from its GDS, the top with its partitions, showing M4 and its top routing layer.
-PICTURE_SHOW_trie_partition = M3 M4
-PICTURE_SHOW_mashhad_pcl    = M4 M7
-pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
-doc/images/%.png: $(BUILD)/%/final.gds flow/scripts/gds_picture.py
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_GDS=$< PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE=$@ \
-	PICTURE_WIDTH=800 PICTURE_SHOW="$(PICTURE_SHOW_$*)" $(PYTHON_EXE) flow/scripts/gds_picture.py
+include scripts/pictures.mk
