@@ -57,8 +57,8 @@ FINAL_INPUTS_mashhad_pcl   = $(PARTITION_GDS)
 FLOORPLAN_SCRIPTS_trie_partition = $(addprefix flow/scripts/,dont_use.tcl partition_pins.tcl partition_macros.tcl scan_swap.tcl partition_pdn.tcl)
 FLOORPLAN_SCRIPTS_mashhad_pcl    = $(addprefix flow/scripts/,dont_use.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl top_ports.tcl)
-CTS_SCRIPTS   = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tcl)
-ROUTE_SCRIPTS = $(ROUTED_REPAIR_TCL)
+CTS_SCRIPTS   = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tcl partition_clocks.tcl hold_repair.tcl)
+ROUTE_SCRIPTS = $(ROUTED_REPAIR_TCL) $(addprefix flow/scripts/,global_route_repair.tcl hold_repair.tcl partition_clocks.tcl)
 FINISH_SCRIPTS_mashhad_pcl = flow/scripts/top_final.tcl
 
 # CONTENT STAMPS

@@ -52,7 +52,14 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Endpoints within 15 ps of the hold margin on global routes lost at most 2.4 ps to sign-off's extraction in
+# runs p9 and t15, and all endpoints 5.8 ps at the first percentile. The repair on routed wires keeps 5 ps.
+export HOLD_SLACK_MARGIN = 6
+
+# GLOBAL ROUTING
+# The repair at this stage is the hook's, so that hold repair alone takes the hold buffers.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -1,3 +1,6 @@
+source $::env(FLOW_SCRIPTS)/partition_clocks.tcl
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
+
 # MEMORY CLOCK PINS
 # Each memory gets a buffer of its own beside its clock pin, a copy of the register leaf buffer nearest to
 # it and fed from the same net, so that it is clocked with the registers that drive and read it. Only
@@ -51,43 +54,13 @@ foreach memory $::memory_clocks {
 global_connect
 
 # PARTITION CLOCK PINS
-# The tree builder balances a partition by its view's longest insertion delay, which clocked the top's own
-# registers some 50 ps after the partitions' in flat timing. Buffers go ahead of each partition's clock pin
-# until its registers' mean arrival, the pin's arrival plus the partition's mean insertion delay, comes within
-# half a buffer of the top's own mean at the slow corner.
-set partitions {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "trie_partition" } { lappend partitions $inst }
-}
-if { [llength $partitions] } {
-  set file [open $::env(PARTITION_LATENCY)]
-  set insertion [string trim [read $file]]
-  close $file
+# Routing made the partitions' registers 5 to 11 ps later against the top's own than this placement estimate
+# did, so they are balanced to come 8 ps early here.
+if { [llength [partition_instances]] } {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set top_mean [mean_clock_arrival clk slow]
-  set delay_cell BUFx4f_ASAP7_75t_L
-  foreach inst $partitions {
-    set name [$inst getName]
-    for { set step 0 } { 1 } { incr step } {
-      with_output_to_variable text { report_arrival -scene slow -digits 3 [get_pins $name/clk] }
-      if { ![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
-        error "no clock arrival at $name/clk"
-      }
-      set gap [expr { $top_mean - ($early + $late) / 2 - $insertion }]
-      puts [format "clock: %s registers %.1f ps before the top's mean after %d buffers" $name $gap $step]
-      if { $gap < 10.0 || $step == 8 } { break }
-      set pin [[$inst findITerm clk] getBBox]
-      set x [expr { ([$pin xMin] + [$pin xMax]) / 2.0 / $micron }]
-      set y [expr { ([$pin yMin] + [$pin yMax]) / 2.0 / $micron }]
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/clk] -location [list $x $y] \
-        -buffer_name clkdelay_${name}_$step -net_name clkdelay_${name}_$step
-      [[$inst findITerm clk] getNet] setSigType CLOCK
-      estimate_parasitics -placement
-    }
-  }
+  balance_partition_clocks 8.0 -placement
 }
 
 # SCAN CHAINS BY CLOCK BRANCH
@@ -102,6 +75,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Every port input needs hold buffers against a minimum delay of 0 at the mean arrival, so the repair may
 # add more buffers than the flow's default share of the cells.
-repair_timing_helper -max_buffer_percent 40
+repair_setup_then_hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
