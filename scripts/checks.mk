@@ -60,6 +60,9 @@ scan_files_mashhad_pcl    = $(SCAN_NETLIST_mashhad_pcl) $(SCAN_NETLIST_trie_part
 scan_bench_trie_partition = scan_shift_partition
 scan_bench_mashhad_pcl    = scan_shift_top
 scan_flops = $$(grep -cE '^\s*SDF\w+\s' $(1))
+# No chain may hold more than this share above the mean of its level's chains, in percent. The floorplan check
+# reads it too.
+export SCAN_BALANCE_PERCENT = 5
 
 .PHONY: $(addprefix scan-shift-,$(SCAN_RUNS))
 scan-shift: $(addprefix scan-shift-,$(SCAN_RUNS))
@@ -73,7 +76,7 @@ $(addprefix scan-shift-,$(SCAN_RUNS)): scan-shift-%: $(CELL_MODELS)
 	if [ $* = mashhad_pcl ]; then \
 	  flops=$$((flops + $$(grep -cE '^\s*trie_partition\s' $(SCAN_NETLIST_mashhad_pcl)) * $(call scan_flops,$(SCAN_NETLIST_trie_partition)))); \
 	fi; \
-	$(call sim_run,$(CHECKS_DIR)/scan_shift/$*.f,$(scan_bench_$*),$(SIM_NETLIST) +flops=$$flops) \
+	$(call sim_run,$(CHECKS_DIR)/scan_shift/$*.f,$(scan_bench_$*),$(SIM_NETLIST) +flops=$$flops +balance=$(SCAN_BALANCE_PERCENT)) \
 	  > $(CHECKS_DIR)/scan_shift/$*.log 2>&1; echo "exit status $$?" >> $(CHECKS_DIR)/scan_shift/$*.log
 	@grep -E '^(chain|scan-shift:|SCAN-SHIFT)' $(CHECKS_DIR)/scan_shift/$*.log | sed 's/^/$*: /' || true
 

@@ -264,7 +264,8 @@ for { set bit 0 } { $bit < $bits } { incr bit } {
 
 # SCAN CHAINS
 # Each chain runs from its scan_in port through the SI pins to its scan_out port, through any buffers that
-# repair put on the way. Every scan flop of the level lies on one chain.
+# repair put on the way. Every scan flop of the level lies on one chain. A top chain may pass through a
+# partition's chain, from its scan_in pin to the scan_out pin of the same index.
 # The pins that a net reaches directly or through buffers and inverters
 proc reach { net } {
   set found {}
@@ -291,37 +292,103 @@ proc reach { net } {
   return $found
 }
 
-set chains [setting SCAN_CHAINS]
-set first [setting SCAN_CHAIN_FIRST]
-set on_chain [dict create]
-set lengths {}
-set limit [llength [$block getInsts]]
-for { set chain $first } { $chain < $first + $chains } { incr chain } {
+# One chain from its scan_in port: whether it reaches its scan_out port, its flops in order, and the partition
+# chains that it passes as instance and pin index
+proc trace_chain { block chain } {
+  set flops {}
+  set crossings {}
+  set limit [llength [$block getInsts]]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set ended 0
-  while { $net ne "NULL" && $length <= $limit } {
+  while { $net ne "NULL" && [llength $flops] <= $limit } {
     set loads [reach $net]
-    if { [lsearch -exact -index 1 $loads "scan_out\[$chain\]"] >= 0 } {
-      set ended 1
-      break
-    }
+    if { [lsearch -exact -index 1 $loads "scan_out\[$chain\]"] >= 0 } { return [list 1 $flops $crossings] }
     set next "NULL"
     foreach load $loads {
       lassign $load pin name iterm
-      if { $pin ne "SI" } { continue }
-      set flop [$iterm getInst]
-      if { [dict exists $on_chain $name] } { fault "$name lies on two chains" }
-      dict set on_chain $name $chain
-      set next [[$flop findITerm QN] getNet]
-      incr length
-      break
+      if { $pin eq "SI" } {
+        lappend flops $name
+        set next [[[$iterm getInst] findITerm QN] getNet]
+        break
+      }
+      if { [regexp {^scan_in(\[[0-9]+\])$} $pin -> index] && [[[$iterm getInst] getMaster] isBlock] } {
+        lappend crossings [list $name $index]
+        set next [[[$iterm getInst] findITerm "scan_out$index"] getNet]
+        break
+      }
     }
     set net $next
   }
+  return [list 0 $flops $crossings]
+}
+
+# The chains of a partition, counted in its own layout: its final DEF beside the level's build folder, or its
+# placed DEF before it is routed. Each master is read once, into a database of its own.
+set partition_chains [dict create]
+proc partition_chain { master index } {
+  upvar #0 partition_chains partition_chains
+  if { ![dict exists $partition_chains $master] } {
+    dict set partition_chains $master [dict create]
+    set folder [file join [file dirname [file dirname $::env(CHECK_DEF)]] $master]
+    set def ""
+    foreach name { final.def placed.def } {
+      if { $def eq "" && [file exists [file join $folder $name]] } { set def [file join $folder $name] }
+    }
+    if { $def eq "" } {
+      fault "no layout of $master in $folder to count its scan chains"
+      return ""
+    }
+    set db [odb::dbDatabase_create]
+    foreach lef $::env(CHECK_LEFS) {
+      odb::read_lef $db $lef
+    }
+    set block [[odb::read_def [$db getTech] $def] getBlock]
+    puts "scan chains of $master counted in $def"
+    foreach bterm [$block getBTerms] {
+      if { ![regexp {^scan_in(\[[0-9]+\])$} [$bterm getName] -> bit] } { continue }
+      lassign [trace_chain $block [string range $bit 1 end-1]] ended flops crossings
+      if { !$ended } { fault "$master chain $bit does not reach scan_out$bit in $def" }
+      dict set partition_chains $master $bit [llength $flops]
+    }
+  }
+  if { ![dict exists $partition_chains $master $index] } {
+    fault "$master has no scan chain $index"
+    return ""
+  }
+  return [dict get $partition_chains $master $index]
+}
+
+# Every chain of the level, partition flops included
+set on_chain [dict create]
+set lengths {}
+set crossed [dict create]
+set chains 0
+while { [$block findBTerm "scan_in\[$chains\]"] ne "NULL" } { incr chains }
+if { !$chains } { fault "no scan_in ports" }
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  lassign [trace_chain $block $chain] ended flops crossings
   if { !$ended } { fault "chain $chain does not reach scan_out\[$chain\]" }
+  foreach name $flops {
+    if { [dict exists $on_chain $name] } { fault "$name lies on two chains" }
+    dict set on_chain $name $chain
+  }
+  set length [llength $flops]
+  set parts {}
+  foreach crossing $crossings {
+    lassign $crossing name index
+    set master [[[$block findInst $name] getMaster] getName]
+    set count [partition_chain $master $index]
+    if { $count eq "" } { continue }
+    incr length $count
+    lappend parts "$count in $name chain [string range $index 1 end-1]"
+    if { [dict exists $crossed $name$index] } { fault "$name chain $index lies on two chains" }
+    dict set crossed $name$index $chain
+  }
   lappend lengths $length
-  puts "scan chain $chain: $length flops"
+  if { [llength $parts] } {
+    puts "scan chain $chain: $length flops, [llength $flops] of the level's own and [join $parts {, }]"
+  } else {
+    puts "scan chain $chain: $length flops"
+  }
 }
 set flops 0
 foreach inst [$block getInsts] {
@@ -330,27 +397,37 @@ foreach inst [$block getInsts] {
   if { [string match DFF* $master] } { fault "[$inst getName] is a flop without scan" }
 }
 if { [dict size $on_chain] != $flops } { fault "[expr { $flops - [dict size $on_chain] }] of $flops scan flops are on no chain" }
-if { [llength $lengths] && [tcl::mathfunc::max {*}$lengths] > 1.05 * [tcl::mathfunc::min {*}$lengths] + 1 } {
-  fault "chains differ in length: $lengths"
+
+# BALANCE
+# No chain may exceed the mean of the level's chains by more than the bound of the project's checks.
+if { ![info exists ::env(SCAN_BALANCE_PERCENT)] } {
+  fault "no bound for the chain lengths (SCAN_BALANCE_PERCENT)"
+} elseif { [llength $lengths] } {
+  set mean [expr { [tcl::mathop::+ {*}$lengths] / double([llength $lengths]) }]
+  set bound [expr { $mean * (1.0 + $::env(SCAN_BALANCE_PERCENT) / 100.0) }]
+  puts [format "scan chains: mean %.1f flops, longest %d, bound %.1f (%s%% over the mean)" $mean \
+    [tcl::mathfunc::max {*}$lengths] $bound $::env(SCAN_BALANCE_PERCENT)]
+  for { set chain 0 } { $chain < [llength $lengths] } { incr chain } {
+    if { [lindex $lengths $chain] > $bound } {
+      fault [format "chain %d holds %d flops, %.1f%% over the mean of %.1f" $chain [lindex $lengths $chain] \
+        [expr { 100.0 * ([lindex $lengths $chain] / $mean - 1.0) }] $mean]
+    }
+  }
 }
+
 if { $level eq "mashhad_pcl" } {
-  # Partition p chain i is top chain 4p+i.
+  # Partition p chain i is top chain 4p+i, and chains 16 to 19 stay in the top.
   set index 0
   foreach partition { u_src_high u_src_low u_dst_high u_dst_low } {
-    set inst [instance $partition]
     for { set chain 0 } { $chain < 4 } { incr chain } {
       set port [expr { 4 * $index + $chain }]
-      set loads [reach [[$block findBTerm "scan_in\[$port\]"] getNet]]
-      if { [lsearch -exact -index 1 $loads $partition] < 0 ||
-           [[lindex [lsearch -inline -exact -index 1 $loads $partition] 2] getMTerm] ne [[$inst findITerm "scan_in\[$chain\]"] getMTerm] } {
-        fault "scan_in\[$port\] does not reach $partition chain $chain"
-      }
-      if { [lsearch -exact -index 1 [reach [[$inst findITerm "scan_out\[$chain\]"] getNet]] "scan_out\[$port\]"] < 0 } {
-        fault "$partition chain $chain does not reach scan_out\[$port\]"
+      if { ![dict exists $crossed "$partition\[$chain\]"] || [dict get $crossed "$partition\[$chain\]"] != $port } {
+        fault "chain $port does not pass through $partition chain $chain"
       }
     }
     incr index
   }
+  if { [dict size $crossed] != 16 } { fault "[dict size $crossed] partition chains are crossed, not 16" }
 }
 
 # VERDICT

@@ -40,12 +40,18 @@ module scan_shift_check #(
   int unknowns [CHAINS];
   logic inverting [CHAINS];
   int flops;
+  real balance;  // percent above the mean that a chain may hold
 
   initial begin
     int total;
+    int longest;
+    real mean;
     bit failed;
     if (!$value$plusargs("flops=%d", flops)) begin
       $fatal(1, "scan-shift: no flop count given (+flops=N)");
+    end
+    if (!$value$plusargs("balance=%f", balance)) begin
+      $fatal(1, "scan-shift: no bound on the chain lengths given (+balance=PERCENT)");
     end
     scan_enable = 1'b1;
     scan_in = 'x;
@@ -103,6 +109,22 @@ module scan_shift_check #(
     if (total != flops) begin
       failed = 1'b1;
     end
+
+    // BALANCE
+    mean = real'(total) / CHAINS;
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (length[chain] > longest) begin
+        longest = length[chain];
+      end
+      if (length[chain] > mean * (1.0 + balance / 100.0)) begin
+        $display("chain %0d: FAIL, length %0d is %.1f%% over the mean of %.1f, bound %.1f%%", chain, length[chain],
+                 100.0 * (length[chain] / mean - 1.0), mean, balance);
+        failed = 1'b1;
+      end
+    end
+    $display("scan-shift: mean length %.1f, longest %0d, %.1f%% over the mean, bound %.1f%%", mean, longest,
+             100.0 * (longest / mean - 1.0), balance);
     if (failed) begin
       $display("SCAN-SHIFT FAIL");
       $fatal(1, "scan-shift check failed");

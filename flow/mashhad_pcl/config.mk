@@ -38,9 +38,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL         = $(FLOW_SCRIPTS)/top_pdn.tcl
 
 # PLACEMENT
-# The top's own flops form chains 16 to 19. The partitions' chains pass through the ports in the RTL.
-export SCAN_CHAINS     = 4
-export SCAN_CHAIN_FIRST = 16
+# Chains 0 to 15 run through the partitions' chains of 392 or 393 flops, cut off their ports in the layout, and
+# take 208 of the top's own flops each, so that all 20 chains hold about 600. Chains 16 to 19 share the rest.
+export SCAN_CHAINS     = 20
+export SCAN_CHAIN_FIRST = 0
+export SCAN_CROSSING_FLOPS = 208
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY   = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_ports.tcl
