@@ -20,7 +20,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE
-define_pdn_grid -name core -voltage_domains CORE
+# The M9 straps are the block's supply pins, where the chip's bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
