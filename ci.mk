@@ -33,11 +33,20 @@ ci-early: $(CI_TOP_NETLIST)
 
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each level, the top after the partition whose run
-# it reads, and the project's own checks. All of them run; the target fails if any did.
-.PHONY: signoff
-signoff: layout
+# it reads, and the project's own checks. All of them run; the target fails if any did. A top run that
+# started while the partition's rewrote its folder would read no power for the partitions, so every run
+# holds a lock on the sign-off folder and the two never run side by side.
+SIGNOFF_LOCK = $(BUILD)/signoff/.lock
+signoff_run  = mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml
+
+.PHONY: signoff signoff-trie_partition signoff-mashhad_pcl
+signoff: layout floorplan-check
 	status=0; \
-	signoff run signoff/trie_partition.toml || status=1; \
-	signoff run signoff/mashhad_pcl.toml || status=1; \
+	$(call signoff_run,trie_partition) || status=1; \
+	$(call signoff_run,mashhad_pcl) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+signoff-trie_partition: gds-trie_partition
+	$(call signoff_run,trie_partition)
+signoff-mashhad_pcl: layout signoff-trie_partition
+	$(call signoff_run,mashhad_pcl)
