@@ -92,8 +92,12 @@ proc size_partition_buffer { inst insertion top_mean target parasitics } {
   puts [format "clock: %s registers %.1f ps before the top's mean with %s last (target %.1f)" $name $gap $cell $target]
 }
 
-# Sizes the last buffer of each partition again, on better parasitics
+# Sizes the last buffer of each partition again, on better parasitics. The constraints are read again for the
+# mean arrival, which the stage's saved copy leaves out.
 proc resize_partition_clocks { target parasitics } {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
   set insertion [partition_insertion]
   estimate_parasitics $parasitics
   set top_mean [mean_clock_arrival clk slow]
