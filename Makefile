@@ -266,4 +266,5 @@ clean-flow:
 include scripts/checks.mk
 include tb/bench.mk
 include ci.mk
+include scripts/hold.mk
 include scripts/pictures.mk
