@@ -266,5 +266,6 @@ clean-flow:
 include scripts/checks.mk
 include tb/bench.mk
 include ci.mk
+include scripts/handoff.mk
 include scripts/hold.mk
 include scripts/pictures.mk
