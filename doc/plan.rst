@@ -283,9 +283,13 @@ partition by its view's longest insertion delay, which left the partitions'
 registers 24 to 83 ps ahead of the top's own, so each partition pin is then
 delayed by buffers until the pin's arrival plus the partition's mean
 insertion delay, written with its views, meets the mean arrival at the top's
-registers at the slow corner. SRAM clock pins hang on the register tree, not
-on a macro tree of their own. Registers at ports are held near the mean clock
-arrival at both levels.
+registers at the slow corner. The last buffer is sized among the delay cells
+to close the gap, once after the tree and again on global routes. The views'
+mean insertion delay is taken without a port driver, since the top drives the
+pin from its own tree. The partition's own sign-off counts a BUFx4 driver at
+``clk``, so its mean reads about 16 ps more at SS. SRAM clock pins hang on the
+register tree, not on a macro tree of their own. Registers at ports are held
+near the mean clock arrival at both levels.
 
 Clock gates through ``clock_gate`` serve every register bank with a shared
 enable: boundaries, offsets, the protocol map, FIFO entries, configuration
@@ -294,8 +298,21 @@ pass-through register is clocked every cycle.
 
 Full scan uses muxed-D scan flops with only an inverted output and no
 asynchronous reset. They are swapped in after the floorplan and stitched by
-location after global placement: four chains per partition and four at the
-top, 20 top port pairs in all. Shift runs at 100 MHz.
+location after global placement. Each partition has four chains of 392 or 393
+flops. The top has 20 port pairs. Chains 0 to 15 are cut off the ports that
+the RTL wires straight to a partition, and each takes 208 of the top's own
+flops near its ends, before and after the partition's chain. Chains 16 to 19
+share the rest of the top's flops, so every chain holds about 600 flops and a
+shift takes about 600 cycles. After the tree each chain is stitched again leaf
+by leaf, so that few links cross between clock branches. Shift runs at 100
+MHz.
+
+Hold repair. Hold repair alone may use the kit's hold buffers (HB1xp67 to
+HB4xp67). The flow bars every ``*xp*`` cell, and setup repair keeps to that
+list. Setup repair still mends the hold misses that it meets, with plain
+buffers. The repair margin is 6 ps after the tree and on global routes, and
+5 ps on the routed wires. Near the margin, sign-off's extraction moved hold
+slack by at most 2.4 ps, and the flat-versus-block difference takes the rest.
 
 Power
 -----
