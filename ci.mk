@@ -35,9 +35,11 @@ ci-early: $(CI_TOP_NETLIST)
 # Every level from RTL to GDS, then the sign-off command on each level, the top after the partition whose run
 # it reads, and the project's own checks. All of them run; the target fails if any did. A top run that
 # started while the partition's rewrote its folder would read no power for the partitions, so every run
-# holds a lock on the sign-off folder and the two never run side by side.
+# holds a lock on the sign-off folder and the two never run side by side. SIGNOFF_ARGS=--record renews the
+# recorded figures after a change that moves them.
 SIGNOFF_LOCK = $(BUILD)/signoff/.lock
-signoff_run  = mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml
+SIGNOFF_ARGS ?=
+signoff_run  = mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml $(SIGNOFF_ARGS)
 
 .PHONY: signoff signoff-trie_partition signoff-mashhad_pcl
 signoff: layout floorplan-check

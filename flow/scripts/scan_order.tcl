@@ -184,9 +184,10 @@ for { set chain 0 } { $chain < $own_segments } { incr chain } {
 }
 
 # LEAVES OF THE CHAINS THROUGH PARTITIONS
-# Each chain's SCAN_CROSSING_FLOPS are split between its two segments by their straight lengths. The leaves go
-# one at a time to the segment that lacks the most, each the leaf whose center lengthens that segment the
-# least. A leaf larger than the lack is split, and the part nearest the segment goes.
+# Each chain's SCAN_CROSSING_FLOPS all go on its segment after the partition, so that the partition's scan
+# input stays on its port. The leaves go one at a time to the segment that lacks the most, each the leaf whose
+# center lengthens that segment the least. A leaf larger than the lack is split, and the part nearest the
+# segment goes.
 proc straight { start end } {
   expr { hypot([lindex $end 0] - [lindex $start 0], [lindex $end 1] - [lindex $start 1]) }
 }
@@ -207,11 +208,7 @@ proc center_of_flops { members } {
 set segment_groups [lrepeat [llength $sources] {}]
 set lacking [lrepeat $own_segments 0]
 for { set segment $own_segments } { $segment < [llength $sources] } { incr segment 2 } {
-  set share $::env(SCAN_CROSSING_FLOPS)
-  set length_in [straight [lindex $entries $segment] [lindex $exits $segment]]
-  set length_out [straight [lindex $entries $segment+1] [lindex $exits $segment+1]]
-  set quota_in [expr { round($share * $length_in / ($length_in + $length_out)) }]
-  lappend lacking $quota_in [expr { $share - $quota_in }]
+  lappend lacking 0 $::env(SCAN_CROSSING_FLOPS)
 }
 set crossing_total 0
 while { 1 } {

@@ -2,9 +2,8 @@
 # Chains are stitched by location after a first global placement: the scan flops are cut into as many
 # bands from north to south as there are chains, with the same count in each, and every band is walked in
 # strips, east to west and back, so that each chain starts and ends near the east edge.
-# A chain whose ports are wired straight to a partition's chain is cut at the partition instead, and takes
-# flops along its way in from its scan input and its way out to its scan output. The bands are cut from the
-# flops that are left.
+# A chain whose ports are wired straight to a partition's chain is cut at the partition's scan output instead,
+# and takes flops along its way out to its scan output. The bands are cut from the flops that are left.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -111,9 +110,10 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   dict set crossings $chain [list $into $out]
 }
 
-# The flops of the chains through partitions. Each chain's SCAN_CROSSING_FLOPS are split between its way in
-# and its way out by their straight lengths. The flops go one at a time to the way that lacks the most, each
-# the flop that lengthens that way the least.
+# The flops of the chains through partitions. Each chain's SCAN_CROSSING_FLOPS all go on its way out, so that
+# the partition's scan input stays on its port, as the synthesized netlist has it: equivalence compares the
+# partitions' pins. The flops go one at a time to the way that lacks the most, each the flop that lengthens
+# that way the least.
 set taken [dict create]
 set crossing_flops [dict create]
 if { [dict size $crossings] } {
@@ -126,10 +126,7 @@ if { [dict size $crossings] } {
     set scan_out [pin_center [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]]
     set way_in [list $scan_in [pin_center [$into getBBox]]]
     set way_out [list [pin_center [$out getBBox]] $scan_out]
-    set length_in [straight {*}$way_in]
-    set length_out [straight {*}$way_out]
-    set quota_in [expr { round($share * $length_in / ($length_in + $length_out)) }]
-    lappend ways [list $chain 0 {*}$way_in $quota_in] [list $chain 1 {*}$way_out [expr { $share - $quota_in }]]
+    lappend ways [list $chain 0 {*}$way_in 0] [list $chain 1 {*}$way_out $share]
     dict set crossing_flops $chain [list {} {} [list $way_in $way_out]]
   }
   set candidates {}
