@@ -92,18 +92,50 @@ proc size_partition_buffer { inst insertion top_mean target parasitics } {
   puts [format "clock: %s registers %.1f ps before the top's mean with %s last (target %.1f)" $name $gap $cell $target]
 }
 
-# Sizes the last buffer of each partition again, on better parasitics. The constraints are read again for the
-# mean arrival, which the stage's saved copy leaves out.
+# Takes out the delay buffer that drives a partition's clock pin
+proc remove_delay_buffer { inst buffer } {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  [$inst findITerm clk] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  [$inst findITerm clk] connect $input
+}
+
+# Sizes the last buffer of each partition again, on better parasitics. A partition without one that lies more
+# than a few picoseconds before the target gets one, which stays only if some size of it comes nearer the
+# target. The constraints are read again for the mean arrival, which the stage's saved copy leaves out.
 proc resize_partition_clocks { target parasitics } {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
   set insertion [partition_insertion]
   estimate_parasitics $parasitics
   set top_mean [mean_clock_arrival clk slow]
   foreach inst [partition_instances] {
-    puts [format "clock: %s registers %.1f ps before the top's mean before sizing" [$inst getName] \
-      [partition_gap [$inst getName] $insertion $top_mean]]
+    set name [$inst getName]
+    set gap [partition_gap $name $insertion $top_mean]
+    puts [format "clock: %s registers %.1f ps before the top's mean before sizing" $name $gap]
+    if { [partition_delay_buffer $inst] eq "" && $gap > $target + 4.0 } {
+      set pin [[$inst findITerm clk] getBBox]
+      set x [expr { ([$pin xMin] + [$pin xMax]) / 2.0 / $micron }]
+      set y [expr { ([$pin yMin] + [$pin yMax]) / 2.0 / $micron }]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/clk] -location [list $x $y] \
+        -buffer_name clkdelay_${name}_route -net_name clkdelay_${name}_route
+      [[$inst findITerm clk] getNet] setSigType CLOCK
+      lassign [size_delay_buffer [partition_delay_buffer $inst] $name $insertion $top_mean $target $parasitics] cell sized
+      if { abs($sized - $target) < abs($gap - $target) } {
+        puts [format "clock: %s registers %.1f ps before the top's mean with a new %s (target %.1f)" $name $sized $cell $target]
+      } else {
+        remove_delay_buffer $inst [partition_delay_buffer $inst]
+        estimate_parasitics $parasitics
+        puts [format "clock: %s keeps no delay buffer, since the least one comes %.1f ps from the target" $name \
+          [expr { abs($sized - $target) }]]
+      }
+      continue
+    }
     size_partition_buffer $inst $insertion $top_mean $target $parasitics
   }
 }
