@@ -606,8 +606,8 @@ Scan
 
 In shift mode (``scan_enable`` high, ``clk`` at 100 MHz) the block's
 registers form 20 chains from ``scan_in[i]`` to ``scan_out[i]``, each of
-about 600 flops. Chains 4p to 4p + 3 run through the spine, partition p and
-the spine again, and chains 16 to 19 through the spine alone.
+about 600 flops. Chains 4pp to 4pp + 3 run through partition pp and then
+the spine, and chains 16 to 19 through the spine alone.
 Every register is on a chain, the pass-through included. The scan flops have
 only an inverted output, so a chain may invert the data that it shifts. With
 ``scan_enable`` low the chains have no effect.

@@ -283,8 +283,9 @@ partition by its view's longest insertion delay, which left the partitions'
 registers 24 to 83 ps ahead of the top's own, so each partition pin is then
 delayed by buffers until the pin's arrival plus the partition's mean
 insertion delay, written with its views, meets the mean arrival at the top's
-registers at the slow corner. The last buffer is sized among the delay cells
-to close the gap, once after the tree and again on global routes. The views'
+registers at the slow corner. The last buffer is sized among BUFx2 to BUFx12f
+in LVT and SLVT to close the gap, once after the tree and again on global
+routes, where a partition without one gets one if that brings it nearer. The views'
 mean insertion delay is taken without a port driver, since the top drives the
 pin from its own tree. The partition's own sign-off counts a BUFx4 driver at
 ``clk``, so its mean reads about 16 ps more at SS. SRAM clock pins hang on the
@@ -299,20 +300,28 @@ pass-through register is clocked every cycle.
 Full scan uses muxed-D scan flops with only an inverted output and no
 asynchronous reset. They are swapped in after the floorplan and stitched by
 location after global placement. Each partition has four chains of 392 or 393
-flops. The top has 20 port pairs. Chains 0 to 15 are cut off the ports that
-the RTL wires straight to a partition, and each takes 208 of the top's own
-flops near its ends, before and after the partition's chain. Chains 16 to 19
-share the rest of the top's flops, so every chain holds about 600 flops and a
-shift takes about 600 cycles. After the tree each chain is stitched again leaf
+flops. The top has 20 port pairs. Chains 0 to 15 are cut off the scan outputs
+that the RTL wires straight to a partition, and each takes 208 of the top's
+own flops after the partition's chain, on the way to its scan output. The
+partition's scan input stays on its port, as the synthesized netlist has it,
+since equivalence compares the partitions' pins. Chains 16 to 19 share the
+rest of the top's flops, so every chain holds about 600 flops and a shift
+takes about 600 cycles. The 208 follow from the frozen 63 boundaries; another
+boundary count needs another share. After the tree each chain is stitched again leaf
 by leaf, so that few links cross between clock branches. Shift runs at 100
 MHz.
 
 Hold repair. Hold repair alone may use the kit's hold buffers (HB1xp67 to
 HB4xp67). The flow bars every ``*xp*`` cell, and setup repair keeps to that
 list. Setup repair still mends the hold misses that it meets, with plain
-buffers. The repair margin is 6 ps after the tree and on global routes, and
-5 ps on the routed wires. Near the margin, sign-off's extraction moved hold
-slack by at most 2.4 ps, and the flat-versus-block difference takes the rest.
+buffers, and so does the repair on routed wires, which found nothing to
+mend in runs p10 and t16. The repair margin is 6 ps after the tree and on
+global routes, and 5 ps on the routed wires. Endpoints near the margin on
+global routes lost at most 2.4 ps by sign-off's extraction, and memory inputs
+up to 5.4 ps at any slack (runs p9 and t15). The budgeted slow view of the
+partition raises its outputs' delays for early paths too, so the top's repair
+sees no hold need at a partition output at the slow corner. Hold binds at
+the fast corner there, which uses the real view.
 
 Power
 -----
