@@ -175,6 +175,17 @@ foreach owner [dict keys $sums] {
 }
 if { [llength [dict keys $means]] != 5 } { fail "clock arrivals found for [dict keys $means] only" }
 
+# Each partition's registers must sit within a few picoseconds of the top's own, since the port budgets count
+# from one mean arrival for both.
+set balance 5.0
+foreach instance $partitions {
+  set offset [expr { [dict get $means $instance] - [dict get $means top] }]
+  puts [format "clock %s %s: %+.1f ps from the top's mean" $instance $label $offset]
+  if { abs($offset) > $balance } {
+    lappend faults [format "%s registers %+.1f ps from the top's mean, over %.0f" $instance $offset $balance]
+  }
+}
+
 # PORT BUDGETS OF THE PARTITION
 # The functional budgets of the partition's sign-off configuration, {pattern direction ps} in its order, of
 # which the first that matches a port binds.
