@@ -269,3 +269,4 @@ include ci.mk
 include scripts/handoff.mk
 include scripts/hold.mk
 include scripts/pictures.mk
+include scripts/mutants.mk
