@@ -54,7 +54,9 @@ proc prune { net sources } {
 # A chain starts on the net behind its scan input's buffers and ends at the pin that drives its scan
 # output, through the buffers that serve that port alone. A buffer that also drives logic stays where it is.
 # A chain through a partition is stitched as two segments, one from its scan input to the partition's scan
-# input and one from the partition's scan output to its own.
+# input and one from the partition's scan output to its own. The first ends at the partition's pin itself,
+# since the port's input buffers serve that pin alone: walked back through them, the segment would end at the
+# input buffer and then be closed onto its own output.
 proc chain_end { pin } {
   set end $pin
   set net [$pin getNet]
@@ -119,7 +121,7 @@ foreach crossing $crossings {
   set out [$partition findITerm "scan_out\[$partition_chain\]"]
   if { $out eq "NULL" || [$out getNet] eq "NULL" } { error "[$partition getName] scan_out\[$partition_chain\] drives nothing" }
   lappend sources [through_buffers [$scan_in getNet]] [through_buffers [$out getNet]]
-  lappend ends [chain_end $into] [chain_end $scan_out]
+  lappend ends $into [chain_end $scan_out]
   lappend entries [center_of [[lindex [$scan_in getBPins] 0] getBBox]] [center_of [$out getBBox]]
   lappend exits [center_of [$into getBBox]] [center_of [[lindex [$scan_out getBPins] 0] getBBox]]
   lappend segment_ports $port $port
