@@ -4,4 +4,6 @@
 # picoseconds by which hold reads worse in flat timing than in one level alone.
 source $::env(FLOW_SCRIPTS)/dont_use.tcl
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 2 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# ROUTED_REPAIR_ARGS gives a level's own options, such as rounds for any gain where setup misses narrowly.
+set level_args [expr { [info exists ::env(ROUTED_REPAIR_ARGS)] ? $::env(ROUTED_REPAIR_ARGS) : {} }]
+repair_routed_timing -setup_margin 2 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)] {*}$level_args
