@@ -21,15 +21,15 @@ trie_partition,bench_latency_cycles,25
 trie_partition,bench_passthrough_cycles,2
 trie_partition,bench_workload_from_ns,4523
 trie_partition,bench_workload_to_ns,5873.7
-trie_partition,cell_area_um2,1353.53
+trie_partition,cell_area_um2,1211.06
 trie_partition,core_area_um2,6497.47
 trie_partition,die_area_um2,8307.28
 trie_partition,excepted_endpoints,0
 trie_partition,exceptions,2
-trie_partition,hold_slack_ns,0.00944
+trie_partition,hold_slack_ns,0.008008
 trie_partition,period_ns,0.888889
-trie_partition,power_mw,28.2541
-trie_partition,setup_slack_ns,0.017296
+trie_partition,power_mw,27.645
+trie_partition,setup_slack_ns,0.012337
 trie_partition,synth_cells,5229
 trie_partition,timed_endpoints,7690
-trie_partition,wire_length_um,94332.3
+trie_partition,wire_length_um,91869.7
