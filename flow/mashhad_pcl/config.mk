@@ -64,9 +64,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 
 # ROUTING
-# Run t18 missed setup by 0.8 ps on rst_n into u_dst_high after the routed repair, which undid its only round
-# for too little gain. Here it routes a round for any gain.
-export ROUTED_REPAIR_ARGS = -all_gains
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
