@@ -13,10 +13,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # PARTITION CLOCK PINS
 # On global routes the partitions' last delay buffers are sized again. Detailed routing made the partitions 5
-# to 14 ps later against the top's own than this estimate in run t19, and the partitions read 3 to 4 ps later
-# at FF than at SS in run t20, so they are sized to come 12 ps early here.
+# to 14 ps later against the top's own than this estimate in run t19, so they are sized to come 10 ps early.
 if { [llength [partition_instances]] } {
-  resize_partition_clocks 12.0 -global_routing
+  resize_partition_clocks 10.0 -global_routing
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clocks.rpt

@@ -4,12 +4,12 @@
 # until its registers' mean arrival, the pin's arrival plus the partition's mean insertion delay, comes near
 # the top's own mean at the slow corner, and the last buffer is then sized among the delay cells to close the
 # gap to a few picoseconds.
-# The delay cells are LVT like the trees of both levels, since an SLVT buffer balanced at SS left its
-# partition 8 ps late at FF in run t20.
 set ::partition_delay_cells {}
 foreach size { 2 3 4 4f 5 6f 8 10 12f } {
-  set cell [get_lib_cells -quiet */BUFx${size}_ASAP7_75t_L]
-  if { [llength $cell] } { lappend ::partition_delay_cells [get_name [lindex $cell 0]] }
+  foreach flavour { L SL } {
+    set cell [get_lib_cells -quiet */BUFx${size}_ASAP7_75t_$flavour]
+    if { [llength $cell] } { lappend ::partition_delay_cells [get_name [lindex $cell 0]] }
+  }
 }
 
 proc partition_instances {} {
