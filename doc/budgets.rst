@@ -144,6 +144,33 @@ at FF in both levels' sign-off and in flat timing.
 With these budgets the partition's own sign-off passes (run p9, setup +17.3
 ps on ``cfg_valid`` into the clock gates) and all four instances meet them in
 place. Flat timing checks every port of every instance against them in each
-run. The class word has the least room on the top's side (4 ps), since the
-budgeted view holds only the inputs. The outputs are held by the flat check
-alone.
+run. In run t15 the class word had the least room on the top's side (4 ps),
+since the budgeted view then held only the inputs. The view now raises each
+output's delay from the clock pin too, to the period less the uncertainty and
+the budget, plus the insertion delay, so the top's layout holds every output
+to its budget as well.
+
+Flat figures behind revision 1
+------------------------------
+
+Revision 1 was set from the slow functional flat timing of runs t12 (on p7)
+and t14 (on p8). The tables give every port group of every instance as that
+run's log printed it. At t12 no budget was checked yet, and at t14 the
+configuration inputs still shared one budget of 600 ps.
+
+Run t12:
+
+.. include:: budgets/flat_t12.rst
+
+Run t14:
+
+.. include:: budgets/flat_t14.rst
+
+Final layouts
+-------------
+
+Runs p12 and t22, slow functional flat timing, every port group of every
+instance against revision 1:
+
+.. include:: budgets/flat_t22.rst
+

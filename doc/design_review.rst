@@ -5,8 +5,11 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added cases
 R11 to R14. The first sign-off of both levels changed the power grid, the
 clock plan and the partition budgets, and a review of those changes against
-the requirements and the plan added R15 to R20. Each row gives the failing case, its severity, the fix now in the
-plan and the interface specification, and the test or run that covers it.
+the requirements and the plan added R15 to R20. Balancing the scan chains,
+hold repair with the kit's hold buffers and the sizing of the partitions'
+clock delay were reviewed the same way and added R21 to R28. Each row gives
+the failing case, its severity, the fix now in the plan and the interface
+specification, and the test or run that covers it.
 Bench runs are named by their plusargs.
 
 .. list-table::
@@ -195,3 +198,84 @@ Bench runs are named by their plusargs.
      - No fault: the rows stand at 8.64 and 107.712 um, so the channel is
        11.862 um. The 8.1-um bands include the core margin.
      - The floorplan check
+   * - R21
+     - With the top's flops split around each partition's chain, a top flop
+       drove each partition's ``scan_in`` pin, while the synthesized netlist
+       and the RTL wire it to the port. Equivalence compares the partitions'
+       pins with ``scan_enable`` at 0, so sign-off's ``equiv`` and ``rtl``
+       checks of run t16 failed on the 16 pins.
+     - Serious
+     - All 208 top flops of a chain through a partition follow the
+       partition's chain, so its scan input stays on its port. The re-stitch
+       after the tree ends that segment at the partition's pin (run t17
+       closed it onto the port's input buffer and made 16 loops).
+     - Sign-off's ``equiv``, ``rtl`` and ``structure`` checks of the top
+       (run t19), the scan-shift check
+   * - R22
+     - The partitions' clock delay did not act in run t16. After the tree the
+       partitions lay 9 to 12 ps before the top's mean, below the point where
+       a buffer is added, and on global routes 12 to 14 ps before it with no
+       buffer to size. Flat timing printed each instance's mean with no bound,
+       so the 15.7-ps lag of ``u_dst_high`` in t15 had passed.
+     - Moderate
+     - On global routes a partition without a delay buffer that lies more
+       than 4 ps before the target gets one, sized and kept only if it comes
+       nearer. Flat timing fails when an instance's mean lies more than 5 ps
+       from the top's, at SS and FF.
+     - Flat timing, every run (run t19)
+   * - R23
+     - The budgeted slow view raises each output's delay tables, which give
+       the early delay too, so the top's repair sees no hold need at a
+       partition output at the slow corner.
+     - Minor
+     - None in the flow. Hold binds at the fast corner, where the top reads
+       the real view, and sign-off and flat timing check hold at both corners
+       with the real views. The plan says so.
+     - Sign-off hold at both corners, flat timing boundary hold lines
+   * - R24
+     - The routed repair keeps 5 ps of hold margin, while sign-off's
+       extraction moved memory inputs by up to 5.4 ps in runs p9 and t15. It
+       also pads with plain buffers, not the hold buffers.
+     - Minor
+     - None needed while sign-off hold keeps its margin (the routed repair
+       found no hold end to mend in the runs since). The plan gives the
+       drift by endpoint class and says that the routed repair uses plain
+       buffers.
+     - Sign-off hold at FF of both levels
+   * - R25
+     - ``SCAN_CROSSING_FLOPS`` is fixed at 208, which suits only the frozen
+       63 boundaries. At 31 boundaries chains 0 to 15 would lie some 16% over
+       the mean, and at 15 there are too few top flops.
+     - Minor
+     - The plan says that the 208 follow from the frozen boundary count. The
+       scan-shift and floorplan checks fail on any chain more than 5% over
+       the mean.
+     - Scan-shift and floorplan checks
+   * - R26
+     - The hold buffers are ``*xp*`` cells, which the kit's flow bars, so a
+       rule broken only next to them would show first at sign-off.
+     - Minor
+     - None needed while the router and sign-off's DRC stay clean. A
+       violation class seen only at these cells would take that size out of
+       the hold list.
+     - The router's count and sign-off's ``drc`` at both levels
+   * - R27
+     - The views' mean insertion delay leaves out the port driver, while the
+       partition's own sign-off counts a BUFx4 at ``clk`` (some 16 ps at SS),
+       so a budget could be counted from two means.
+     - None
+     - No fault. Both levels count port budgets from the register nearest
+       the mean, so the driver's delay drops out, and the top's balancing
+       and budgeted view use the same driverless latency.
+     - Partition sign-off (158.7 ps mean at SS against the view's 142.9 ps)
+   * - R28
+     - The documents did not match the scripts: the plan put the top's flops
+       around each partition's chain and sized the clock delay "among the
+       delay cells", and the interface specification named the partition
+       ``p`` where its table uses ``pp``.
+     - Minor
+     - The plan names BUFx2 to BUFx12f in LVT and SLVT and puts the flops
+       after each partition's chain. The interface specification says that
+       the chains run through partition ``pp`` and then the spine. The
+       hand-off's scan file gives every chain's order and length.
+     - The hand-off check of the scan file

@@ -9,6 +9,65 @@ paths, each run prints the mean clock arrival at the registers of every
 instance and of the top, and the slow functional run checks every port of
 every instance against the partition budgets of its sign-off configuration.
 
+Runs p12 and t22
+----------------
+
+Setup and hold pass in all four runs, every register is timed in both modes,
+and every port of every instance keeps its budget. The functional and shift
+runs at FF fail the bound on clock balance, since ``u_dst_low`` sits 8.0 ps
+after the top's mean there (signoff/pending, row ``flat_timing``).
+
+::
+
+   worst setup slow func: 26.1 ps, u_dst_low/u_node_b.syndrome[0] to u_dst_low/u_bank_a.u_macro/addr_in[7]
+   worst hold fast func: 8.0 ps, u_dst_low/class_valid to u_dst_low/lookup_stage[12]/SI
+   worst hold slow shift: 22.4 ps, u_dst_high/class_valid to u_dst_high/lookup_stage[12]/SI
+   worst hold fast shift: 9.4 ps, u_l4.u_source_port.gen_stage[4]...boundary[2] to ...gen_entry[2]...boundary[11]/SI
+   clock slow shift: 0 registers without a clock arrival
+   clock u_src_high slow func: +3.4 ps from the top's mean
+   clock u_dst_low fast func: +8.0 ps from the top's mean
+   FLAT TIMING FAIL fast func: u_dst_low registers +8.0 ps from the top's mean, over 5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - SS (ps)
+     - FF (ps)
+   * - ``u_src_high``
+     - +3.4
+     - +3.4
+   * - ``u_src_low``
+     - -0.8
+     - +3.1
+   * - ``u_dst_high``
+     - -0.3
+     - +4.4
+   * - ``u_dst_low``
+     - +0.1
+     - +8.0
+
+The least margin of each port group against revision 1, over the four
+instances: ``rst_n`` and ``scan_enable`` +16 ps, ``class_*`` +35 ps (+4 ps in
+t15, before the top's layout held the outputs to their budgets), ``scan_in``
++53, the configuration inputs +65, ``rx_in`` and ``rx_out`` +70, ``key_*``
++88, ``cfg_valid`` +170 and ``scan_out`` +553 ps. The table of every port
+group of every instance is in Partition budgets, Final layouts.
+
+In scan shift the kit's clock gates now pass the clock: flat timing reads
+their Liberty without the condition that drops the rising arc under a test
+enable held at 1 (Scan balance, hold buffers and partition clocks). Before,
+10,261 registers had no arrival in shift and were left out. With the kit's
+libraries as they are the check fails:
+
+::
+
+   FLAT TIMING FAIL fast shift: 10261 registers without a clock arrival
+
+The bound on clock balance was seen to fail on run t20 (the same layout as
+t22) and on run t21, where ``u_dst_low`` kept no delay buffer and sat 10.8 ps
+before the top's mean at SS.
+
 Runs p9 and t15
 ---------------
 

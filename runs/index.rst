@@ -7,7 +7,10 @@ area is standard-cell area in um2 without macros. Hold is the worst hold
 slack at the fast corner. Overflow is the global router's count, DRC the
 router's violations after detailed routing. A dash marks a figure that the
 stage does not give. The records beside this table give the cause and fix of
-each step.
+each step. Commit names the commit that recorded the run; up to p9 and t15
+the runs were made from the working tree just before it, so their inputs may
+differ slightly from that commit's. From p10 and t16 on, every run was made
+from the committed tree of the commit named.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +25,7 @@ each step.
      - DRC
      - Area
      - Record
+     - Commit
    * - p1
      - trie_partition
      - placement
@@ -32,6 +36,7 @@ each step.
      - -
      - 1,055
      - place_partition
+     - 9b3ae40
    * - p2
      - trie_partition
      - placement
@@ -42,6 +47,7 @@ each step.
      - -
      - 1,051
      - place_partition
+     - 9b3ae40
    * - p3
      - trie_partition
      - placement
@@ -52,6 +58,7 @@ each step.
      - -
      - 1,053
      - place_partition
+     - 9b3ae40
    * - t0
      - mashhad_pcl
      - placement
@@ -62,6 +69,7 @@ each step.
      - -
      - not kept
      - place_top
+     - 9b3ae40
    * - t1
      - mashhad_pcl
      - placement
@@ -72,6 +80,7 @@ each step.
      - -
      - 2,196
      - place_top
+     - 9b3ae40
    * - t2
      - mashhad_pcl
      - placement
@@ -82,6 +91,7 @@ each step.
      - -
      - 2,226
      - place_top
+     - 9b3ae40
    * - t3
      - mashhad_pcl
      - placement
@@ -92,6 +102,7 @@ each step.
      - -
      - 2,232
      - place_top
+     - 9b3ae40
    * - t4
      - mashhad_pcl
      - placement
@@ -102,6 +113,7 @@ each step.
      - -
      - 2,201
      - place_top
+     - 9b3ae40
    * - t5
      - mashhad_pcl
      - placement
@@ -112,6 +124,7 @@ each step.
      - -
      - 2,206
      - place_top
+     - 9b3ae40
    * - t6
      - mashhad_pcl
      - placement
@@ -122,6 +135,7 @@ each step.
      - -
      - 2,208
      - place_top
+     - 9b3ae40
    * - t7
      - mashhad_pcl
      - placement
@@ -132,6 +146,7 @@ each step.
      - -
      - 2,217
      - place_top
+     - 9b3ae40
    * - p4
      - trie_partition
      - GDS
@@ -142,6 +157,7 @@ each step.
      - 0
      - 1,386
      - route_partition
+     - 7e85926
    * - p5
      - trie_partition
      - sign-off
@@ -152,6 +168,7 @@ each step.
      - 0
      - not kept
      - route_partition
+     - 7e85926
    * - p6
      - trie_partition
      - sign-off
@@ -162,6 +179,7 @@ each step.
      - 0
      - 1,363
      - route_partition
+     - 7e85926
    * - t8
      - mashhad_pcl
      - detailed route
@@ -172,6 +190,7 @@ each step.
      - 9 to 214
      - not kept
      - route_top
+     - 7e85926
    * - t9
      - mashhad_pcl
      - sign-off
@@ -182,6 +201,7 @@ each step.
      - 0
      - 3,637
      - route_top
+     - 7e85926
    * - t10
      - mashhad_pcl
      - sign-off
@@ -192,6 +212,7 @@ each step.
      - 0
      - not kept
      - route_top
+     - 7e85926
    * - t11
      - mashhad_pcl
      - sign-off
@@ -202,6 +223,7 @@ each step.
      - 0
      - 3,751
      - route_top
+     - 7e85926
    * - p7
      - trie_partition
      - sign-off
@@ -212,6 +234,7 @@ each step.
      - 0
      - 1,327
      - closure
+     - 2be91cb
    * - p8
      - trie_partition
      - sign-off
@@ -222,6 +245,7 @@ each step.
      - 0
      - 1,331
      - closure
+     - 2be91cb
    * - t12
      - mashhad_pcl
      - sign-off
@@ -232,6 +256,7 @@ each step.
      - 0
      - 3,594
      - closure
+     - 2be91cb
    * - t13
      - mashhad_pcl
      - drop only
@@ -242,6 +267,7 @@ each step.
      - 0
      - not kept
      - closure
+     - 2be91cb
    * - t14
      - mashhad_pcl
      - sign-off
@@ -252,6 +278,7 @@ each step.
      - 0
      - 3,618
      - closure
+     - 2be91cb
    * - p9
      - trie_partition
      - sign-off
@@ -262,6 +289,7 @@ each step.
      - 0
      - 1,354
      - closure
+     - 2be91cb
    * - t15
      - mashhad_pcl
      - sign-off
@@ -272,9 +300,112 @@ each step.
      - 0
      - 3,591
      - closure
+     - 2be91cb
+   * - p10
+     - trie_partition
+     - sign-off
+     - +12.3
+     - 0
+     - +8.0
+     - not kept
+     - 0
+     - 1,211
+     - hold_repair
+     - bb9afc2
+   * - t16
+     - mashhad_pcl
+     - sign-off, stopped
+     - -
+     - -
+     - -
+     - not kept
+     - 0
+     - not kept
+     - balance
+     - 70075c8
+   * - p11
+     - trie_partition
+     - sign-off
+     - +12.3
+     - 0
+     - +8.0
+     - not kept
+     - 0
+     - 1,211
+     - balance
+     - 4fe3ae1
+   * - t17
+     - mashhad_pcl
+     - sign-off, stopped
+     - -
+     - -
+     - -
+     - not kept
+     - 0
+     - not kept
+     - balance
+     - 4fe3ae1
+   * - t18
+     - mashhad_pcl
+     - GDS
+     - -0.8 (budget view)
+     - -0.8
+     - +9.3
+     - not kept
+     - 0
+     - not kept
+     - balance
+     - 0277bbd
+   * - p12
+     - trie_partition
+     - sign-off
+     - +12.3
+     - 0
+     - +8.0
+     - not kept
+     - 0
+     - 1,211
+     - balance
+     - b1ac72f
+   * - t19
+     - mashhad_pcl
+     - GDS, flat
+     - -1.9 (budget view)
+     - -1.9
+     - +9.3
+     - not kept
+     - 0
+     - not kept
+     - balance
+     - b1ac72f
+   * - t20
+     - mashhad_pcl
+     - GDS, flat
+     - -1.9 (budget view)
+     - -1.9
+     - +9.3
+     - not kept
+     - 0
+     - 3,483
+     - balance
+     - 7870419
+   * - t21
+     - mashhad_pcl
+     - GDS, flat
+     - -8.7 (budget view)
+     - -10.0
+     - +9.3
+     - not kept
+     - 0
+     - not kept
+     - balance
+     - b92ba96
 
 Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
 clocks, before the clock tree. From p4 and t8 on, ``PORT_BOUNDARIES`` is 63,
 and the figures of the sign-off runs are sign-off's own (extracted
 parasitics, slow corner for setup, fast for hold). Sign-off slack at the top
-times the partitions by their views, not flat.
+times the partitions by their views, not flat. Runs t18 to t21 give the
+flow's last repair on its own extraction, against the budgeted view of the
+partition, whose setup is stricter than the real view's. Runs p11 and p12
+rebuilt the same partition layout as p10 (the DEF's checksum is equal).
