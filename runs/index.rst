@@ -366,7 +366,7 @@ from the committed tree of the commit named.
      - 0
      - 1,211
      - balance
-     - b1ac72f
+     - 7ab60f4
    * - t19
      - mashhad_pcl
      - GDS, flat
@@ -400,6 +400,17 @@ from the committed tree of the commit named.
      - not kept
      - balance
      - b92ba96
+   * - t22
+     - mashhad_pcl
+     - sign-off
+     - +47.1
+     - 0
+     - +8.9
+     - not kept
+     - 0
+     - 3,483
+     - balance
+     - 7ab60f4
 
 Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
 clocks, before the clock tree. From p4 and t8 on, ``PORT_BOUNDARIES`` is 63,
@@ -408,4 +419,6 @@ parasitics, slow corner for setup, fast for hold). Sign-off slack at the top
 times the partitions by their views, not flat. Runs t18 to t21 give the
 flow's last repair on its own extraction, against the budgeted view of the
 partition, whose setup is stricter than the real view's. Runs p11 and p12
-rebuilt the same partition layout as p10 (the DEF's checksum is equal).
+rebuilt the same partition layout as p10 (the DEF's checksum is equal). The
+partition was rebuilt to the same DEF with every later top run, and p12 is its
+sign-off at 7ab60f4, beside t22.

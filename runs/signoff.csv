@@ -4,18 +4,18 @@ mashhad_pcl,bench_latency_cycles,25
 mashhad_pcl,bench_passthrough_cycles,2
 mashhad_pcl,bench_workload_from_ns,4523
 mashhad_pcl,bench_workload_to_ns,5873.7
-mashhad_pcl,cell_area_um2,3590.95
+mashhad_pcl,cell_area_um2,3483.13
 mashhad_pcl,core_area_um2,66922.2
 mashhad_pcl,die_area_um2,67512.1
 mashhad_pcl,excepted_endpoints,0
 mashhad_pcl,exceptions,2
-mashhad_pcl,hold_slack_ns,0.00939
+mashhad_pcl,hold_slack_ns,0.008925
 mashhad_pcl,period_ns,0.888889
-mashhad_pcl,power_mw,153.211
-mashhad_pcl,setup_slack_ns,0.028859
-mashhad_pcl,synth_cells,11493
+mashhad_pcl,power_mw,149.939
+mashhad_pcl,setup_slack_ns,0.047097
+mashhad_pcl,synth_cells,11684
 mashhad_pcl,timed_endpoints,28714
-mashhad_pcl,wire_length_um,217673
+mashhad_pcl,wire_length_um,213441
 trie_partition,bench_cycles_per_header,3
 trie_partition,bench_latency_cycles,25
 trie_partition,bench_passthrough_cycles,2

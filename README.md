@@ -10,64 +10,95 @@ a spine between them holds header intake, two port-range binary searches over
 cross-product tables. The parser's 576-bit receive bus passes through the
 partitions with two cycles of delay.
 
-**Status: signed off.** Both levels pass the sign-off command (SIGNOFF PASS,
-runs p9 and t15), and the RTL is frozen. The project's own checks pass on the
-final layouts.
+**Status: signed off at both levels, with one open item.** Both levels pass
+the sign-off command (SIGNOFF PASS, runs p12 and t22), and the RTL is frozen.
+The project's own checks pass on the final layouts except one bound of flat
+timing: at FF one partition's registers sit 8.0 ps after the top's mean clock
+arrival against 5 ps (signoff/pending). The integration notes,
+[doc/integration.rst](doc/integration.rst), tell a chip team how to place and
+connect the block, and `make handoff` builds its hand-off views.
 
-![Top level, routed](doc/images/mashhad_pcl.png)
+![Top level, routed, cells shaded by unit](doc/images/mashhad_pcl.png)
 
 ## Targets and results
 
-Figures come from the sign-off command's runs on the routed layouts (runs p9
-and t15 in [runs/](runs/index.rst), commit of this README), unless the row names
-another source. Sign-off timing is at the slow corner (SS, 0.63 V, 100 C) for
-setup and the fast corner for hold, with extracted parasitics and 5% OCV.
+Figures come from the sign-off command's runs on the routed layouts, run p12
+(partition) and run t22 (top), both laid out from commit 7ab60f4, unless a
+row names another source. Sign-off timing is at the slow corner (SS, 0.63 V,
+100 C) for setup and the fast corner for hold, with extracted parasitics and
+5% OCV. Figures marked (est.) rest on the memories' typical-only timing views
+or on the partition's abstract at the top.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| clock | 1.125 GHz (888.9 ps) | partition setup +17.3 ps, hold +9.4 ps; top setup +28.9 ps, hold +9.4 ps (partitions by their views) | met |
+| clock | 1.125 GHz (888.9 ps) | partition setup +12.3 ps, hold +8.0 ps; top setup +47.1 ps, hold +8.9 ps, partitions by their views (est.) | met |
 | throughput | 1 header / 3 cycles | 3.000 cycles per header (bench workload run) | met |
 | latency | 30 cycles | 25 with the credit rule kept, 27 for a header sent without credit (bench, all runs) | met |
 | pass-through | exactly 2 cycles | 2 in every cycle of every run (bench) | met |
-| partition size | 21,000 cells planned, 42,000 at most | 5,223 logic cells after synthesis | met, see the plan, Sizes and margins |
-| top's own size | 13,000 cells planned, 26,000 at most | 11,488 logic cells with 63 boundaries | met |
-| all levels | about 97,000 cells, 20 SRAMs | 32,380 cells, 20 SRAMs | see the plan, Sizes and margins |
-| partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um (floorplan check) | met, frozen |
-| die | | 331.592 x 203.60 um (67,512 um2) | frozen |
+| partition size | 21,000 cells estimated, 42,000 at most | 5,223 logic cells synthesized, 8,240 placed | estimate corrected, see below |
+| top's own size | 13,000 cells estimated, 26,000 at most | 11,679 logic cells synthesized, 19,967 placed | within the estimate |
+| all levels | about 97,000 cells, 20 SRAMs | 32,571 logic cells synthesized, 52,927 placed, 20 SRAMs | estimate corrected, see below |
+| partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um, the locked outline goal (floorplan check, sign-off goals) | met, frozen |
+| die | locked outline goal | 331.592 x 203.60 um (67,512 um2, sign-off goals) | met, frozen |
 | row channel | 12 um at most | 11.862 um (floorplan check) | met |
-| SLVT share | under 25% of cells | 8.1% partition, 15.1% top, 10.5% whole block (make vt-share) | met |
-| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.93% VDD and 1.69% VSS top | met |
+| SLVT share | under 25% of cells | 9.6% partition, 14.7% top, 11.5% whole block (make vt-share) | met |
+| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.90% VDD and 1.82% VSS top | met |
 | DRC, LVS | clean | clean at both levels | met |
-| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 and 393 flops a partition chain, 1,431 a top chain (make scan-shift) | met |
+| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 599 to 601 a top chain, 12,008 flops in all (make scan-shift) | met |
 | four-state after reset | no unknown control output | none (make four-state, RTL and both synthesized netlists) | met |
 | bench coverage | 90% of lines and branches | 100% and 100% | met |
-| mutants | 85% all, 70% control | top 100% and 95%, partition 100% and 100% | met |
-| power (typical, workload) | | partition 28.3 mW, whole block 153.2 mW | |
-| flat timing | met at SS and FF | functional: setup +27.4 ps at SS, hold +9.4 ps at FF; scan shift: hold +28.5 ps at SS, +9.9 ps at FF; every port of the four instances within its budget (make flat-timing; run record Flat timing) | met |
-| partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances (Partition budgets, Revision 1) | met |
+| mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
+| hold cells | | partition 1,846, top 1,536 (make hold-breakdown; 3,217 and 2,158 in runs p9 and t15) | |
+| power (typical, workload) | | partition 27.6 mW, whole block 149.9 mW (est.) | |
+| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +26.1 ps at SS, hold +8.0 ps at FF; scan shift: hold +22.4 ps at SS, +9.4 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -0.8 to +3.4 ps from the top's at SS, +3.1 to +8.0 ps at FF against a bound of 5 ps (make flat-timing; run record Flat timing) | met but for the clock bound at FF (pending) |
+| partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances; least margin +16 ps on rst_n, +35 ps on the class word (Partition budgets, Final layouts) | met |
+
+Sizes. The estimate of 21,000 cells a partition assumed one evaluation unit
+for each of the five trie levels. The slot schedule shares one unit between
+the levels of each bank, so the first synthesis came to 5,300 cells, and the
+outline was set from the synthesized size at the same 53% utilization (plan,
+Sizes and margins). This is a correction of the estimate, not a target met.
+Cells are counted as placed, buffers, clock tree and hold cells included,
+without fill, tap and decap cells.
+
+## Open
+
+- Flat timing at FF: `u_dst_low`'s registers sit 8.0 ps after the top's mean
+  clock arrival against a bound of 5 ps, while setup and hold pass flat at
+  both corners. Its clock comes over a long trunk of the top's tree, which
+  reads later at FF than at SS, and no delay cell at its pin meets both
+  corners (run record Scan balance, hold buffers and partition clocks).
+  The row stands in signoff/pending, and `make flat-timing` fails on it.
+
 
 ## Closure
 
-The first full pass ended with the partition 29.9 ps short on setup, the
-top's static drop at 5.73%, and flat timing short on scan-shift hold. The
-run record [Budgets, partition clocks and the top's power grid](runs/closure.rst)
-gives the steps that closed them:
+The run records in [runs/](runs/index.rst) give each step. The first full
+pass closed setup, the top's drop and flat scan-shift hold
+([Budgets, partition clocks and the top's power grid](runs/closure.rst)).
+The second ([Scan balance, hold buffers and partition clocks](runs/balance.rst),
+[Hold repair by endpoint class](runs/hold_repair.rst)):
 
-- The top's tree now delays each partition's clock pin until the partition's
-  registers meet the top's own mean arrival; they had run 24 to 83 ps early.
-- Budget revision 1 comes from flat timing of both routed levels, and the
-  top's layout flow reads a budgeted view of the partition so that it keeps
-  every input within budget.
-- M7 straps over the partitions, M9 straps every 6 um and M8 straps clear of
-  the edge bands and the row channel feed the partitions and the port
-  buffers.
+- Flat timing now times every register in scan shift too. The kit's clock
+  gates lost their rising edge in the timer with the test enable held at 1,
+  so flat timing reads their Liberty without that condition.
+- The top's own flops are spread over all 20 chains, about 600 flops each,
+  after each partition's chain, so that the partitions' scan inputs stay on
+  their ports.
+- Hold repair alone may use the kit's hold buffers, at a 6-ps margin set
+  from how far sign-off's extraction moved hold slack. Hold cells fell by
+  43% in the partition (3,217 to 1,846) and 29% at the top (2,158 to 1,536).
+- The top's layout reads the partitions' outputs at their budgets as well as
+  the inputs.
+- Each partition's clock delay is sized on global routes as well as after
+  the tree.
 
-The plan's changes were reviewed again; the design review lists them as R15
-to R20.
+The plan's changes were reviewed again; the design review lists them as R21
+to R28.
 
 RTL freeze: the RTL is frozen at commit 1c2dcfc, and the outlines above are
-fixed with it. An RTL change now needs a reason from a report, a review or a
-failing test.
+fixed with it and locked as sign-off goals. An RTL change now needs a reason
+from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -89,15 +120,23 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make layout` | both levels from RTL to GDS, the partition's abstract included |
-| `make signoff` | `make layout`, then sign-off of both levels and the project's own checks |
+| `make signoff` | `make layout` and the floorplan check, then sign-off of the partition, then of the top, then the project's own checks |
+| `make signoff-trie_partition`, `make signoff-mashhad_pcl` | sign-off of one level; the top's runs after the partition's |
 | `make checks` | four-state simulation, scan shift through every chain, flat timing, SLVT share |
+| `make floorplan-check` | outlines, channels, pins, power straps and scan chains of both placed levels |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels from the signed-off layouts, and their read-back check |
+| `make hold-breakdown`, `make hold-margins` | hold cells by endpoint class; hold slack by stage against sign-off's extraction |
+| `make mutant-proof` | equivalence proof of the top's surviving control mutant |
 | `make bench` | every bench run in the project's simulator |
 | `make padding` | the port-search runs with 40 boundaries, so that padding entries are searched |
 | `make report-trie_partition`, `make report-mashhad_pcl` | timing, size and congestion after placement |
 | `make pictures` | the layout pictures of both levels in doc/images |
 
 The sign-off command `signoff` is a tool that the project needs; only its
-verdict SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
+verdict SIGNOFF PASS counts as signed off. The two levels' sign-off runs are
+never started side by side: the top's run reads the partition's sign-off
+folder, and a top run that started while the partition's rewrote it read no
+power for the partitions. The make targets hold a lock for that. Synthesis, layout, simulation and
 equivalence programs, with their versions and the step each runs, are listed
 in [tools/README.rst](tools/README.rst). The flow runs on
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform. `jq` reads the
@@ -110,12 +149,13 @@ design descriptions.
 | `doc/plan.rst` | specification: architecture, pipeline, floorplan, clocking, power, derivations |
 | `doc/interface.rst` | ports, header and result formats, credits, reset, words and codes, ordering rules |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
-| `doc/budgets.rst` | partition port budgets and their derivation |
+| `doc/budgets.rst` | partition port budgets, both revisions and the flat figures behind them |
+| `doc/integration.rst` | placing and connecting the block in a chip: pins, clock, reset, power, scan, budgets |
 | `rtl/`, `models/` | RTL, one module per file; models of the SRAM macros |
 | `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `Makefile` | layout flow settings and scripts for both levels |
-| `scripts/` | floorplan check, four-state, scan shift, flat timing, SLVT share, bump feed points |
+| `scripts/` | floorplan check, four-state, scan shift, flat timing, SLVT share, bump feed points, hand-off views and their check, hold counts, mutant proof |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `designs/` | design descriptions read by sign-off and by the flow |
 | `runs/` | table of runs and a record of each run that decided something |
