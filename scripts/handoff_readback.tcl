@@ -52,7 +52,11 @@ step annotation {
     if { [llength $pin] == 0 } { set pin [get_ports -quiet $name] }
     if { [llength $pin] == 0 } { error "unknown driver $name in the annotation report" }
     set net [get_nets -quiet -of_objects $pin]
-    set others [expr { [llength $net] ? [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1 : 0 }]
+    # An output that drives nothing, such as an adder's unused carry, has no net.
+    set others 0
+    if { [llength $net] && $net ne "NULL" } {
+      set others [expr { [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1 }]
+    }
     if { $others } { puts "unannotated $name $others" } else { incr dangling }
   }
   puts "dangling_drivers $dangling"

@@ -1,0 +1,226 @@
+Hand-off views
+==============
+
+Each level is handed off as one set in build/handoff/LEVEL, built by ``make
+handoff`` from the level's final routed database and from sign-off's
+extraction of the same layout. The set is built only while the layout's DEF is
+the one that sign-off read (its hash in the sign-off report), so that the
+wires belong to the layout. ``make handoff-check`` reads each set back and
+judges it against itself and against sign-off's figures of its level.
+
+What a set holds
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Source
+   * - LEVEL.gds
+     - Layout, the top with its partitions merged
+     - The flow's final GDS
+   * - LEVEL.lef
+     - Abstract with signal pins, VDD and VSS, and obstructions on every
+       occupied layer
+     - Routed database, slow session
+   * - LEVEL.v
+     - Routed netlist with scan, without fill, tap and decap cells
+     - Routed database, slow session
+   * - LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib
+     - Timing model, one session a corner, clock propagated through the built
+       tree, no input driver
+     - Routed database, the flow's constraints and sign-off's wires
+   * - LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef
+     - Sign-off's extraction (the three are the same file)
+     - Sign-off's parasitics folder
+   * - LEVEL.MODE.CORNER.sdc
+     - The func and shift constraints written back by the timer, with the
+       mean-arrival reference resolved to a register clock pin
+     - Routed database and sign-off's wires, one session a mode and corner
+   * - LEVEL.scan.json
+     - Each chain by port, its length, polarity and order
+     - Trace of LEVEL.v
+   * - MANIFEST.txt
+     - sha256 of every file, the commit, the uncommitted paths and the hash
+       of the sign-off report
+     - ``make handoff``
+
+The constraints come one file a corner because the mean-arrival helper picks
+the register nearest the mean clock arrival of the corner that it runs at. The
+slow, typical and fast files of a mode differ only in that pin. The top's
+scan file counts a partition's chain through its instance with the length
+from the partition's own trace. Chains 0 to 15 run through a partition's
+chain of 392 or 393 flops and then 208 of the top's, and chains 16 to 19
+through 599 of the top's own registers.
+
+What the check reads
+--------------------
+
+The open timer reads, for every mode at SS, TT and FF, the netlist, the kit's
+Liberty of the corner, the memories' Liberty, at the top the partition's
+handed-off Liberty, then the SPEF and the mode's SDC of the corner, with
+sign-off's timing settings (propagated clocks, on-chip variation, recovery,
+removal and clock-gating checks). A session fails on any warning or error
+line, on a driver with loads and no wires, on a partly annotated net, and on a
+log that stops early. Its worst setup and hold slacks must lie within 2 ps of
+sign-off's report. The timer also reads the three Liberty files of the level
+alone, the layout program reads the abstract with the kit's technology LEF,
+and KLayout reads the GDS. The judge then compares:
+
+- the netlist's ports with each Liberty's pins and the abstract's signal pins,
+  names and directions;
+- the abstract's pins, VDD and VSS included, with the GDS's pin labels, and
+  every label with a pin shape under it;
+- the abstract's size with the GDS boundary and with sign-off's die size, and
+  the GDS extent with the boundary;
+- the scan file's ports and flop count with the netlist, and each partition
+  stage with the partition's own trace;
+- every file with its manifest hash, and every SDC for a source or helper
+  call.
+
+The kit's clock gates carry their CLK to GCLK arc under the condition
+(ENA) + (!ENA * SE). With ``scan_enable`` held at 1 the timer then passes no
+rising edge through a gate, and the registers behind it go untimed in shift mode. The
+read-back takes a run-time copy of the kit's sequential Liberty without that
+condition, as sign-off's timing does. Any other reader of the set in shift
+mode needs the same copy. Before it, the partition's shift read-back found
+no path into a gated register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, shift, worst setup
+     - Kit's Liberty
+     - Without the condition
+     - Sign-off
+   * - SS
+     - 9166.3 ps
+     - 5722.1 ps
+     - 5722.1 ps
+   * - TT
+     - 9308.6 ps
+     - 5800.8 ps
+     - 5800.8 ps
+   * - FF
+     - 9386.6 ps
+     - 5839.7 ps
+     - 5839.8 ps
+
+Run h2, on layouts p12 and t22
+------------------------------
+
+Both sets pass. The top's M9 straps are now its supply pins, so its GDS
+carries VDD and VSS labels. An adder's unused carry output in the top's
+netlist first failed the read-back, which took the output's missing net for a
+net without wires, and the check now counts such an output as unconnected:
+
+::
+
+   FAIL readback_shift-SS.log: 2 nets with loads have no wires in the SPEF, driven by _13481_/CON, _13592_/CON
+
+After that fix:
+
+::
+
+   mode   corner check   read-back ns  sign-off ns  difference ps
+   func   SS     setup       0.011667     0.012337         -0.670
+   func   FF     hold        0.008008     0.008008          0.000
+   scan: 4 chains, 1571 own flops, netlist 1571 scan flops
+   ports: netlist 796, abstract 796 signal and 2 supply, GDS labels 798, size (95.256, 87.21), GDS boundary (95.256, 87.21)
+   HANDOFF CHECK trie_partition PASS
+
+   func   SS     setup       0.047008     0.047097         -0.089
+   func   FF     setup       0.224896     0.225986         -1.090
+   func   FF     hold        0.008925     0.008925          0.000
+   scan: 20 chains, 5724 own flops, netlist 5724 scan flops
+   ports: netlist 1454, abstract 1454 signal and 2 supply, GDS labels 1456, size (331.592, 203.6), GDS boundary (331.592, 203.6)
+   HANDOFF CHECK mashhad_pcl PASS
+
+Run h1, on layouts p9 and t15
+-----------------------------
+
+Both sets were built in about 15 s and read back in 82 s with four jobs. The
+partition passes. The top fails on one point, its supply labels.
+
+::
+
+   mode   corner check   read-back ns  sign-off ns  difference ps
+   func   SS     setup       0.017229     0.017296         -0.067
+   func   FF     hold        0.009440     0.009440          0.000
+   shift  SS     setup       5.722074     5.722141         -0.067
+   scan: 4 chains, 1571 own flops, netlist 1571 scan flops
+   ports: netlist 796, abstract 796 signal and 2 supply, GDS labels 798, size (95.256, 87.21), GDS boundary (95.256, 87.21)
+   HANDOFF CHECK trie_partition PASS
+
+   func   SS     setup       0.030302     0.028859          1.443
+   func   TT     setup       0.182747     0.184212         -1.465
+   func   FF     setup       0.248023     0.247705          0.318
+   FAIL mashhad_pcl.gds: labels disagree with the abstract's pins (unlabelled ['VDD', 'VSS'], unknown [])
+   scan: 20 chains, 5724 own flops, netlist 5724 scan flops
+   ports: netlist 1454, abstract 1454 signal and 2 supply, GDS labels 1454, size (331.592, 203.6), GDS boundary (331.592, 203.6)
+   HANDOFF CHECK mashhad_pcl FAIL
+
+Every hold slack matches sign-off's to the femtosecond. The setup
+differences were traced by rerunning single sessions:
+
+- The top's func SS setup matches sign-off exactly when the partition's
+  views from the flow's own extraction are read instead of the hand-off
+  Liberty. The hand-off Liberty is written from sign-off's wires, which the
+  top's sign-off did not read, so 1.4 ps of the partition's model moves.
+- The top's TT setup matches exactly when the SDC's reference pin is replaced
+  by the pin that sign-off's timer picked. The layout program resolves the
+  mean-arrival helper to another register of the near tie (SS
+  ``u_intake.input_header[165]`` against sign-off's
+  ``u_l4...interval_offset[8]``, and so on at each corner), up to 1.5 ps away.
+  The partition shows the same at 0.07 ps.
+
+The top's routed DEF has no VDD or VSS pin, so the GDS holds no supply
+labels, and the abstract writer builds the top's supply pins from the whole
+supply net (the VDD pin alone takes 75,000 lines of straps and vias). The chip's LVS needs supply
+labels on the top's pads, so this was a miss of the top's layout. The top's
+floorplan now makes the M9 straps supply pins (run h2).
+
+The failure demonstrations
+--------------------------
+
+Two damaged copies of the partition's set of run h1 were read back with
+``make handoff-check HANDOFF_SET=build/handoff/damaged_lef
+HANDOFF_LEVELS=trie_partition`` and the same for damaged_spef. In the first,
+the abstract's ``cfg_valid`` pin was renamed ``cfg_valix``:
+
+::
+
+   FAIL trie_partition.lef: differs from its hash in the manifest
+   FAIL trie_partition.lef: pins disagree with the netlist's ports (missing ['cfg_valid'], extra ['cfg_valix'], direction [])
+   FAIL trie_partition.gds: labels disagree with the abstract's pins (unlabelled ['cfg_valix'], unknown ['cfg_valid'])
+   HANDOFF CHECK trie_partition FAIL
+
+In the second, the SS SPEF was cut at half its length:
+
+::
+
+   FAIL trie_partition_SS.spef: differs from its hash in the manifest
+   FAIL readback_func-SS.log: FAULT parasitics: Error: 1670 .../trie_partition_SS.spef line 266951, syntax error
+   FAIL readback_func-SS.log: 1 drivers partly annotated
+   FAIL readback_func-SS.log: worst setup slack -0.001266 ns against sign-off's 0.017296 ns
+   FAIL readback_func-SS.log: 6335 nets with loads have no wires in the SPEF, driven by _05574_/Y, ...
+   HANDOFF CHECK trie_partition FAIL
+
+A third failure came unplanned. The partition was routed again after run h1
+while sign-off's extraction stayed that of p9, and a set built from it failed
+its read-back with thousands of SPEF nets not found in the netlist. The build
+now refuses a layout whose DEF differs from the one in the sign-off report,
+and the stale set was removed. No hand-off set is on disk until sign-off has
+run on the new partition.
+
+Not checked
+-----------
+
+- The Liberty's arcs are judged only through the top's slacks. The top's own
+  Liberty is checked for its pins alone, since no level above reads it here.
+- The abstract's obstructions are checked for presence, not against the
+  GDS's shapes, and the pin shapes only for a label on them.
+- The scan order is traced from the netlist that the set holds. It is not
+  simulated; scan shift on the netlists is a project check of its own.
+- The 2 ps tolerance also hides a change of the partition's model below it.
