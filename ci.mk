@@ -33,7 +33,8 @@ ci-early: $(CI_TOP_NETLIST)
 
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each level, the top after the partition whose run
-# it reads, and the project's own checks. All of them run; the target fails if any did. A top run that
+# it reads, and the project's own checks. All of them run, the own checks past a failing one too; the target
+# fails if any did. A top run that
 # started while the partition's rewrote its folder would read no power for the partitions, so every run
 # holds a lock on the sign-off folder and the two never run side by side. SIGNOFF_ARGS=--record renews the
 # recorded figures after a change that moves them.
@@ -46,7 +47,7 @@ signoff: layout floorplan-check
 	status=0; \
 	$(call signoff_run,trie_partition) || status=1; \
 	$(call signoff_run,mashhad_pcl) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 signoff-trie_partition: gds-trie_partition
 	$(call signoff_run,trie_partition)
