@@ -422,3 +422,6 @@ partition, whose setup is stricter than the real view's. Runs p11 and p12
 rebuilt the same partition layout as p10 (the DEF's checksum is equal). The
 partition was rebuilt to the same DEF with every later top run, and p12 is its
 sign-off at 7ab60f4, beside t22.
+
+The fresh-clone run of ``make signoff`` and the release runs of both levels,
+on the layouts of p12 and t22, are in the record Release 1.0.

@@ -1,0 +1,62 @@
+Release 1.0
+===========
+
+Fresh clone
+-----------
+
+``make signoff`` ran in a fresh clone of commit 2cd2a6e with no build
+folder, on 8 threads, and took 33 minutes 31 seconds. It synthesized and laid
+out both levels to GDS, ran the floorplan check, signed off the partition and
+then the top, and ran the project's own checks:
+
+::
+
+   FLOORPLAN CHECK PASS: trie_partition
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   SIGNOFF PASS trie_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS slow func
+   FLAT TIMING PASS slow shift
+   FLAT TIMING FAIL fast func: u_dst_low registers +8.0 ps from the top's mean, over 5
+   FLAT TIMING FAIL fast shift: u_dst_low registers +8.0 ps from the top's mean, over 5
+
+The clone lies outside the project's folder tree, so the lock check had no
+locked limits to compare there and reads not applicable. The target stopped
+after flat timing failed, so the SLVT share check was run by hand in the same
+clone (``VT SHARE PASS: SLVT 9.6% (partition), 14.7% (top), 11.5% (whole
+block)``); ``make signoff`` now runs every own check past a failing one
+(commit f87f241). The flat timing miss is the row in signoff/pending.
+
+Both final DEFs are byte for byte those of runs p12 and t22, and every figure
+of both sign-off reports equals the README's, except the bench's simulation
+time (3.5 s and 3.0 s against 2.9 s and 2.8 s).
+
+Release runs
+------------
+
+``signoff run --release`` at both levels, each into a folder of its own, on
+the layouts of runs p12 and t22:
+
+::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release
+-----------
+
+Release 1.0 is the commit tagged v1.0. It differs from the
+commit of the fresh clone only in documents, run records and the order of
+the own checks in ``make signoff``; the layouts are those of runs p12 and
+t22. It holds the RTL frozen at 1c2dcfc, the flow and constraints that build
+both levels, the sign-off configurations with the locked limits, the
+project's own checks, the hand-off rules (``make handoff``), the integration
+notes and the run records. Nothing generated is committed but the pictures,
+the pin tables of the integration notes and the budget tables, each with its
+generator.
+
+Both levels pass sign-off. One own check misses: flat timing's bound on clock
+balance at FF, where ``u_dst_low`` sits 8.0 ps after the top's mean against
+5 ps. The release is therefore not closed on every project check.

@@ -100,6 +100,17 @@ RTL freeze: the RTL is frozen at commit 1c2dcfc, and the outlines above are
 fixed with it and locked as sign-off goals. An RTL change now needs a reason
 from a report, a review or a failing test.
 
+## Releases
+
+| version | commit | verdicts | contents |
+|---|---|---|---|
+| 1.0 | tag v1.0 | SIGNOFF PASS at both levels, also with `--release` (runs p12 and t22); own checks pass but flat timing's clock bound at FF (pending) | frozen RTL, flow, constraints, sign-off configurations, own checks, hand-off rules, integration notes, run records |
+
+The release is signed off by the sign-off command at both levels, but not
+closed on every own check: the one miss stands in signoff/pending.
+`make signoff` from a fresh clone rebuilt both levels to the same layouts and
+verdicts in 34 minutes ([Release 1.0](runs/release.rst)).
+
 ## Using the repository
 
 The test command, which CI runs from `.ci/run`, is
