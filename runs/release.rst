@@ -47,7 +47,7 @@ the layouts of runs p12 and t22:
 The release
 -----------
 
-Release 1.0 is the commit tagged v1.0. It differs from the
+Release 1.0 is commit 22a9bfb, tagged v1.0. It differs from the
 commit of the fresh clone only in documents, run records and the order of
 the own checks in ``make signoff``; the layouts are those of runs p12 and
 t22. It holds the RTL frozen at 1c2dcfc, the flow and constraints that build

@@ -104,7 +104,7 @@ from a report, a review or a failing test.
 
 | version | commit | verdicts | contents |
 |---|---|---|---|
-| 1.0 | tag v1.0 | SIGNOFF PASS at both levels, also with `--release` (runs p12 and t22); own checks pass but flat timing's clock bound at FF (pending) | frozen RTL, flow, constraints, sign-off configurations, own checks, hand-off rules, integration notes, run records |
+| 1.0 | 22a9bfb (tag v1.0) | SIGNOFF PASS at both levels, also with `--release` (runs p12 and t22); own checks pass but flat timing's clock bound at FF (pending) | frozen RTL, flow, constraints, sign-off configurations, own checks, hand-off rules, integration notes, run records |
 
 The release is signed off by the sign-off command at both levels, but not
 closed on every own check: the one miss stands in signoff/pending.
