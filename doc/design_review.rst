@@ -221,8 +221,11 @@ Bench runs are named by their plusargs.
      - On global routes a partition without a delay buffer that lies more
        than 4 ps before the target gets one, sized and kept only if it comes
        nearer. Flat timing fails when an instance's mean lies more than 5 ps
-       from the top's, at SS and FF.
-     - Flat timing, every run (run t19)
+       from the top's, at SS and FF. In run t22 all four lie within 3.4 ps
+       at SS, but ``u_dst_low`` sits 8.0 ps late at FF: its clock trunk reads
+       later at FF than at SS already on global routes, so no cell at its pin
+       meets both corners. That miss stands in the pending list.
+     - Flat timing, every run (runs t19 to t22)
    * - R23
      - The budgeted slow view raises each output's delay tables, which give
        the early delay too, so the top's repair sees no hold need at a
