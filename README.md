@@ -70,7 +70,6 @@ without fill, tap and decap cells.
   corners (run record Scan balance, hold buffers and partition clocks).
   The row stands in signoff/pending, and `make flat-timing` fails on it.
 
-
 ## Closure
 
 The run records in [runs/](runs/index.rst) give each step. The first full
