@@ -60,6 +60,8 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl top_p
 CTS_SCRIPTS   = $(FLOW_SETTINGS) $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tcl hold_repair.tcl memory_clocks.tcl)
 ROUTE_SCRIPTS = $(ROUTED_REPAIR_TCL) $(addprefix flow/scripts/,global_route_repair.tcl hold_repair.tcl)
 FINISH_SCRIPTS_mashhad_pcl = flow/scripts/top_final.tcl
+# The top's own edits on the routed wires, after the routed repairs
+ROUTED_EDITS_mashhad_pcl = flow/scripts/port_band.tcl
 # The partitions' clock feed is built at the top alone; the partition's flow reads the file but builds nothing.
 FEED_SCRIPTS_mashhad_pcl = flow/scripts/partition_clocks.tcl $(FEED_ROUTING_TCL)
 
@@ -93,7 +95,7 @@ $(call content_rule,synth-$(1),$(SYNTH_SCRIPT) constraints/$(1).flow.sdc $(DESIG
 $(call content_rule,floorplan-$(1),flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS_$(1)))
 $(call content_rule,place-$(1),$(PLACE_SCRIPTS))
 $(call content_rule,cts-$(1),$(CTS_SCRIPTS) $(FEED_SCRIPTS_$(1)))
-$(call content_rule,route-$(1),$(ROUTE_SCRIPTS) $(FEED_SCRIPTS_$(1)) $(FINISH_SCRIPTS_$(1)))
+$(call content_rule,route-$(1),$(ROUTE_SCRIPTS) $(FEED_SCRIPTS_$(1)) $(ROUTED_EDITS_$(1)) $(FINISH_SCRIPTS_$(1)))
 
 # SYNTHESIS OF $(1)
 $(BUILD)/$(1)/synth/$(1).v: $(call content,synth-$(1)) $(filter-out %_fast.lib %.latency,$(VIEWS_$(1)))

@@ -62,6 +62,49 @@ proc trace_chain { block chain } {
   return [list 0 $flops $crossings]
 }
 
+# PORT CELLS IN THE EDGE BANDS
+# The ports on the north and south edges whose nearest cell stands further from the edge than the band and one
+# micron: their names. The band is the configuration's EDGE_BAND, in um.
+proc ports_outside_band { block band } {
+  set micron [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set reach [expr { $band + 1.0 }]
+  set outside {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" } { continue }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if { [$box yMax] >= [$die yMax] } {
+      set edge north
+    } elseif { [$box yMin] <= [$die yMin] } {
+      set edge south
+    } else {
+      continue
+    }
+    set near 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      set distance [expr { ($edge eq "north" ? [$die yMax] - [$cell yMin] : [$cell yMax] - [$die yMin]) / double($micron) }]
+      if { $distance <= $reach } { set near 1 }
+    }
+    if { !$near } { lappend outside [$bterm getName] }
+  }
+  return $outside
+}
+
+# Run from the check of the top: the ports outside their band in the level's routed layout
+if { [info exists ::env(CHECK_PORTS_OF)] } {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_PORTS_OF)
+  set block [ord::get_db_block]
+  foreach name [ports_outside_band $block $::env(CHECK_EDGE_BAND)] {
+    puts "port outside band $name"
+  }
+  puts "port band checked"
+  exit 0
+}
+
 # CHAINS OF A PARTITION
 # Run from the check of a level above it: the length of every chain of one partition's layout
 set script [info script]
@@ -315,18 +358,30 @@ if { $level eq "trie_partition" } {
   }
 }
 if { $level eq "mashhad_pcl" } {
-  # Each port's buffer stands in the band of top rows along its edge.
-  set reach [expr { [setting EDGE_BAND] + 1.0 }]
-  foreach bterm [$block getBTerms] {
-    if { [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" } { continue }
-    lassign [pin_place [$bterm getName]] edge layer x y
-    set near 0
-    foreach iterm [[$bterm getNet] getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set distance [expr { $edge eq "north" ? [um [expr { [$die yMax] - [$box yMin] }]] : [um [expr { [$box yMax] - [$die yMin] }]] }]
-      if { $distance <= $reach } { set near 1 }
+  # Each port's buffer stands in the band of top rows along its edge. Cells that the routed repairs place or
+  # move count where they end, so the level's final DEF beside this one is read when it is there, in a session
+  # of its own, and this DEF before the level is routed.
+  set final [file join [file dirname $::env(CHECK_DEF)] final.def]
+  if { [file exists $final] && [file normalize $final] ne [file normalize $::env(CHECK_DEF)] } {
+    set ::env(CHECK_PORTS_OF) $final
+    set ::env(CHECK_EDGE_BAND) [setting EDGE_BAND]
+    set failed [catch { exec -ignorestderr [info nameofexecutable] -exit -no_init -no_splash $::script } text]
+    unset ::env(CHECK_PORTS_OF)
+    if { $failed || ![regexp -line {^port band checked$} $text] } {
+      fault "the port cells in $final could not be checked: [lindex [split $text "\n"] end]"
+    } else {
+      puts "port cells read from $final"
+      foreach line [split $text "\n"] {
+        if { [regexp {^port outside band (.+)$} $line -> name] } {
+          fault "port $name has no buffer in the band along its edge"
+        }
+      }
     }
-    if { !$near } { fault "port [$bterm getName] has no buffer in the band along its edge" }
+  } else {
+    puts "port cells read from $::env(CHECK_DEF)"
+    foreach name [ports_outside_band $block [setting EDGE_BAND]] {
+      fault "port $name has no buffer in the band along its edge"
+    }
   }
 }
 for { set bit 0 } { $bit < $bits } { incr bit } {

@@ -65,11 +65,19 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 
 # ROUTING
 # The partitions' clock feed is sized again on the extracted wires, against these offsets of the partitions'
-# mean from the top's at SS and FF, in ps. Flat timing read the partitions' registers 5.2 ps (SS) and 3.0 ps (FF)
-# later than their pin arrival plus the views' insertion delay in a trial, since the feed drives the pin with
-# another slew than the views assume. On sign-off's extraction run t24 then put the western pair 3 ps later than
-# the eastern one and +5.6 ps from the top's mean at FF, so the targets are 2 ps earlier again.
-export FEED_ROUTED_TARGETS = -7.2 -5.0
+# mean from the top's at SS and FF, in ps. Sign-off's extraction and flat timing read the four instances of run
+# t26 6.75 ps (SS) and 4.15 ps (FF) later on the mean than the flow does on its own extraction, from the
+# partition's real pin drive and the coupling that only sign-off's extraction shows; the targets aim the mean at
+# the middle of flat timing's window on that reading.
+export FEED_ROUTED_TARGETS = -6.8 -4.2
+# Each partition's own feed buffer is then sized for its instance alone. Sign-off's extraction read the western
+# pair (the high instances, whose legs from the band to the tap run beside more wires) 1.4 ps (SS) and 1.0 ps
+# (FF) later than the mean, and the eastern pair as much earlier, beyond what the flow's extraction shows (run
+# t26: flat -1.7/-1.8 against -5.5/-5.8 ps at SS, +4.4 against +1.6/+1.3 ps at FF). Each instance aims at the
+# target less its trim: instance, SS and FF trims in ps.
+export FEED_ROUTED_TRIMS = u_src_high 1.4 1.0 u_dst_high 1.4 1.0 u_src_low -1.4 -1.0 u_dst_low -1.4 -1.0
+# After the routed repairs, a port's first cell that stands outside its edge band is moved into it.
+export ROUTED_EDITS_TCL = $(FLOW_SCRIPTS)/port_band.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

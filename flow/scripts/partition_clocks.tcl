@@ -268,11 +268,87 @@ proc size_feed_delay { targets parasitics } {
   }
 }
 
-# On the routed wires the delay cells are only sized, and the caller routes what changed.
+# Cells among which each partition's own feed buffer is sized on the routed wires
+set ::feed_leaf_cells {}
+foreach size { 8 10 12 12f 16f 24 } {
+  foreach flavour { L SL } {
+    set cell [get_lib_cells -quiet */BUFx${size}_ASAP7_75t_$flavour]
+    if { [llength $cell] } { lappend ::feed_leaf_cells [get_name [lindex $cell 0]] }
+  }
+}
+
+# FEED_ROUTED_TRIMS gives for each instance by how much sign-off's extraction reads its feed later than the
+# flow's, less the mean over the four, at SS and FF in ps: "instance slow fast" for each. Missing: no trim.
+proc feed_routed_trims {} {
+  set trims {}
+  if { ![info exists ::env(FEED_ROUTED_TRIMS)] || [string trim $::env(FEED_ROUTED_TRIMS)] eq "" } { return $trims }
+  set words $::env(FEED_ROUTED_TRIMS)
+  if { [llength $words] % 3 != 0 } { error "FEED_ROUTED_TRIMS: expected instance, slow and fast trims, got '$words'" }
+  foreach { name slow fast } $words {
+    if { ![string is double -strict $slow] || ![string is double -strict $fast] } {
+      error "FEED_ROUTED_TRIMS: trims of $name are not numbers: '$slow' '$fast'"
+    }
+    dict set trims $name [dict create slow $slow fast $fast]
+  }
+  set names [lsort [lmap inst [partition_instances] { $inst getName }]]
+  if { [lsort [dict keys $trims]] ne $names } {
+    error "FEED_ROUTED_TRIMS names [lsort [dict keys $trims]], the layout holds $names"
+  }
+  return $trims
+}
+
+# How far each instance misses its own aim, at worst over both corners: each aims at the level's target less its
+# trim, so that sign-off's extraction reads the four alike and about the targets' place.
+proc feed_aim_misses { targets trims } {
+  set misses {}
+  foreach name [dict keys $trims] { dict set misses $name 0.0 }
+  foreach corner { slow fast } {
+    set offsets [partition_offsets $corner]
+    foreach name [dict keys $trims] {
+      set aim [expr { [dict get $targets $corner] - [dict get $trims $name $corner] }]
+      dict set misses $name [expr { max([dict get $misses $name], abs([dict get $offsets $name] - $aim)) }]
+    }
+  }
+  return $misses
+}
+
+proc feed_instance_miss { targets trims } {
+  return [tcl::mathfunc::max {*}[dict values [feed_aim_misses $targets $trims]]]
+}
+
+# Sizes each partition's own feed buffer in turn, twice over, for the least miss of its instance's aim; a size
+# that gains nothing leaves the cell as it was. The delay cells ahead of the feed have set the mean as near the
+# targets as they reach; these buffers set each instance's place.
+proc size_feed_leaves { targets trims } {
+  for { set round 1 } { $round <= 2 } { incr round } {
+    foreach name [lsort [dict keys $trims]] {
+      set cell_name clkfeed_$name
+      set kept [[[[ord::get_db_block] findInst $cell_name] getMaster] getName]
+      set best [list $kept [dict get [feed_aim_misses $targets $trims] $name]]
+      foreach cell $::feed_leaf_cells {
+        if { $cell eq $kept } { continue }
+        replace_cell [get_cells $cell_name] $cell
+        set miss [dict get [feed_aim_misses $targets $trims] $name]
+        if { $miss < [lindex $best 1] - 0.05 } { set best [list $cell $miss] }
+      }
+      replace_cell [get_cells $cell_name] [lindex $best 0]
+      puts [format "clock feed: %s sized to %s, %.1f ps from its aim at worst" $cell_name {*}$best]
+    }
+  }
+}
+
+# On the routed wires the delay cells are only sized, and the caller routes what changed. With trims, each
+# partition's own buffer is sized after them.
 proc size_routed_feed { targets } {
   hold_partition_feed 0
   report_partition_offsets "routed"
   size_feed_delay $targets -extracted
+  set trims [feed_routed_trims]
+  if { [dict size $trims] } {
+    puts [format "clock feed: %.1f ps from the instances' aims at worst before the partitions' buffers are sized" \
+      [feed_instance_miss $targets $trims]]
+    size_feed_leaves $targets $trims
+  }
   report_partition_offsets "routed and sized"
   hold_partition_feed 1
 }
