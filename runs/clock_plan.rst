@@ -295,3 +295,55 @@ Failed or not checked
 - The hold cell power comes from sign-off's instance table at TT; the top's
   table leaves the partitions at 0 W, so the partitions' hold power is that of
   their own runs.
+
+
+Runs t28 and t29: each partition's feed buffer trimmed on the routed wires
+---------------------------------------------------------------------------
+
+Run t26 left the eastern pair (``u_src_low``, ``u_dst_low``) 5.5 and 5.8 ps
+before the top's mean at SS. Compared instance by instance with the flow's own
+reading of the routed feed, sign-off's extraction and flat timing read all
+four later, by 6.75 ps (SS) and 4.15 ps (FF) on the mean, and the western
+pair 1.4 ps (SS) and 1.0 ps (FF) later than that mean, the eastern pair as much
+earlier:
+
+::
+
+   run t26, offset from the top's mean (ps)   flow, routed      flat, sign-off SPEF
+                                               SS      FF        SS      FF
+   u_src_high (west)                          -9.9    -0.8      -1.7    +4.4
+   u_dst_high (west)                          -9.9    -0.8      -1.8    +4.4
+   u_src_low  (east)                         -10.9    -1.5      -5.5    +1.6
+   u_dst_low  (east)                         -11.1    -1.8      -5.8    +1.3
+
+The routed sizing now aims the mean at -6.8 ps (SS) and -4.2 ps (FF), the
+middle of flat timing's window on that reading, and then sizes each
+partition's own feed buffer (BUFx8 to BUFx24, LVT and SLVT) for its instance
+alone, against the target less the instance's trim. Run t28 chose BUFx12f
+(LVT) for the western buffers and BUFx10 (LVT) for the eastern ones, in place
+of BUFx16f:
+
+::
+
+   run t28, flat timing on sign-off's SPEF     SS       FF
+   u_src_high                                 -2.8     +3.2
+   u_dst_high                                 -2.9     +3.4
+   u_src_low                                  -1.3     +2.8
+   u_dst_low                                  -1.4     +2.5
+   FLAT TIMING PASS (slow and fast, func and shift)
+
+Flat setup +34.6 ps at SS and hold +8.2 ps at FF
+held. The top's sign-off of t28 passed (SIGNOFF PASS; setup +38.1 ps at SS,
+hold +9.9 ps at FF, drop 1.915 % and 1.822 %, 150.4 mW), with the partition of
+the same commit's flow.
+
+Run t29 adds one edit after the routed repairs: the first cells of
+``scan_enable`` and ``scan_in[4]``, ``[5]``, ``[12]`` and ``[13]``, which
+legalization at placement had left 11 to 12 um from the north edge, move into
+the band's innermost row (195.75 um), 7.6 to 7.9 um from the edge. The router
+reported 0 violations and setup +4.0 ps, hold +10.0 ps on its own extraction
+after the edit. The floorplan check now reads the port cells in the final
+layout and passes on t29; on the placed layout it fails with the five ports,
+as before. The partition's sign-off of the same commit passed; the top's
+sign-off and flat timing of t29 had not ended when the session closed, so both
+pending rows stay.

@@ -367,6 +367,28 @@ from the committed tree of the commit named.
      - 1,211
      - balance
      - 7ab60f4
+   * - t28
+     - mashhad_pcl
+     - sign-off
+     - +38.1
+     - 0
+     - +9.9
+     - not kept
+     - 0
+     - 3,503
+     - clock_plan
+     - 05f400f
+   * - t29
+     - mashhad_pcl
+     - route
+     - not signed off
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - clock_plan
+     - 05f400f
    * - t19
      - mashhad_pcl
      - GDS, flat
@@ -422,6 +444,11 @@ partition, whose setup is stricter than the real view's. Runs p11 and p12
 rebuilt the same partition layout as p10 (the DEF's checksum is equal). The
 partition was rebuilt to the same DEF with every later top run, and p12 is its
 sign-off at 7ab60f4, beside t22.
+
+Runs p13, p14 and t23 to t27 are recorded in the run record Clock feed,
+insertion delay and hold cells. Run t28 was laid out from the working tree that
+became commit 05f400f without the port-band edit, and t29 from 05f400f itself;
+t29's sign-off had not ended when the session closed.
 
 The fresh-clone run of ``make signoff`` and the release runs of both levels,
 on the layouts of p12 and t22, are in the record Release 1.0.

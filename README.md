@@ -10,17 +10,18 @@ a spine between them holds header intake, two port-range binary searches over
 cross-product tables. The parser's 576-bit receive bus passes through the
 partitions with two cycles of delay.
 
-**Status: signed off at both levels, release 1.1, with two open items.** Both
-levels pass the sign-off command (SIGNOFF PASS, runs p14 and t26), and the RTL
-is frozen. The partitions now take their clock from a planned feed, balanced
-at both corners, and the memories' clocks are aligned with the registers that
-launch into them, which took hold cells down by 16% in the partition and 40%
-at the top. Two own checks still miss, each listed in signoff/pending: flat
-timing puts two partitions 0.5 and 0.8 ps over the 5-ps clock bound at SS, and
-the floorplan check finds the first cells of five test ports outside the north
-band. The integration notes, [doc/integration.rst](doc/integration.rst), tell
-a chip team how to place and connect the block, and `make handoff` builds its
-hand-off views.
+**Status: signed off at both levels, release 1.1 not closed, with two open
+items.** Both levels pass the sign-off command (SIGNOFF PASS, runs p14 and
+t26; the top also in run t28), and the RTL is frozen. The partitions take their
+clock from a planned feed, balanced at both corners, and the memories' clocks
+are aligned with the registers that launch into them, which took hold cells
+down by 16% in the partition and 40% at the top. Run t28 trims each partition's
+feed buffer on the routed wires and passes flat timing's 5-ps clock bound at
+both corners; run t29 also moves five test-port cells into the north band, and
+the floorplan check passes on it. Run t29 has not been through the top's
+sign-off, so both items stay in signoff/pending. The integration notes,
+[doc/integration.rst](doc/integration.rst), tell a chip team how to place and
+connect the block, and `make handoff` builds its hand-off views.
 
 ![Top level, routed, cells shaded by unit](doc/images/mashhad_pcl.png)
 
@@ -68,15 +69,18 @@ without fill, tap and decap cells.
 
 ## Open
 
-- Flat timing at SS: `u_src_low` and `u_dst_low` sit 5.5 and 5.8 ps before the
-  top's mean clock arrival against a bound of 5 ps; the western pair sits at
-  -1.7 ps and all four lie within +1.3 to +4.4 ps at FF. The feed is alike on
-  both sides, but sign-off's extraction couples the western legs more than
-  the flow's extraction does, which leaves the feed's sizing too little room
-  at both corners (run record Clock feed, insertion delay and hold cells).
-- Floorplan check: the first cells of `scan_enable` and `scan_in[4]`, `[5]`,
-  `[12]` and `[13]` stand 11 to 12 um from the north edge, outside the 8-um
-  band, after setup repair at placement. Only test ports are affected.
+- Flat timing's clock bound: run t26 put `u_src_low` and `u_dst_low` 5.5 and
+  5.8 ps before the top's mean clock arrival at SS (bound 5 ps), since
+  sign-off's extraction couples the western legs of the feed more than the
+  flow's extraction does. Run t28 sizes each partition's own feed buffer
+  against trims read from that difference and passes at both corners (-2.9 to
+  -1.3 ps at SS, +2.5 to +3.4 ps at FF); the layout of the current commit
+  (run t29) has not yet been through flat timing and sign-off.
+- Floorplan check: in run t26 the first cells of `scan_enable` and
+  `scan_in[4]`, `[5]`, `[12]` and `[13]` stood 11 to 12 um from the north edge,
+  outside the 8-um band. Run t29 moves them into the band after the routed
+  repairs, and the check, which now reads the port cells in the final layout,
+  passes; t29 awaits the top's sign-off.
 - Both stand in signoff/pending, and `make signoff` fails on them.
 
 ## Closure
