@@ -10,18 +10,16 @@ a spine between them holds header intake, two port-range binary searches over
 cross-product tables. The parser's 576-bit receive bus passes through the
 partitions with two cycles of delay.
 
-**Status: signed off at both levels, release 1.1 not closed, with two open
-items.** Both levels pass the sign-off command (SIGNOFF PASS, runs p14 and
-t26; the top also in run t28), and the RTL is frozen. The partitions take their
-clock from a planned feed, balanced at both corners, and the memories' clocks
-are aligned with the registers that launch into them, which took hold cells
-down by 16% in the partition and 40% at the top. Run t28 trims each partition's
-feed buffer on the routed wires and passes flat timing's 5-ps clock bound at
-both corners; run t29 also moves five test-port cells into the north band, and
-the floorplan check passes on it. Run t29 has not been through the top's
-sign-off, so both items stay in signoff/pending. The integration notes,
-[doc/integration.rst](doc/integration.rst), tell a chip team how to place and
-connect the block, and `make handoff` builds its hand-off views.
+**Status: signed off at both levels; release 1.1 awaits its fresh-clone and
+release runs.** Both levels pass the sign-off command (SIGNOFF PASS, runs p15
+and t29, laid out from commit 05f400f), and the RTL is frozen. The partitions
+take their clock from a planned feed, balanced at both corners, with each
+partition's own feed buffer trimmed on the routed wires; flat timing passes its
+5-ps clock bound at SS and FF. The memories' clocks are aligned with the
+registers that launch into them, which took hold cells down by 16% in the
+partition and 40% at the top. The pending list is empty. The integration
+notes, [doc/integration.rst](doc/integration.rst), tell a chip team how to
+place and connect the block, and `make handoff` builds its hand-off views.
 
 ![Top level, routed, cells shaded by unit](doc/images/mashhad_pcl.png)
 
@@ -29,7 +27,9 @@ connect the block, and `make handoff` builds its hand-off views.
 
 Figures come from the sign-off command's runs on the routed layouts, run p14
 (partition) and run t26 (top), both laid out from commit 5f454bf, unless a
-row names another source. Sign-off timing is at the slow corner (SS, 0.63 V,
+row names another source. Runs p15 and t29, laid out from commit 05f400f, give
+the same sign-off slack, power, drop and partition cell count; the top holds
+20,260 placed cells against 20,253, and flat timing's clock offsets are t29's. Sign-off timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with extracted parasitics and
 5% OCV. Figures marked (est.) rest on the memories' typical-only timing views
 or on the partition's abstract at the top.
@@ -55,7 +55,7 @@ or on the partition's abstract at the top.
 | mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
 | hold cells | | partition 1,557, top 1,769 (make hold-breakdown; 1,846 and 1,536 in runs p12 and t22) | |
 | power (typical, workload) | | partition 27.7 mW, whole block 150.4 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
-| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +34.6 ps at SS, hold +8.2 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -5.8 to -1.7 ps from the top's at SS, +1.3 to +4.4 ps at FF against a bound of 5 ps (make flat-timing, now in the layout program; run t26) | met but for the clock bound at SS (pending) |
+| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +34.6 ps at SS, hold +8.2 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -2.9 to -1.3 ps from the top's at SS, +2.5 to +3.4 ps at FF against a bound of 5 ps (make flat-timing, in the layout program; run t29) | met |
 | partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances (flat timing, run t26) | met |
 | clock insertion | | 285.6 ps at SS, 211.0 at TT, 169.3 at FF at the top; 163.4, 117.4 and 92.4 ps in the partition (run record Clock feed, insertion delay and hold cells) | |
 
@@ -69,19 +69,11 @@ without fill, tap and decap cells.
 
 ## Open
 
-- Flat timing's clock bound: run t26 put `u_src_low` and `u_dst_low` 5.5 and
-  5.8 ps before the top's mean clock arrival at SS (bound 5 ps), since
-  sign-off's extraction couples the western legs of the feed more than the
-  flow's extraction does. Run t28 sizes each partition's own feed buffer
-  against trims read from that difference and passes at both corners (-2.9 to
-  -1.3 ps at SS, +2.5 to +3.4 ps at FF); the layout of the current commit
-  (run t29) has not yet been through flat timing and sign-off.
-- Floorplan check: in run t26 the first cells of `scan_enable` and
-  `scan_in[4]`, `[5]`, `[12]` and `[13]` stood 11 to 12 um from the north edge,
-  outside the 8-um band. Run t29 moves them into the band after the routed
-  repairs, and the check, which now reads the port cells in the final layout,
-  passes; t29 awaits the top's sign-off.
-- Both stand in signoff/pending, and `make signoff` fails on them.
+- Nothing stands in signoff/pending. Flat timing's clock bound (run t26: two
+  partitions 0.5 and 0.8 ps over at SS) closed with the trimmed feed buffers,
+  and the floorplan check's port bands (five test-port cells 11 to 12 um from
+  the north edge) closed with the routed edit that moves them into the band
+  (run record Clock feed, insertion delay and hold cells, runs t28 and t29).
 
 ## Closure
 
