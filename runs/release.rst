@@ -81,3 +81,43 @@ in signoff/pending. ``signoff run --release`` passed at the partition (29
 checks); the top's run had not finished when this was written. The fresh
 clone and the top's release run must be repeated on the commit that holds
 the records before 1.1 is a release.
+
+Commit ba6eaa3
+~~~~~~~~~~~~~~
+
+Commit 05f400f trims each partition's feed buffer on the routed wires and
+moves five test-port cells into the north band (runs t28 and t29, run record
+Clock feed, insertion delay and hold cells); commit ba6eaa3 records them and
+empties signoff/pending. ``make signoff THREADS=8`` from a fresh clone of
+ba6eaa3, with an empty build folder, took 15 minutes 45 seconds and rebuilt
+both levels to the final DEFs of runs p15 and t29 (equal SHA-256 checksums):
+
+::
+
+   SIGNOFF PASS trie_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: trie_partition
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS
+   VT SHARE PASS: SLVT 7.7% (partition), 14.5% (top), 10.3% (whole block), limit under 25%
+
+In the clone, sign-off found no locked limits to compare beside the checkout
+and gave ``lock`` as not applicable; in the working checkout the same layouts
+pass ``lock`` (runs p15 and t29). The whole block's SLVT share reads 10.3%
+here against 10.4% in run t26. ``make handoff`` and ``make handoff-check`` on
+the layouts of p15 and t29 passed (HANDOFF CHECK PASS at both levels; the
+read-back timer agrees with sign-off within 1.4 ps at every corner and mode).
+
+``signoff run --release`` on the same layouts, each level into a folder of
+its own, passed at both levels:
+
+::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's CI (``.ci/run`` from a fresh clone of ba6eaa3, with an empty
+HOME) ended with CI PASS in 4 minutes on this machine. Release 1.1 is commit
+ba6eaa3; the repository holds no tag for it.

@@ -10,8 +10,7 @@ a spine between them holds header intake, two port-range binary searches over
 cross-product tables. The parser's 576-bit receive bus passes through the
 partitions with two cycles of delay.
 
-**Status: signed off at both levels; release 1.1 awaits its fresh-clone and
-release runs.** Both levels pass the sign-off command (SIGNOFF PASS, runs p15
+**Status: signed off at both levels, release 1.1 (commit ba6eaa3).** Both levels pass the sign-off command (SIGNOFF PASS, runs p15
 and t29, laid out from commit 05f400f), and the RTL is frozen. The partitions
 take their clock from a planned feed, balanced at both corners, with each
 partition's own feed buffer trimmed on the routed wires; flat timing passes its
@@ -125,11 +124,12 @@ from a report, a review or a failing test.
 | version | commit | verdicts | contents |
 |---|---|---|---|
 | 1.0 | 22a9bfb | SIGNOFF PASS at both levels, also with `--release` (runs p12 and t22); own checks pass but flat timing's clock bound at FF (pending) | frozen RTL, flow, constraints, sign-off configurations, own checks, hand-off rules, integration notes, run records |
-| 1.1 (not closed) | layouts of 5f454bf | SIGNOFF PASS at both levels (runs p14 and t26); partition PASS with `--release`, the top's `--release` run not finished; the fresh-clone run failed sign-off's record check, since the recorded figures of p14 and t26 were not yet committed; own checks pass but flat timing's clock bound at SS and the floorplan check's port bands (pending) | the partitions' planned clock feed, memory clock alignment and port register lead, fewer hold cells, flat timing and floorplan check in the layout program, the bump grid fix, the testbench locked as released in 1.0 |
+| 1.1 | ba6eaa3 | SIGNOFF PASS at both levels, also with `--release` (runs p15 and t29, laid out from 05f400f); a fresh clone's `make signoff` passes sign-off and every own check, flat timing and the floorplan check included; pending list empty (record Release 1.0 and 1.1) | the partitions' planned clock feed with each instance's feed buffer trimmed on the routed wires, memory clock alignment and port register lead, fewer hold cells, port cells moved into the north band after routing, flat timing and floorplan check in the layout program, the bump grid fix, the testbench locked as released in 1.0 |
 
-Neither release is closed on every own check; the misses stand in
-signoff/pending. Release 1.1 still needs a fresh-clone run and the top's
-`--release` run on a commit that holds the recorded figures. Each release's fresh-clone run and release runs are
+Release 1.0 left flat timing's clock bound at FF pending. Release 1.1 passes
+every own check, with an empty pending list; the integration notes still give
+some figures of runs p12 and t22 where they say so. No tag is set; each release
+is named by its commit. Each release's fresh-clone run and release runs are
 recorded in [Releases](runs/release.rst).
 
 ## Using the repository
