@@ -28,7 +28,7 @@ Figures come from the sign-off command's runs on the routed layouts, run p14
 (partition) and run t26 (top), both laid out from commit 5f454bf, unless a
 row names another source. Runs p15 and t29, laid out from commit 05f400f, give
 the same sign-off slack, power, drop and partition cell count; the top holds
-20,260 placed cells against 20,253, and flat timing's clock offsets are t29's. Sign-off timing is at the slow corner (SS, 0.63 V,
+20,260 placed cells against 20,253 and 1,776 hold cells against 1,769, and flat timing's clock offsets are t29's. Sign-off timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with extracted parasitics and
 5% OCV. Figures marked (est.) rest on the memories' typical-only timing views
 or on the partition's abstract at the top.
@@ -52,7 +52,7 @@ or on the partition's abstract at the top.
 | four-state after reset | no unknown control output | none (make four-state, RTL and both synthesized netlists) | met |
 | bench coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
-| hold cells | | partition 1,557, top 1,769 (make hold-breakdown; 1,846 and 1,536 in runs p12 and t22) | |
+| hold cells | | partition 1,482 (runs p14 and p15), top 1,769 (run t26) and 1,776 (run t29) (make hold-breakdown; 1,846 and 1,536 in runs p12 and t22) | |
 | power (typical, workload) | | partition 27.7 mW, whole block 150.4 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
 | flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +34.6 ps at SS, hold +8.2 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -2.9 to -1.3 ps from the top's at SS, +2.5 to +3.4 ps at FF against a bound of 5 ps (make flat-timing, in the layout program; run t29) | met |
 | partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances (flat timing, run t26) | met |
