@@ -291,7 +291,7 @@ if { $corner eq "slow" && $mode eq "func" } {
     puts $file ""
     puts $file "   * - Instance\n     - Ports\n     - Direction\n     - Budget (ps)\n     - Top needs (ps)\n     - Margin (ps)\n     - Partition allows (ps)"
     foreach row $rows {
-      puts $file "   * - [join [lmap cell $row { string map {* \\*} $cell }] "\n     - "]"
+      puts $file "   * - [join [lmap cell $row { string map {* \\* _ \\_} $cell }] "\n     - "]"
     }
     close $file
   }
