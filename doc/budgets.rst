@@ -169,8 +169,13 @@ Run t14:
 Final layouts
 -------------
 
-Runs p12 and t22, slow functional flat timing, every port group of every
-instance against revision 1:
+Runs p15 and t29 (release 1.1), slow functional flat timing, every port
+group of every instance against revision 1. The least margin is +23 ps, at
+``u_dst_low``'s ``rx_out`` outputs:
+
+.. include:: budgets/flat_t29.rst
+
+Runs p12 and t22 (release 1.0), for comparison:
 
 .. include:: budgets/flat_t22.rst
 

@@ -75,7 +75,7 @@ row channel is 11.862 um and each band 8.1 um with the core margin.
 
 Freeze. The RTL is frozen at the commit that set ``PORT_BOUNDARIES`` to 63
 (1c2dcfc), from which both levels were laid out and signed off with budget
-revision 1 (runs p9 and t15, and again p12 and t22). The outlines above are fixed with it. From
+revision 1 (runs p9 and t15, again p12 and t22 for release 1.0, and p15 and t29 for release 1.1). The outlines above are fixed with it. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and is recorded with that reason.
 

@@ -9,9 +9,11 @@ other feeds, and a delay cell at its pin was sized at SS alone. The same runs
 carried 1,846 hold cells in each partition and 1,536 at the top, most of them
 on memory write data and on input ports. Runs p14 and t26 replace the tree's
 partition feed with a planned one, balance it at both corners, and take the
-memories' clock skew out in the tree. Both pass sign-off. Flat timing now
-misses its clock bound at SS instead, by 0.5 and 0.8 ps on the eastern pair,
-and stays in the pending list.
+memories' clock skew out in the tree. Both pass sign-off. Flat timing then
+missed its clock bound at SS instead, by 0.5 and 0.8 ps on the eastern pair.
+Runs t28 and t29 trim each partition's own feed buffer on the routed wires
+(last section), and flat timing passes at both corners; runs p15 and t29 are
+release 1.1.
 
 Partition clock feed
 --------------------
@@ -83,35 +85,38 @@ and flat timing on sign-off's extraction:
    :header-rows: 1
 
    * - Instance
-     - Stages, t22 / t26
-     - Wire to the pin (um), t22 / t26
-     - Layers, t22 / t26
-     - Flat offset SS (ps), t22 / t26
-     - Flat offset FF (ps), t22 / t26
+     - Stages, t22 / t26 / t29
+     - Wire to the pin (um), t22 / t26 / t29
+     - Layers, t22 / t26 / t29
+     - Flat offset SS (ps), t22 / t26 / t29
+     - Flat offset FF (ps), t22 / t26 / t29
    * - ``u_src_high``
-     - 4 / 4
-     - 203 / 228
-     - M4 to M7 / M6, M7
-     - +3.4 / -1.7
-     - +3.1 / +4.4
+     - 4 / 4 / 4
+     - 203 / 228 / 227
+     - M4 to M7 / M6, M7 / M6, M7
+     - +3.4 / -1.7 / -2.8
+     - +3.1 / +4.4 / +3.2
    * - ``u_src_low``
-     - 4 / 4
-     - 249 / 223
-     - M4 to M7 / M6, M7
-     - -0.8 / -5.5
-     - +4.3 / +1.6
+     - 4 / 4 / 4
+     - 249 / 223 / 224
+     - M4 to M7 / M6, M7 / M6, M7
+     - -0.8 / -5.5 / -1.3
+     - +4.3 / +1.6 / +2.8
    * - ``u_dst_high``
-     - 4 / 4
-     - 227 / 228
-     - M4 to M7 / M6, M7
-     - +0.6 / -1.8
-     - +4.4 / +4.4
+     - 4 / 4 / 4
+     - 227 / 228 / 228
+     - M4 to M7 / M6, M7 / M6, M7
+     - +0.6 / -1.8 / -2.9
+     - +4.4 / +4.4 / +3.4
    * - ``u_dst_low``
-     - 4 and a delay cell / 4
-     - 270 / 222
-     - M4 to M7 / M6, M7
-     - +0.1 / -5.8
-     - +8.0 / +1.3
+     - 4 and a delay cell / 4 / 4
+     - 270 / 222 / 223
+     - M4 to M7 / M6, M7 / M6, M7
+     - +0.1 / -5.8 / -1.4
+     - +8.0 / +1.3 / +2.5
+
+In t29 the last stage of each path is BUFx12f (western pair) or BUFx10
+(eastern pair) in place of BUFx16f (last section).
 
 The four paths are now alike within 6 um and on the same layers, and at FF the
 four instances lie within 3.1 ps of each other (t22: 4.9 ps). At SS the
@@ -153,23 +158,23 @@ Sign-off's clock arrival, the mean over each level's own registers:
    :header-rows: 1
 
    * - Level
-     - SS (ps), before / after
+     - SS (ps)
      - TT (ps)
      - FF (ps)
      - Clock cells
      - Clock power (mW)
-   * - trie_partition (p12 / p14)
-     - 158.8 / 163.4
-     - 114.8 / 117.4
-     - 90.9 / 92.5
-     - 95 / 138
-     - 0.449 / 0.542
-   * - mashhad_pcl (t22 / t26)
-     - 285.3 / 285.6
-     - 211.1 / 211.0
-     - 169.3 / 169.3
-     - 574 / 563
-     - 1.131 / 1.283
+   * - trie_partition (p12 / p14 / p15)
+     - 158.8 / 163.4 / 163.4
+     - 114.8 / 117.4 / 117.4
+     - 90.9 / 92.5 / 92.5
+     - 95 / 138 / 138
+     - 0.449 / 0.542 / 0.542
+   * - mashhad_pcl (t22 / t26 / t29)
+     - 285.3 / 285.6 / 286.6
+     - 211.1 / 211.0 / 211.5
+     - 169.3 / 169.3 / 169.6
+     - 574 / 563 / 563
+     - 1.131 / 1.283 / 1.277
 
 The block's insertion is what the partitions' path takes: the feed, 133 to
 137 ps at SS from the pin, and the partition's own tree, 143.5 ps in its
@@ -183,16 +188,19 @@ are what keep it in step with the trees at both corners; two stages with
 long legs were 8 ps shorter but scaled like wire. The partition's clock cells
 rose from 95 to 138 and its clock power by 21%, from the memories' clock
 buffers, now sized up to BUFx16f, and the two groups that the port registers'
-lead makes. At the top the eight feed buffers replace part of the tree's
-trunk and the clock power rises 13%.
+lead makes. At the top the nine feed buffers replace part of the tree's
+trunk and the clock power rises 13%. Run t29's smaller last stages of the
+feed add 1.0 ps to the block's insertion at SS and take 6 uW of clock power
+off; the partition's layout of p15 is that of p14, and its tables are equal.
 
 The generated tables of both levels, before and after (the ``make
-clock-insertion`` output on runs p12 and t22, and on p14 and t26):
+clock-insertion`` output on runs p12 and t22, on p14 and t26, and on p15 and
+t29):
 
 - `Partition, run p12 <clock/p12_trie_partition.rst>`_, `run p14
-  <clock/p14_trie_partition.rst>`_
+  <clock/p14_trie_partition.rst>`_, `run p15 <clock/p15_trie_partition.rst>`_
 - `Top, run t22 <clock/t22_mashhad_pcl.rst>`_, `run t26
-  <clock/t26_mashhad_pcl.rst>`_
+  <clock/t26_mashhad_pcl.rst>`_, `run t29 <clock/t29_mashhad_pcl.rst>`_
 
 Hold cells
 ----------
@@ -215,52 +223,63 @@ of 5 ps, 1,205 at 15 and 1,617 at 30.
      - Partition p14
      - Top t22
      - Top t26
+     - Top t29
    * - SRAM write data
      - 864
      - 574
      - 176
+     - 129
      - 129
    * - SRAM address
      - 99
      - 38
      - 164
      - 162
+     - 162
    * - Input port
      - 805
      - 728
      - 653
+     - 524
      - 524
    * - Partition pin
      - 0
      - 0
      - 0
      - 259
+     - 266
    * - Register D or gate enable, scan link and the rest
      - 78
      - 142
      - 543
+     - 695
      - 695
    * - All
      - 1,846
      - 1,482
      - 1,536
      - 1,769
+     - 1,776
    * - Memory clock after its launching registers, FF (ps)
      - +33.9
      - +18.2
      - +45 to +49
+     - +28.3
      - +28.3
    * - Worst hold, SS / FF (ps)
      - 22.4 / 8.0
      - 16.5 / 6.8
      - 23.1 / 8.9
      - 29.6 / 9.9
+     - 29.6 / 9.9
    * - Hold cell power (uW)
      - 171
      - 164
      - 234
      - 368
+     - 377
    * - Router violations
+     - 0
      - 0
      - 0
      - 0
@@ -281,15 +300,24 @@ tables, from ``make hold-breakdown``:
 
 - `Runs p12 and t22 <clock/hold_p12_t22.rst>`_
 - `Runs p14 and t26 <clock/hold_p14_t26.rst>`_
+- `Runs p15 and t29 <clock/hold_p15_t29.rst>`_
+
+Release 1.1 (p15 and t29) keeps the partition's classes of p14, whose layout
+it is. At the top, run t29's feed trims and the moved port cells changed the
+later hold repair by 7 cells, all on the partitions' pins (259 to 266).
 
 Failed or not checked
 ---------------------
 
-- Flat timing's clock bound at SS misses by 0.5 and 0.8 ps (pending).
-- The floorplan check's port bands miss on five test ports (pending).
+- At run t26, flat timing's clock bound at SS missed by 0.5 and 0.8 ps, and
+  the floorplan check's port bands missed on five test ports. Both closed in
+  runs t28 and t29 (last section); the pending list is empty.
 - The feed's sizing rests on targets from trial layouts, and on the flow's
-  extraction, which reads the western legs 2.7 ps faster than sign-off's.
-  No second layout confirmed them (review R33).
+  extraction, which reads the western legs 2.7 ps faster than sign-off's
+  (review R33). The per-instance trims of t28 and t29 were read on t26's
+  wires and confirmed by flat timing on t28 and t29, which share those
+  wires; a layout whose wires beside the western legs move must read them
+  again.
 - The partition's tree was not rebuilt for a shorter insertion, and the top's
   hold cells on the partitions' pins were not traced further.
 - The hold cell power comes from sign-off's instance table at TT; the top's
@@ -344,6 +372,13 @@ the band's innermost row (195.75 um), 7.6 to 7.9 um from the edge. The router
 reported 0 violations and setup +4.0 ps, hold +10.0 ps on its own extraction
 after the edit. The floorplan check now reads the port cells in the final
 layout and passes on t29; on the placed layout it fails with the five ports,
-as before. The partition's sign-off of the same commit passed; the top's
-sign-off and flat timing of t29 had not ended when the session closed, so both
-pending rows stay.
+as before.
+
+Runs p15 and t29 passed sign-off (SIGNOFF PASS at both levels; top setup
++38.1 ps at SS, hold +9.9 ps at FF, drop 1.915% and 1.822%, 150.4 mW, 20,260
+placed cells) and flat timing (offsets as t28's, FLAT TIMING PASS in both
+modes at both corners), and both pending rows were removed. They are release
+1.1 (record Release 1.0 and 1.1). A rebuild from an empty build folder at
+commit 84c9980 gave the same figures (SIGNOFF PASS at both levels, every own
+check passing, the make clock-insertion and make hold-breakdown tables
+above).

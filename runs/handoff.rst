@@ -107,6 +107,39 @@ no path into a gated register:
      - 5839.7 ps
      - 5839.8 ps
 
+Run h3, on layouts p15 and t29 (release 1.1)
+--------------------------------------------
+
+``make handoff`` and ``make handoff-check`` on a rebuild from an empty build
+folder at commit 84c9980, whose final DEFs give sign-off's figures of p15 and
+t29. The manifests name that commit and list seven changed documents and run
+records in the tree, none of them an input of the sets. Both sets pass:
+
+::
+
+   mode   corner check   read-back ns  sign-off ns  difference ps
+   func   SS     setup       0.013903     0.013903          0.000
+   func   FF     hold        0.006762     0.006790         -0.028
+   shift  FF     hold        0.006762     0.006790         -0.028
+   scan: 4 chains, 1571 own flops, netlist 1571 scan flops
+   ports: netlist 796, abstract 796 signal and 2 supply, GDS labels 798, size (95.256, 87.21), GDS boundary (95.256, 87.21)
+   HANDOFF CHECK trie_partition PASS
+
+   func   SS     setup       0.038115     0.038115          0.000
+   func   TT     setup       0.174746     0.173578          1.168
+   func   FF     setup       0.240262     0.238877          1.385
+   func   FF     hold        0.009854     0.009854          0.000
+   shift  FF     setup       5.751374     5.749988          1.386
+   scan: 20 chains, 5724 own flops, netlist 5724 scan flops
+   ports: netlist 1454, abstract 1454 signal and 2 supply, GDS labels 1456, size (331.592, 203.6), GDS boundary (331.592, 203.6)
+   HANDOFF CHECK mashhad_pcl PASS
+
+The excerpt keeps the lines that differ most; every mode and corner was read
+back, and the largest difference is 1.386 ps. Each partition view is written
+in a session of its own corner, and its clock-to-output shows it: the
+rising arc of ``class_data[4]`` at the smallest load and slew reads 203.3 ps
+in the slow view, 149.6 ps in the typical and 119.8 ps in the fast.
+
 Run h2, on layouts p12 and t22
 ------------------------------
 

@@ -367,6 +367,61 @@ from the committed tree of the commit named.
      - 1,211
      - balance
      - 7ab60f4
+   * - p14
+     - trie_partition
+     - sign-off
+     - +13.9
+     - 0
+     - +6.8
+     - not kept
+     - 0
+     - 1,179
+     - clock_plan
+     - 97e765d
+   * - t24
+     - mashhad_pcl
+     - layout, flat
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - clock_plan
+     - 97e765d
+   * - t25
+     - mashhad_pcl
+     - layout
+     - -51 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - clock_plan
+     - 97e765d
+   * - t26
+     - mashhad_pcl
+     - sign-off
+     - +38.1
+     - 0
+     - +9.9
+     - not kept
+     - 0
+     - 3,503
+     - clock_plan
+     - 97e765d
+   * - t27
+     - mashhad_pcl
+     - layout
+     - -17 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - clock_plan
+     - 97e765d
    * - t28
      - mashhad_pcl
      - sign-off
@@ -378,17 +433,28 @@ from the committed tree of the commit named.
      - 3,503
      - clock_plan
      - 05f400f
+   * - p15
+     - trie_partition
+     - sign-off
+     - +13.9
+     - 0
+     - +6.8
+     - not kept
+     - 0
+     - 1,179
+     - clock_plan
+     - ba6eaa3
    * - t29
      - mashhad_pcl
-     - route
-     - not signed off
-     - -
-     - -
+     - sign-off
+     - +38.1
+     - 0
+     - +9.9
      - 0
      - 0
-     - -
+     - 3,503
      - clock_plan
-     - 05f400f
+     - ba6eaa3
    * - t19
      - mashhad_pcl
      - GDS, flat
@@ -445,10 +511,14 @@ rebuilt the same partition layout as p10 (the DEF's checksum is equal). The
 partition was rebuilt to the same DEF with every later top run, and p12 is its
 sign-off at 7ab60f4, beside t22.
 
-Runs p13, p14 and t23 to t27 are recorded in the run record Clock feed,
-insertion delay and hold cells. Run t28 was laid out from the working tree that
-became commit 05f400f without the port-band edit, and t29 from 05f400f itself;
-t29's sign-off had not ended when the session closed.
+Runs p14, p15 and t24 to t29 are recorded in the run record Clock feed,
+insertion delay and hold cells; their rows give the figures that the record
+keeps, and the slack of t25 and t27 is the flow's own after its last repair.
+No figures of runs p13 and t23 were kept. Run t28 was laid out from the
+working tree that became commit 05f400f without the port-band edit, and t29
+from 05f400f itself; p15 is the partition of 05f400f, whose sign-off,
+clock and hold figures equal p14's. Runs p15 and t29 are release 1.1, signed off at ba6eaa3, and a rebuild
+from an empty build folder at 84c9980 gave the same figures.
 
 The fresh-clone run of ``make signoff`` and the release runs of both levels,
 on the layouts of p12 and t22, are in the record Release 1.0.

@@ -121,3 +121,26 @@ its own, passed at both levels:
 The project's CI (``.ci/run`` from a fresh clone of ba6eaa3, with an empty
 HOME) ended with CI PASS in 4 minutes on this machine. Release 1.1 is commit
 ba6eaa3; the repository holds no tag for it.
+
+Rebuild at commit 84c9980
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a new machine, with an empty build folder, ``make signoff THREADS=8`` at
+commit 84c9980 (release 1.1 plus records) took about 30 minutes, against 15
+minutes 45 seconds for the fresh clone above; this machine was not compared
+further. It gave SIGNOFF PASS at both levels (29 checks passed at the partition and
+30 at the top, ``lock`` included), FLOORPLAN CHECK PASS at both levels,
+FOUR-STATE PASS, SCAN-SHIFT PASS, FLAT TIMING PASS in all four sessions and
+``VT SHARE PASS: SLVT 7.7% (partition), 14.5% (top), 10.3% (whole block)``.
+Every figure of both sign-off reports that the README and the integration
+notes give equals run p15's and t29's. The final DEFs' SHA-256 checksums:
+
+::
+
+   08d6f2024db90ea26683874fd20059558d16b071cfe28566bea8fcd3b96fe934  trie_partition final.def
+   b53cd3dd66ffa569cd86132b687716148ece3b6070fb26e94a975b4bc339bb04  mashhad_pcl final.def
+
+On this rebuild ``make clock-insertion``, ``make hold-breakdown``, ``make
+handoff`` and ``make handoff-check`` passed (hand-off run h3), and the
+integration notes, the budgets' flat table and the clock plan's tables were
+moved to runs p15 and t29.

@@ -24,11 +24,10 @@ place and connect the block, and `make handoff` builds its hand-off views.
 
 ## Targets and results
 
-Figures come from the sign-off command's runs on the routed layouts, run p14
-(partition) and run t26 (top), both laid out from commit 5f454bf, unless a
-row names another source. Runs p15 and t29, laid out from commit 05f400f, give
-the same sign-off slack, power, drop and partition cell count; the top holds
-20,260 placed cells against 20,253 and 1,776 hold cells against 1,769, and flat timing's clock offsets are t29's. Sign-off timing is at the slow corner (SS, 0.63 V,
+Figures come from the sign-off command's runs on the routed layouts of
+release 1.1, run p15 (partition) and run t29 (top), both laid out from commit
+05f400f, unless a row names another source. A rebuild from an empty build
+folder at commit 84c9980 gave the same figures. Sign-off timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with extracted parasitics and
 5% OCV. Figures marked (est.) rest on the memories' typical-only timing views
 or on the partition's abstract at the top.
@@ -40,23 +39,23 @@ or on the partition's abstract at the top.
 | latency | 30 cycles | 25 with the credit rule kept, 27 for a header sent without credit (bench, all runs) | met |
 | pass-through | exactly 2 cycles | 2 in every cycle of every run (bench) | met |
 | partition size | 21,000 cells estimated, 42,000 at most | 5,223 logic cells synthesized, 7,889 placed | estimate corrected, see below |
-| top's own size | 13,000 cells estimated, 26,000 at most | 11,652 logic cells synthesized, 20,253 placed | within the estimate |
-| all levels | about 97,000 cells, 20 SRAMs | 32,544 logic cells synthesized, 51,809 placed, 20 SRAMs | estimate corrected, see below |
+| top's own size | 13,000 cells estimated, 26,000 at most | 11,652 logic cells synthesized, 20,260 placed | within the estimate |
+| all levels | about 97,000 cells, 20 SRAMs | 32,544 logic cells synthesized, 51,816 placed, 20 SRAMs | estimate corrected, see below |
 | partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um, the locked outline goal (floorplan check, sign-off goals) | met, frozen |
 | die | locked outline goal | 331.592 x 203.60 um (67,512 um2, sign-off goals) | met, frozen |
 | row channel | 12 um at most | 11.862 um (floorplan check) | met |
-| SLVT share | under 25% of cells | 7.7% partition, 14.5% top, 10.4% whole block (make vt-share) | met |
+| SLVT share | under 25% of cells | 7.7% partition, 14.5% top, 10.3% whole block (make vt-share) | met |
 | static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.92% VDD and 1.82% VSS top, with the bump plan's ninth column back on its 30-um grid | met |
 | DRC, LVS | clean | clean at both levels | met |
 | scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 599 to 601 a top chain, 12,008 flops in all (make scan-shift) | met |
 | four-state after reset | no unknown control output | none (make four-state, RTL and both synthesized netlists) | met |
 | bench coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
-| hold cells | | partition 1,482 (runs p14 and p15), top 1,769 (run t26) and 1,776 (run t29) (make hold-breakdown; 1,846 and 1,536 in runs p12 and t22) | |
+| hold cells | | partition 1,482, top 1,776 (make hold-breakdown; 1,846 and 1,536 in runs p12 and t22 of release 1.0) | |
 | power (typical, workload) | | partition 27.7 mW, whole block 150.4 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
 | flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +34.6 ps at SS, hold +8.2 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -2.9 to -1.3 ps from the top's at SS, +2.5 to +3.4 ps at FF against a bound of 5 ps (make flat-timing, in the layout program; run t29) | met |
-| partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances (flat timing, run t26) | met |
-| clock insertion | | 285.6 ps at SS, 211.0 at TT, 169.3 at FF at the top; 163.4, 117.4 and 92.4 ps in the partition (run record Clock feed, insertion delay and hold cells) | |
+| partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +23 ps (flat timing) | met |
+| clock insertion | | 286.6 ps at SS, 211.5 at TT, 169.6 at FF at the top; 163.4, 117.4 and 92.4 ps in the partition (run record Clock feed, insertion delay and hold cells) | |
 
 Sizes. The estimate of 21,000 cells a partition assumed one evaluation unit
 for each of the five trie levels. The slot schedule shares one unit between
@@ -99,7 +98,9 @@ The second ([Scan balance, hold buffers and partition clocks](runs/balance.rst),
 The third pass ([Clock feed, insertion delay and hold cells](runs/clock_plan.rst)):
 
 - The partitions' clock pins hang on a feed of their own, an H of four
-  BUFx16f stages on M6 and M7, alike for the mirrored instances. Delay cells
+  buffer stages on M6 and M7, alike for the mirrored instances; each
+  partition's own last stage is sized on the routed wires against a trim
+  read from sign-off's extraction. Delay cells
   ahead of the top's tree are sized against both corners on placement, global
   routes and the extracted wires. `u_dst_low`, 8.0 ps late at FF in run t22,
   now sits with the others, and the four lie within 4 ps of each other.
@@ -127,8 +128,8 @@ from a report, a review or a failing test.
 | 1.1 | ba6eaa3 | SIGNOFF PASS at both levels, also with `--release` (runs p15 and t29, laid out from 05f400f); a fresh clone's `make signoff` passes sign-off and every own check, flat timing and the floorplan check included; pending list empty (record Release 1.0 and 1.1) | the partitions' planned clock feed with each instance's feed buffer trimmed on the routed wires, memory clock alignment and port register lead, fewer hold cells, port cells moved into the north band after routing, flat timing and floorplan check in the layout program, the bump grid fix, the testbench locked as released in 1.0 |
 
 Release 1.0 left flat timing's clock bound at FF pending. Release 1.1 passes
-every own check, with an empty pending list; the integration notes still give
-some figures of runs p12 and t22 where they say so. No tag is set; each release
+every own check, with an empty pending list, and the integration notes take
+their figures from its runs p15 and t29. No tag is set; each release
 is named by its commit. Each release's fresh-clone run and release runs are
 recorded in [Releases](runs/release.rst).
 
