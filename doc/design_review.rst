@@ -9,7 +9,9 @@ the requirements and the plan added R15 to R20. Balancing the scan chains,
 hold repair with the kit's hold buffers and the sizing of the partitions'
 clock delay were reviewed the same way and added R21 to R28. An independent
 review of the partitions' planned clock feed, the memory clock alignment and
-the port registers' lead added R29 to R36. Each row gives
+the port registers' lead added R29 to R36, and a review of each partition's
+feed buffer trims and of the port cells moved after routing added R37 to R44.
+Each row gives
 the failing case, its severity, the fix now in the plan and the interface
 specification, and the test or run that covers it.
 Bench runs are named by their plusargs.
@@ -365,3 +367,82 @@ Bench runs are named by their plusargs.
        split of the feed script are left open; flat timing's per-instance
        offsets show any asymmetry.
      - Hand-off check, flat timing
+   * - R37
+     - The routed sizing leaves the partitions about 2.8 ps from their mean aim
+       at both corners, in opposite directions (SS -9.6 against -6.8 ps, FF
+       -1.3 against -4.2 ps on the flow's extraction), since the delay cells
+       cannot meet both corners at once, and it only prints the miss. Flat
+       timing then reads +2.5 to +3.4 ps at FF, 1.6 ps inside the 5-ps bound,
+       and a layout whose wires move beside the feed would first show it there.
+     - Minor
+     - None in the flow. The routed sizing could print each instance's
+       predicted flat offset (flow offset, the mean correction and the trim)
+       and stop beyond a guard of about 4 ps. Left open.
+     - Flat timing in make signoff (run t29)
+   * - R38
+     - With the trims setting missing or blank at the top the partitions' feed
+       buffers are not sized at all, while a comment calls that no trim. If the
+       buffer list comes back empty the buffers stay as they are without a
+       message. The setting's own error messages were not seen to fail on a bad
+       setting.
+     - Minor
+     - Left open: the setting should be required where partitions are present,
+       an empty cell list should stop the flow, and each error should be run
+       once on a bad setting.
+     - None
+   * - R39
+     - The floorplan check reads the final layout's port cells in a session of
+       its own and parses its output. That path had only been seen to pass, so
+       a parse fault could let a port cell outside the band through.
+     - Minor
+     - The path was seen to fail on two damaged copies of t29's final DEF (a
+       cell moved 11.9 um south, and the DEF cut short) and to pass on the
+       unchanged copy.
+     - Run record Clock feed, insertion delay and hold cells, runs t28 and t29
+   * - R40
+     - make floorplan-check depends on the placed DEF only and reads the final
+       DEF when that file exists. After a new placement without routing it
+       reads the previous run's final layout and can pass on stale port cells.
+     - Minor
+     - Left open: the check should take the final DEF as a prerequisite, or
+       fault when the final DEF is older than the placed one. In make signoff
+       the layout is built first, so the check is current there.
+     - The order of make signoff
+   * - R41
+     - The port-band edit moves the port's nearest cell without checking that
+       it is a movable standard cell, leaves the free site to legalization,
+       applies to every north and south port, and runs after the last repair,
+       so a functional port's moved cell would go unrepaired until sign-off. In
+       t29 nothing was lost (setup 3.962 to 3.966 ps, hold 10.03 ps on the
+       flow's extraction).
+     - Minor
+     - Left open: move only unfixed standard cells, check the band again after
+       the edit, and compare setup and hold with the repair margins.
+     - Floorplan check and sign-off in make signoff (run t29)
+   * - R42
+     - The moved cells keep their own x, 20 to 28 um along the edge from their
+       pins, so scan_in[12]'s port wire runs about 26 um on M4. The check
+       accepts cells up to 1 um beyond the 8-um band with no written reason.
+       These are test ports shifting at 100 MHz, so no timing is at risk.
+     - Minor
+     - Left open: place each cell at the free site nearest its pin, and state
+       or drop the 1-um allowance.
+     - None
+   * - R43
+     - The Makefile restarts routing on a change of the port-band script by its
+       own path, not by the level's ROUTED_EDITS_TCL setting, so pointing the
+       setting at another script would leave that script's edits out of the
+       restart rule.
+     - Minor
+     - Left open: take the path from the level's settings, or check that the
+       two agree. The tools separation holds: the hook is in the tools folder
+       and the edit and check use OpenROAD commands only.
+     - Review of the scripts
+   * - R44
+     - The plan's Top and Clocks and scan sections did not describe the port
+       cells moved after routing or the per-instance feed buffer sizing with
+       trims, the tools' notes did not name either, and the run record put all
+       five moved cells in one row.
+     - Minor
+     - The plan, the tools' notes and the run record now describe them.
+     - Review

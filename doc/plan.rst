@@ -271,7 +271,11 @@ pairs, with the join logic in the channel of each pair. Intake and the port
 searches fill a north band above the tables and the result logic a south band.
 The join registers sit at the table ends rather than in the middle of the
 channel, since a table is 167 um tall. The 8-um bands of top rows along the
-north and south edges hold the buffers of the top ports.
+north and south edges hold the buffers of the top ports. Legalization at
+placement can leave a port's first cell just outside its band, so after the
+routed repairs any such cell is moved into the band's innermost rows and
+routed again, and the floorplan check reads the port cells in the final
+layout.
 
 Clocks and scan
 ---------------
@@ -296,7 +300,12 @@ since the flavours scale differently between the corners. This is done after
 the tree, again on global routes, and on the extracted wires after detailed
 routing, where only sizes change. The targets on global routes and on the
 routed wires set the partitions a few picoseconds early, by what routing and
-the partition's real pin drive moved them in trials. The partition's own
+the partition's real pin drive moved them in trials. On the routed wires each
+partition's own feed buffer is then sized alone (BUFx8 to BUFx24, LVT and
+SLVT) against the target less a trim of its own. Sign-off's extraction reads
+the western legs about 1.4 ps (SS) and 1.0 ps (FF) later than the flow's, and
+the trims take that out. They were read on one layout, so they must be read
+again whenever the wires beside the feed's legs move. The partition's own
 sign-off counts a BUFx4 driver at ``clk``, so its mean reads some 16 ps more at
 SS than its views'.
 

@@ -368,11 +368,25 @@ the same commit's flow.
 Run t29 adds one edit after the routed repairs: the first cells of
 ``scan_enable`` and ``scan_in[4]``, ``[5]``, ``[12]`` and ``[13]``, which
 legalization at placement had left 11 to 12 um from the north edge, move into
-the band's innermost row (195.75 um), 7.6 to 7.9 um from the edge. The router
+the band's innermost rows (four at 195.75 um, and ``scan_in[12]``'s at
+196.02 um, where legalization put it), 7.6 to 7.9 um from the edge. The router
 reported 0 violations and setup +4.0 ps, hold +10.0 ps on its own extraction
 after the edit. The floorplan check now reads the port cells in the final
 layout and passes on t29; on the placed layout it fails with the five ports,
-as before.
+as before. Its reading of the final layout, which runs in a session of its
+own, was seen to fail on two damaged copies of t29's final DEF beside an
+unchanged placed DEF: with ``scan_in[12]``'s cell moved 11.9 um south, and with
+the DEF cut at 20 MB:
+
+::
+
+   FAULT: port scan_in[12] has no buffer in the band along its edge
+   FLOORPLAN CHECK FAIL: mashhad_pcl, 1 faults
+
+   FAULT: the port cells in .../mashhad_pcl/final.def could not be checked: child process exited abnormally
+   FLOORPLAN CHECK FAIL: mashhad_pcl, 1 faults
+
+The unchanged copy passed in the same setting.
 
 Runs p15 and t29 passed sign-off (SIGNOFF PASS at both levels; top setup
 +38.1 ps at SS, hold +9.9 ps at FF, drop 1.915% and 1.822%, 150.4 mW, 20,260
