@@ -119,8 +119,8 @@ its own, passed at both levels:
    SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The project's CI (``.ci/run`` from a fresh clone of ba6eaa3, with an empty
-HOME) ended with CI PASS in 4 minutes on this machine. Release 1.1 is commit
-ba6eaa3; the repository holds no tag for it.
+HOME) ended with CI PASS in 4 minutes on this machine. Release 1.1 was first
+recorded as commit ba6eaa3, and is now commit 23e3b3b (below).
 
 Rebuild at commit 84c9980
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,3 +144,38 @@ On this rebuild ``make clock-insertion``, ``make hold-breakdown``, ``make
 handoff`` and ``make handoff-check`` passed (hand-off run h3), and the
 integration notes, the budgets' flat table and the clock plan's tables were
 moved to runs p15 and t29.
+
+Commit 23e3b3b
+~~~~~~~~~~~~~~
+
+Commit ba6eaa3 held the layouts of release 1.1, but its integration notes
+still gave figures of runs p12 and t22. Commit 23e3b3b moves the notes, the
+budgets' flat table and the run records to p15 and t29, adds the review rows
+R37 to R44, and escapes the flat timing table's underscores; the flow and the
+layouts are unchanged. ``make signoff THREADS=8`` from a fresh clone of
+23e3b3b, with an empty build folder, took 30 minutes 48 seconds and rebuilt
+the same final DEFs (the checksums above):
+
+::
+
+   SIGNOFF PASS trie_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: trie_partition
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS
+   VT SHARE PASS: SLVT 7.7% (partition), 14.5% (top), 10.3% (whole block), limit under 25%
+
+As before, the clone has no locked limits beside it, so ``lock`` reads not
+applicable there and passes in the working checkout. ``signoff run
+--release`` on the same layouts, each level into a folder of its own:
+
+::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's CI (``.ci/run`` from a fresh clone of 23e3b3b, with an empty
+HOME and environment) ended with CI PASS in 6 minutes 8 seconds. Release 1.1
+is commit 23e3b3b; the repository holds no tag for it.

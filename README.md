@@ -10,7 +10,7 @@ a spine between them holds header intake, two port-range binary searches over
 cross-product tables. The parser's 576-bit receive bus passes through the
 partitions with two cycles of delay.
 
-**Status: signed off at both levels, release 1.1 (commit ba6eaa3).** Both levels pass the sign-off command (SIGNOFF PASS, runs p15
+**Status: signed off at both levels, release 1.1 (commit 23e3b3b).** Both levels pass the sign-off command (SIGNOFF PASS, runs p15
 and t29, laid out from commit 05f400f), and the RTL is frozen. The partitions
 take their clock from a planned feed, balanced at both corners, with each
 partition's own feed buffer trimmed on the routed wires; flat timing passes its
@@ -125,11 +125,13 @@ from a report, a review or a failing test.
 | version | commit | verdicts | contents |
 |---|---|---|---|
 | 1.0 | 22a9bfb | SIGNOFF PASS at both levels, also with `--release` (runs p12 and t22); own checks pass but flat timing's clock bound at FF (pending) | frozen RTL, flow, constraints, sign-off configurations, own checks, hand-off rules, integration notes, run records |
-| 1.1 | ba6eaa3 | SIGNOFF PASS at both levels, also with `--release` (runs p15 and t29, laid out from 05f400f); a fresh clone's `make signoff` passes sign-off and every own check, flat timing and the floorplan check included; pending list empty (record Release 1.0 and 1.1) | the partitions' planned clock feed with each instance's feed buffer trimmed on the routed wires, memory clock alignment and port register lead, fewer hold cells, port cells moved into the north band after routing, flat timing and floorplan check in the layout program, the bump grid fix, the testbench locked as released in 1.0 |
+| 1.1 | 23e3b3b | SIGNOFF PASS at both levels, also with `--release` (runs p15 and t29, laid out from 05f400f); a fresh clone's `make signoff` passes sign-off and every own check, flat timing and the floorplan check included; CI passes; pending list empty (record Release 1.0 and 1.1) | the partitions' planned clock feed with each instance's feed buffer trimmed on the routed wires, memory clock alignment and port register lead, fewer hold cells, port cells moved into the north band after routing, flat timing and floorplan check in the layout program, the bump grid fix, the testbench locked as released in 1.0 |
 
 Release 1.0 left flat timing's clock bound at FF pending. Release 1.1 passes
 every own check, with an empty pending list, and the integration notes take
-their figures from its runs p15 and t29. No tag is set; each release
+their figures from its runs p15 and t29. Commit ba6eaa3 carried the same
+layouts and checks before the notes were moved, and was first recorded as
+1.1. No tag is set; each release
 is named by its commit. Each release's fresh-clone run and release runs are
 recorded in [Releases](runs/release.rst).
 
