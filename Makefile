@@ -60,8 +60,9 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl top_p
 CTS_SCRIPTS   = $(FLOW_SETTINGS) $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tcl hold_repair.tcl memory_clocks.tcl)
 ROUTE_SCRIPTS = $(ROUTED_REPAIR_TCL) $(addprefix flow/scripts/,global_route_repair.tcl hold_repair.tcl)
 FINISH_SCRIPTS_mashhad_pcl = flow/scripts/top_final.tcl
-# The top's own edits on the routed wires, after the routed repairs
-ROUTED_EDITS_mashhad_pcl = flow/scripts/port_band.tcl
+# The top's own edits on the routed wires, after the routed repairs, as its settings name them
+ROUTED_EDITS_mashhad_pcl = $(subst $$(FLOW_SCRIPTS),flow/scripts,$(shell sed -n 's/^export ROUTED_EDITS_TCL *= *//p' flow/mashhad_pcl/config.mk))
+$(if $(wildcard $(ROUTED_EDITS_mashhad_pcl)),,$(error the top's routed edits script '$(ROUTED_EDITS_mashhad_pcl)' is not in the repository))
 # The partitions' clock feed is built at the top alone; the partition's flow reads the file but builds nothing.
 FEED_SCRIPTS_mashhad_pcl = flow/scripts/partition_clocks.tcl $(FEED_ROUTING_TCL)
 

@@ -76,6 +76,9 @@ export FEED_ROUTED_TARGETS = -6.8 -4.2
 # t26: flat -1.7/-1.8 against -5.5/-5.8 ps at SS, +4.4 against +1.6/+1.3 ps at FF). Each instance aims at the
 # target less its trim: instance, SS and FF trims in ps.
 export FEED_ROUTED_TRIMS = u_src_high 1.4 1.0 u_dst_high 1.4 1.0 u_src_low -1.4 -1.0 u_dst_low -1.4 -1.0
+# An instance's miss of its aim predicts its flat offset within about 1.2 ps (run t29), so the flow stops beyond
+# 4 ps, short of flat timing's 5-ps bound.
+export FEED_AIM_GUARD = 4.0
 # After the routed repairs, a port's first cell that stands outside its edge band is moved into it.
 export ROUTED_EDITS_TCL = $(FLOW_SCRIPTS)/port_band.tcl
 export MIN_ROUTING_LAYER = M2

@@ -254,6 +254,7 @@ proc balance_partition_feed { targets parasitics } {
 # Sizes each delay cell of both sides in turn among the delay cells, for the least miss at both corners. The
 # flavours scale differently between the corners, which lets the two corners be met together.
 proc size_feed_delay { targets parasitics } {
+  if { ![llength $::feed_delay_cells] } { error "clock feed: no delay cell found among the libraries read" }
   foreach cell_name [concat [delay_chain top] [delay_chain feed]] {
     set best ""
     foreach cell $::feed_delay_cells {
@@ -278,10 +279,13 @@ foreach size { 8 10 12 12f 16f 24 } {
 }
 
 # FEED_ROUTED_TRIMS gives for each instance by how much sign-off's extraction reads its feed later than the
-# flow's, less the mean over the four, at SS and FF in ps: "instance slow fast" for each. Missing: no trim.
+# flow's, less the mean over the four, at SS and FF in ps: "instance slow fast" for each. A level with partitions
+# must give them; a trim of 0 is written out.
 proc feed_routed_trims {} {
   set trims {}
-  if { ![info exists ::env(FEED_ROUTED_TRIMS)] || [string trim $::env(FEED_ROUTED_TRIMS)] eq "" } { return $trims }
+  if { ![info exists ::env(FEED_ROUTED_TRIMS)] || [string trim $::env(FEED_ROUTED_TRIMS)] eq "" } {
+    error "FEED_ROUTED_TRIMS is not set: each partition's feed buffer needs its trim, 0 0 where there is none"
+  }
   set words $::env(FEED_ROUTED_TRIMS)
   if { [llength $words] % 3 != 0 } { error "FEED_ROUTED_TRIMS: expected instance, slow and fast trims, got '$words'" }
   foreach { name slow fast } $words {
@@ -320,6 +324,7 @@ proc feed_instance_miss { targets trims } {
 # that gains nothing leaves the cell as it was. The delay cells ahead of the feed have set the mean as near the
 # targets as they reach; these buffers set each instance's place.
 proc size_feed_leaves { targets trims } {
+  if { ![llength $::feed_leaf_cells] } { error "clock feed: no feed buffer found among the libraries read" }
   for { set round 1 } { $round <= 2 } { incr round } {
     foreach name [lsort [dict keys $trims]] {
       set cell_name clkfeed_$name
@@ -344,11 +349,30 @@ proc size_routed_feed { targets } {
   report_partition_offsets "routed"
   size_feed_delay $targets -extracted
   set trims [feed_routed_trims]
-  if { [dict size $trims] } {
-    puts [format "clock feed: %.1f ps from the instances' aims at worst before the partitions' buffers are sized" \
-      [feed_instance_miss $targets $trims]]
-    size_feed_leaves $targets $trims
-  }
+  puts [format "clock feed: %.1f ps from the instances' aims at worst before the partitions' buffers are sized" \
+    [feed_instance_miss $targets $trims]]
+  size_feed_leaves $targets $trims
   report_partition_offsets "routed and sized"
+  check_feed_aims $targets $trims
   hold_partition_feed 1
+}
+
+# An instance's miss of its aim is about where flat timing on sign-off's extraction will read it from the top's
+# mean, so a miss beyond FEED_AIM_GUARD (ps) stops the flow here rather than at flat timing's 5-ps bound.
+proc check_feed_aims { targets trims } {
+  if { ![info exists ::env(FEED_AIM_GUARD)] || ![string is double -strict $::env(FEED_AIM_GUARD)] } {
+    error "FEED_AIM_GUARD is not set to a number of ps"
+  }
+  set beyond {}
+  foreach corner { slow fast } {
+    set offsets [partition_offsets $corner]
+    foreach name [lsort [dict keys $trims]] {
+      set miss [expr { [dict get $offsets $name] - ([dict get $targets $corner] - [dict get $trims $name $corner]) }]
+      puts [format "clock feed: %s %s %+.1f ps from its aim, about its offset in flat timing" $name $corner $miss]
+      if { abs($miss) > $::env(FEED_AIM_GUARD) } { lappend beyond [format "%s %s %+.1f" $name $corner $miss] }
+    }
+  }
+  if { [llength $beyond] } {
+    error "clock feed: beyond the guard of $::env(FEED_AIM_GUARD) ps from the aims: [join $beyond {, }]"
+  }
 }

@@ -2,8 +2,8 @@
 # Every top port's first cell stands in the band of top rows along its die edge (Floorplan, edge bands). Repair
 # at placement rebuffers some test inputs, and legalization can leave their first cell a few rows outside the
 # band, where moving it before the later repairs sent those repairs elsewhere. On the routed wires, after the
-# repairs, each such port's nearest cell is moved to the band's innermost free row at its own x; the caller
-# places and routes what moved.
+# repairs, each such port's nearest cell is moved to the band's innermost row at its own x, and the caller's
+# legalization finds it a free site there and routes what moved.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -42,6 +42,12 @@ foreach bterm [$block getBTerms] {
   if { $nearest eq "" } { error "port [$bterm getName] drives or takes no cell" }
   lassign $nearest inst distance
   if { $distance <= $reach } { continue }
+
+  # Only a placed standard cell may move here: a macro, a partition or a fixed cell stops the flow.
+  if { [[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni { PLACED } } {
+    error "port [$bterm getName]'s nearest cell [$inst getName] lies outside the band and may not be moved\
+      ([[$inst getMaster] getType], [$inst getPlacementStatus])"
+  }
   lassign [lindex [set ${edge}_rows] 0] row_y orient
   set from [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] { expr { $value / double($micron) } }]
   $inst setOrient $orient
