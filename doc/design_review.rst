@@ -375,10 +375,11 @@ Bench runs are named by their plusargs.
        timing then reads +2.5 to +3.4 ps at FF, 1.6 ps inside the 5-ps bound,
        and a layout whose wires move beside the feed would first show it there.
      - Minor
-     - None in the flow. The routed sizing could print each instance's
-       predicted flat offset (flow offset, the mean correction and the trim)
-       and stop beyond a guard of about 4 ps. Left open.
-     - Flat timing in make signoff (run t29)
+     - The routed sizing prints each instance's miss of its aim, which
+       predicted t29's flat offsets within 1.2 ps, and stops the flow beyond
+       FEED_AIM_GUARD (4 ps).
+     - Flat timing in make signoff (run t29); the flow stopped with a guard of
+       1 ps on t29's layout
    * - R38
      - With the trims setting missing or blank at the top the partitions' feed
        buffers are not sized at all, while a comment calls that no trim. If the
@@ -386,10 +387,10 @@ Bench runs are named by their plusargs.
        message. The setting's own error messages were not seen to fail on a bad
        setting.
      - Minor
-     - Left open: the setting should be required where partitions are present,
-       an empty cell list should stop the flow, and each error should be run
-       once on a bad setting.
-     - None
+     - Missing trims and empty delay or feed buffer lists now stop the flow,
+       and the comment says that a level with partitions must give every trim.
+     - The flow stopped on t29's layout with FEED_ROUTED_TRIMS empty, and
+       both sizing steps stopped in a session with no library read
    * - R39
      - The floorplan check reads the final layout's port cells in a session of
        its own and parses its output. That path had only been seen to pass, so
@@ -416,9 +417,11 @@ Bench runs are named by their plusargs.
        t29 nothing was lost (setup 3.962 to 3.966 ps, hold 10.03 ps on the
        flow's extraction).
      - Minor
-     - Left open: move only unfixed standard cells, check the band again after
-       the edit, and compare setup and hold with the repair margins.
-     - Floorplan check and sign-off in make signoff (run t29)
+     - A port's nearest cell that is not a placed standard cell now stops the
+       flow. A check of setup and hold after the edit is left open; the
+       floorplan check and sign-off judge the result.
+     - The edit stopped on a copy of t29's routed database with one port cell
+       set FIRM; floorplan check and sign-off in make signoff
    * - R42
      - The moved cells keep their own x, 20 to 28 um along the edge from their
        pins, so scan_in[12]'s port wire runs about 26 um on M4. The check
@@ -434,10 +437,10 @@ Bench runs are named by their plusargs.
        setting at another script would leave that script's edits out of the
        restart rule.
      - Minor
-     - Left open: take the path from the level's settings, or check that the
-       two agree. The tools separation holds: the hook is in the tools folder
-       and the edit and check use OpenROAD commands only.
-     - Review of the scripts
+     - The Makefile takes the routed edits script from the level's
+       ROUTED_EDITS_TCL setting and stops when that script is not in the
+       repository.
+     - make stopped with the setting pointed at a missing script
    * - R44
      - The plan's Top and Clocks and scan sections did not describe the port
        cells moved after routing or the per-instance feed buffer sizing with

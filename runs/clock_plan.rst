@@ -396,3 +396,45 @@ modes at both corners), and both pending rows were removed. They are release
 commit 84c9980 gave the same figures (SIGNOFF PASS at both levels, every own
 check passing, the make clock-insertion and make hold-breakdown tables
 above).
+
+
+Guards in the top's flow after release 1.1
+------------------------------------------
+
+The review rows R37, R38, R41 and R43 asked the flow to stop where it had gone
+on silently. The routed sizing now prints each instance's miss of its aim,
+which is about where flat timing will read the instance, and stops beyond
+``FEED_AIM_GUARD`` (4 ps). On t29's wires the misses and flat timing's
+offsets compare as follows:
+
+::
+
+   ps            miss of its aim (flow)    flat timing, sign-off's SPEF
+                 SS      FF                SS      FF
+   u_src_high   -3.0    +3.3              -2.8    +3.2
+   u_dst_high   -3.1    +3.3              -2.9    +3.4
+   u_src_low    -2.5    +2.6              -1.3    +2.8
+   u_dst_low    -2.6    +2.4              -1.4    +2.5
+
+Missing trims, an empty list of delay cells or feed buffers, and a port cell
+that is not a placed standard cell now stop the flow too, and the Makefile
+takes the routed edits script from the level's setting. Each guard was seen
+to stop on a bad input: the route stage of a copy of the build with
+``FEED_AIM_GUARD=1.0`` and with ``FEED_ROUTED_TRIMS`` empty, the port-band
+edit on t29's global-routed database with ``scan_in[12]``'s cell set FIRM, the
+sizing steps in a session with no library read, and make with
+``ROUTED_EDITS_TCL`` pointed at a missing script:
+
+::
+
+   Error: ... clock feed: beyond the guard of 1.0 ps from the aims: u_dst_high slow -3.1, ...
+   Error: ... FEED_ROUTED_TRIMS is not set: each partition's feed buffer needs its trim, 0 0 where there is none
+   ERROR: port scan_in[12]'s nearest cell rebuffer3207 lies outside the band and may not be moved (CORE, FIRM)
+   ERROR: clock feed: no delay cell found among the libraries read
+   ERROR: clock feed: no feed buffer found among the libraries read
+   Makefile:65: *** the top's routed edits script 'flow/scripts/band_moves.tcl' is not in the repository.  Stop.
+
+``make signoff THREADS=8`` on commit d445f37, which holds the guards, rebuilt
+the top from its floorplan in 31 minutes to the same final DEFs as p15 and
+t29 (equal SHA-256 checksums), with SIGNOFF PASS at both levels and every own
+check passing.
