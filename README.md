@@ -72,6 +72,14 @@ without fill, tap and decap cells.
   and the floorplan check's port bands (five test-port cells 11 to 12 um from
   the north edge) closed with the routed edit that moves them into the band
   (run record Clock feed, insertion delay and hold cells, runs t28 and t29).
+- The review of the feed trims and the port-band edit (design review R37 to
+  R44) leaves three Minor items open, none of which affects the release
+  layouts. `make floorplan-check` run alone can read a final DEF older than
+  the placement (R40), the port-band edit is not followed by its own timing
+  check (R41), and the moved cells keep their own x, 20 to 28 um from their
+  pins (R42). The flow now stops on a feed instance beyond 4 ps of its aim,
+  on missing trims and on a port cell that may not move (commit d445f37,
+  after release 1.1, same final DEFs).
 
 ## Closure
 
