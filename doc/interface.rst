@@ -167,9 +167,17 @@ Result word
      - ``tag``
      - Header's tag
      - Header's tag
-   * - 15:4
+   * - 15:12
      -
      - 0
+     - 0
+   * - 11:8
+     - ``table_error``
+     - Join tables whose word had an error (from release 1.2)
+     - 0
+   * - 7:4
+     - ``partition_error``
+     - Partitions that found an error in a word of this lookup (from release 1.2)
      - 0
    * - 3
      - ``overrun``
@@ -196,6 +204,19 @@ must not store it in the final join table.
 the selected entry of the root word, each node word, and the class word of
 each of the four partitions, and the four join table words. The other half of
 a root word is not decoded.
+
+From release 1.2 the result names the sources of these errors, so that
+software can rewrite the damaged words. Bit 4 + *p* is set when partition *p*
+(0 source high, 1 source low, 2 destination high, 3 destination low) found an
+error, corrected or not, in its selected root entry, a node word or its class
+word. Bit 8 + *t* is set when the word read from join table T\ *t* had an
+error, corrected or not. The field covers exactly the words that
+``corrected`` and ``uncorrectable`` cover, so a lookup result has a source bit
+set if and only if ``corrected`` or ``uncorrectable`` is set, and several bits
+are set when several words had errors. The rules above on ``uncorrectable``
+still hold, and the source bits are reported with it. The field is 0 in an
+acknowledgement and in a lookup without error. Release 1.1 returns 0 in bits
+15:4 in every result.
 
 Credits and intake
 ------------------
@@ -368,6 +389,12 @@ and *p* is the XOR of the whole word.
 
 In the (39,32) code a syndrome above 38 with *p* = 1 points at no bit and is
 uncorrectable.
+
+A class word or join table word that is found uncorrectable is used with its
+data bits as read, since no bit is flipped. The lookup therefore goes on to
+the next join table at the address that those bits give, and the word read
+there is judged on its own: its error, if any, sets its own source bit in the
+result (from release 1.2).
 
 Root word (64 bits): the IPv6 entry in bits 31:0 and the IPv4 entry in 63:32,
 each a (32,26) codeword whose data bits are:
