@@ -161,8 +161,10 @@ $(call results,$(1))/6_final.odb: $$(FLOW_INPUTS_$(1)) $(FINAL_INPUTS_$(1))
 $(BUILD)/$(1)/final.def: $(call results,$(1))/6_final.odb
 	FLOW_DB=$$< FLOW_DEF=$$@ FLOW_NETLIST=$(BUILD)/$(1)/final.v \
 	$(FLOW_EXE) -exit -no_init flow/scripts/write_views.tcl > $(BUILD)/$(1)/write_final.log 2>&1
+# The stream writer dates the library and each structure; the copy has no dates, so that a rebuild repeats it.
 $(BUILD)/$(1)/final.gds: $(call results,$(1))/6_final.odb
 	cp $(call results,$(1))/6_final.gds $$@
+	python3 scripts/gds_timestamps.py $$@
 # The picture is drawn large, since the viewer leaves out cells of a few pixels, and scaled down for the README.
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def
 	PICTURE_DEF=$$< PICTURE=$(BUILD)/$(1)/final_large.png PICTURE_WIDTH=2400 PICTURE_WIRES=$(TOP_LAYER_$(1)) \

@@ -179,3 +179,85 @@ applicable there and passes in the working checkout. ``signoff run
 The project's CI (``.ci/run`` from a fresh clone of 23e3b3b, with an empty
 HOME and environment) ended with CI PASS in 6 minutes 8 seconds. Release 1.1
 is commit 23e3b3b; the repository holds no tag for it.
+
+GDS dates
+~~~~~~~~~
+
+The release build and a second rebuild of 23e3b3b give equal final DEFs (the
+checksums above) but different GDS files at both levels. Read record by
+record, each pair holds the same records in the same order, with the same
+structures, properties and coordinates. Only the dates in the BGNLIB record
+and in every BGNSTR record differ, and each file carries one date throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Records
+     - Records that differ
+     - Date, release build
+     - Date, second rebuild
+   * - trie_partition
+     - 1,402,492
+     - BGNLIB and 159 BGNSTR
+     - 2026-12-22 19:11:32
+     - 2026-12-22 20:30:57
+   * - mashhad_pcl
+     - 5,468,455
+     - BGNLIB and 206 BGNSTR
+     - 2026-12-22 21:41:54
+     - 2026-12-22 20:39:17
+
+Each date is the time at which the final stage's stream merge wrote the file
+(its log closes one to three seconds later). KLayout's GDS writer, which the
+merge calls with its default options, dates the library and every structure
+with the time of writing, while the DEF writer puts no date in the DEF. The
+top's merge reads the partition's GDS and dates all its structures anew, the
+partition's included, so the tops differ by their own merge times alone.
+
+``scripts/gds_timestamps.py`` clears those dates, as KLayout writes them when
+told to write no dates, and changes no other byte. From release 1.2 each
+level's final GDS (``build/LEVEL/final.gds``, which sign-off and the top's
+merge read) is the flow's stream with its dates cleared by that step. The
+file keeps its modification date, so that a date-driven rule behind it sees
+no change. Run on copies of both builds' files in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - SHA-256 before
+     - SHA-256 after
+   * - trie_partition, release build
+     - d37c60b9a6a41b15099c05df81143077edc8b94056fe7d2557d66f908cc2696f
+     - 67d56b1d3932f7fed5a992beba0c3a34c79a371bd607bf025f87d91bf8452b9c
+   * - trie_partition, second rebuild
+     - cdbb223313a16b3b7c219dc01ae7ab250b02f488c57f78fe036eab1363c49231
+     - 67d56b1d3932f7fed5a992beba0c3a34c79a371bd607bf025f87d91bf8452b9c
+   * - mashhad_pcl, release build
+     - 6cacbfa75a4a5091cc735505a853cd95bb7d291441578dec234454fa3d4d2753
+     - cef96ffd14c11d296e322bc6f18cbd9a5367a90ff0fee30ed352ba9b79b3c6f9
+   * - mashhad_pcl, second rebuild
+     - 5a38f5079080be157305c30861efcc07a0879a1c2c200feca7d93d6bbc43bc73
+     - cef96ffd14c11d296e322bc6f18cbd9a5367a90ff0fee30ed352ba9b79b3c6f9
+
+KLayout's layout comparison found each cleared file equal to the file it came
+from, and a second run left the cleared files as they were. The step stopped
+on a GDS cut at 5 MB, on a DEF and on a missing file:
+
+::
+
+   GDS TIMESTAMPS FAIL: .../cut.gds: record of length 26 at byte 4999994
+   GDS TIMESTAMPS FAIL: .../final.def: record of length 22085 at byte 0
+   GDS TIMESTAMPS FAIL: missing .../missing.gds
+
+Not done or not checked:
+
+- Release 1.1's own GDS files keep their dates, and sign-off's reports of
+  runs p15 and t29 hold the checksums of the dated files.
+- Sign-off was not run on a cleared file, so its own readers of the GDS were
+  not seen to take the empty dates. KLayout reads them.
+- The hand-off GDS is copied from the flow's own final GDS and keeps its
+  dates.
+- Only these two builds were compared. A difference that another machine or
+  another KLayout version would bring is unchecked.
