@@ -15,12 +15,28 @@ and t29, laid out from commit 05f400f), and the RTL is frozen. The partitions
 take their clock from a planned feed, balanced at both corners, with each
 partition's own feed buffer trimmed on the routed wires; flat timing passes its
 5-ps clock bound at SS and FF. The memories' clocks are aligned with the
-registers that launch into them, which took hold cells down by 16% in the
-partition and 40% at the top. The pending list is empty. The integration
-notes, [doc/integration.rst](doc/integration.rst), tell a chip team how to
-place and connect the block, and `make handoff` builds its hand-off views.
+registers that launch into them. With that, the partition's hold cells fell
+by 20%, from 1,846 in run p12 to 1,482 in run p15. The top's rose by 16%,
+from 1,536 in run t22 to 1,776 in run t29, since it now pads the paths into
+the partitions' pins (266 cells, none before) and more register inputs (462
+against 288), while its memory write-data and input-port classes fell (hold
+breakdown tables of [runs p12 and t22](runs/clock/hold_p12_t22.rst) and
+[runs p15 and t29](runs/clock/hold_p15_t29.rst), `make hold-breakdown`). The
+pending list is empty. The integration notes,
+[doc/integration.rst](doc/integration.rst), tell a chip team how to place and
+connect the block, and `make handoff` builds its hand-off views.
 
-![Top level, routed, cells shaded by unit](doc/images/mashhad_pcl.png)
+![Top level, routed, cells shaded by unit, with the partitions' clock feed](doc/images/mashhad_pcl.png)
+
+*The routed top of release 1.1 (run t29), drawn by `make pictures` from its
+final DEF. Standard cells are shaded by unit. The partitions' clock feed, its
+nine buffers and their nets from the clock port to each partition's clock
+pin, is drawn in orange, and the three delay cells ahead of the top's own
+tree in teal.*
+
+![Partition, routed, cells shaded by unit](doc/images/trie_partition.png)
+
+*The routed partition of release 1.1 (run p15), drawn the same way.*
 
 ## Targets and results
 
@@ -38,9 +54,9 @@ or on the partition's abstract at the top.
 | throughput | 1 header / 3 cycles | 3.000 cycles per header (bench workload run) | met |
 | latency | 30 cycles | 25 with the credit rule kept, 27 for a header sent without credit (bench, all runs) | met |
 | pass-through | exactly 2 cycles | 2 in every cycle of every run (bench) | met |
-| partition size | 21,000 cells estimated, 42,000 at most | 5,223 logic cells synthesized, 7,889 placed | estimate corrected, see below |
-| top's own size | 13,000 cells estimated, 26,000 at most | 11,652 logic cells synthesized, 20,260 placed | within the estimate |
-| all levels | about 97,000 cells, 20 SRAMs | 32,544 logic cells synthesized, 51,816 placed, 20 SRAMs | estimate corrected, see below |
+| partition size | 21,000 cells estimated, 42,000 at most | 5,229 cells synthesized (`synth_cells`), 7,889 placed | estimate corrected, see below |
+| top's own size | 13,000 cells estimated, 26,000 at most | 11,657 cells synthesized (`synth_cells`), 20,260 placed | within the estimate |
+| all levels | about 97,000 cells, 20 SRAMs | 32,544 cells synthesized without tie cells (`all_levels_cells`), 51,816 placed, 20 SRAMs | estimate corrected, see below |
 | partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um, the locked outline goal (floorplan check, sign-off goals) | met, frozen |
 | die | locked outline goal | 331.592 x 203.60 um (67,512 um2, sign-off goals) | met, frozen |
 | row channel | 12 um at most | 11.862 um (floorplan check) | met |
@@ -51,7 +67,7 @@ or on the partition's abstract at the top.
 | four-state after reset | no unknown control output | none (make four-state, RTL and both synthesized netlists) | met |
 | bench coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
-| hold cells | | partition 1,482, top 1,776 (make hold-breakdown; 1,846 and 1,536 in runs p12 and t22 of release 1.0) | |
+| hold cells | | partition 1,482 (run p15), top 1,776 (run t29), against 1,846 and 1,536 in runs p12 and t22 of release 1.0 (hold breakdown tables, make hold-breakdown) | |
 | power (typical, workload) | | partition 27.7 mW, whole block 150.4 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
 | flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +34.6 ps at SS, hold +8.2 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -2.9 to -1.3 ps from the top's at SS, +2.5 to +3.4 ps at FF against a bound of 5 ps (make flat-timing, in the layout program; run t29) | met |
 | partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +23 ps (flat timing) | met |
@@ -64,6 +80,18 @@ outline was set from the synthesized size at the same 53% utilization (plan,
 Sizes and margins). This is a correction of the estimate, not a target met.
 Cells are counted as placed, buffers, clock tree and hold cells included,
 without fill, tap and decap cells.
+
+Synthesized cells. The synthesis log, sign-off's `synth_cells` and sign-off's
+size check count the same netlists (those of runs p15 and t29) in three ways.
+The table gives sign-off's `synth_cells`, and the all-levels row sign-off's
+`all_levels_cells`, which adds up the size check's counts (4 x 5,223 +
+11,652).
+
+| count | partition | top | what it holds |
+|---|---|---|---|
+| synthesis log | 5,233 | 11,665 | every instance, with the partition's 4 SRAMs, and the top's 4 join tables and 4 partition instances |
+| sign-off, `synth_cells` | 5,229 | 11,657 | standard cells, with the tie cells (6 and 5) and clock gates (13 and 183) |
+| sign-off's size check, `logic_cells` | 5,223 | 11,652 | standard cells less the tie cells (the check leaves out buffers too, and the netlists hold none) |
 
 ## Open
 
@@ -80,6 +108,23 @@ without fill, tap and decap cells.
   pins (R42). The flow now stops on a feed instance beyond 4 ps of its aim,
   on missing trims and on a port cell that may not move (commit d445f37,
   after release 1.1, same final DEFs).
+- The clock insertion delay was not shortened in release 1.1. The top's
+  registers see a mean of 286.6 ps at SS in run t29. The partitions'
+  registers hang on the feed (135.2 to 136.2 ps to their pins) and on their
+  own tree (163.4 ps, with the port driver that the partition's sign-off
+  counts). By segment, from the clock insertion table of
+  [run t29](runs/clock/t29_mashhad_pcl.rst) (`make clock-insertion`):
+
+  | segment | SS (ps) | what it is |
+  |---|---|---|
+  | port to the first branch point | 0.0 | none, since the feed's root and the delay cells ahead of the top's tree both hang on the port's net |
+  | trunk | 217.2 | from the port to the first clock gate, or to the input of an ungated register's last buffer, made of the port's net (9.7 ps to the first cell), the three delay cells and the tree's buffers |
+  | clock gates | 25.3 | the gates' own delay |
+  | leaves | 44.1 | the rest of the path, from the gates to the registers |
+
+  The delay cells are there only to meet the partitions, so the insertion
+  can fall only with a shorter partition tree, which we did not rebuild
+  (run record Clock feed, insertion delay and hold cells).
 
 ## Closure
 
@@ -97,7 +142,12 @@ The second ([Scan balance, hold buffers and partition clocks](runs/balance.rst),
   their ports.
 - Hold repair alone may use the kit's hold buffers, at a 6-ps margin set
   from how far sign-off's extraction moved hold slack. Hold cells fell by
-  43% in the partition (3,217 to 1,846) and 29% at the top (2,158 to 1,536).
+  43% in the partition, from 3,217 in run p9 to 1,846 in run p12, and by 29%
+  at the top, from 2,158 in run t15 to 1,536 in run t22. The counts of p12 and
+  t22 come from the [hold breakdown table](runs/clock/hold_p12_t22.rst) of
+  those runs. Those of p9 and t15 stand
+  in the run record Hold repair by endpoint class, from `make
+  hold-breakdown` on those layouts, whose generated table was not committed.
 - The top's layout reads the partitions' outputs at their budgets as well as
   the inputs.
 - Each partition's clock delay is sized on global routes as well as after
@@ -114,8 +164,12 @@ The third pass ([Clock feed, insertion delay and hold cells](runs/clock_plan.rst
   now sits with the others, and the four lie within 4 ps of each other.
 - Each memory's clock buffer is fed and sized for the mean arrival of the
   registers that launch into it, and the partition's port registers lead the
-  tree by 15 ps. Memory write-data hold cells fell from 864 to 390 in the
-  partition and from 176 to 129 at the top; the top's pads on the partitions' pins rose from 0 to 259 cells.
+  tree by 15 ps. Memory write-data hold cells fell from 864 to 574 in the
+  partition (runs p12 to p15) and from 176 to 129 at the top (runs t22 to
+  t29). At the top the cells on the partitions' pins rose from 0 to 266 and
+  those on register inputs from 288 to 462, so the top's hold cells rose in
+  all, from 1,536 to 1,776 (hold breakdown tables of runs p12 and t22 and of
+  runs p15 and t29).
 - Flat timing and the floorplan check run in the layout program; the mutant
   proof stays in Yosys, since the equivalence checker left it undecided
   ([tools/README.rst](tools/README.rst)).
@@ -174,7 +228,7 @@ Other targets:
 | `make bench` | every bench run in the project's simulator |
 | `make padding` | the port-search runs with 40 boundaries, so that padding entries are searched |
 | `make report-trie_partition`, `make report-mashhad_pcl` | timing, size and congestion after placement |
-| `make pictures` | the layout pictures of both levels in doc/images |
+| `make pictures` | the layout pictures of both levels in doc/images, the top's with the partitions' clock feed |
 
 The sign-off command `signoff` is a tool that the project needs; only its
 verdict SIGNOFF PASS counts as signed off. The two levels' sign-off runs are
@@ -199,7 +253,7 @@ design descriptions.
 | `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `Makefile` | layout flow settings and scripts for both levels |
-| `scripts/` | floorplan check, four-state, scan shift, flat timing, SLVT share, bump feed points, hand-off views and their check, hold counts, mutant proof |
+| `scripts/` | floorplan check, four-state, scan shift, flat timing, SLVT share, bump feed points, hand-off views and their check, hold counts, mutant proof, layout pictures, GDS dates |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `designs/` | design descriptions read by sign-off and by the flow |
 | `runs/` | table of runs and a record of each run that decided something |
