@@ -207,6 +207,7 @@ if { $level eq "trie_partition" } {
   puts [format "utilization of the synthesized netlist: %.1f%%" $outline_utilization]
   if { abs($outline_utilization - 53.0) > 2.0 } { fault [format "outline utilization %.1f%%, not 53%%" $outline_utilization] }
 }
+# Fillers and decap cells, which a final layout holds, are no placed logic.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -214,7 +215,7 @@ foreach inst [$block getInsts] {
   set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
-  } elseif { ![string match FILLER* [$master getName]] } {
+  } elseif { [$master getType] ne "CORE_SPACER" } {
     set cell_area [expr { $cell_area + $area }]
   }
 }

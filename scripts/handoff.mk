@@ -12,9 +12,13 @@ HANDOFF_BLOCKS_mashhad_pcl = trie_partition
 .PHONY: handoff handoff-check
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST.txt)
 
-handoff_db     = $(CURDIR)/$(call results,$(1))/6_final.odb
-handoff_spef   = $(CURDIR)/$(BUILD)/signoff/$(1)/parasitics/$(2).spef
-handoff_report = $(CURDIR)/$(BUILD)/signoff/$(1)/report.json
+# A level's layout and sign-off folders; HANDOFF_WORK_LEVEL and HANDOFF_SIGNOFF_LEVEL point a set at another
+# layout of the level, such as an engineering change's.
+handoff_work    = $(or $(HANDOFF_WORK_$(1)),$(BUILD)/$(1))
+handoff_signoff = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
+handoff_db     = $(CURDIR)/$(call handoff_work,$(1))/results/asap7/$(1)/base/6_final.odb
+handoff_spef   = $(CURDIR)/$(call handoff_signoff,$(1))/parasitics/$(2).spef
+handoff_report = $(CURDIR)/$(call handoff_signoff,$(1))/report.json
 corner_libs_SS = $(SLOW_LIBS)
 corner_libs_TT = $(TYPICAL_LIBS)
 corner_libs_FF = $(FAST_LIBS)
@@ -55,10 +59,10 @@ endef
 define handoff_signed_rule
 .PHONY: handoff-signed-$(1)
 handoff-signed-$(1):
-	test ! $(call handoff_db,$(1)) -nt $(BUILD)/$(1)/final.def || \
+	test ! $(call handoff_db,$(1)) -nt $(call handoff_work,$(1))/final.def || \
 	  { echo "$(1): the routed database is newer than its DEF; write the DEF and run sign-off first"; false; }
-	test "$$$$(sha256sum $(BUILD)/$(1)/final.def | cut -d' ' -f1)" = \
-	  "$$$$(jq -r '.inputs["$(BUILD)/$(1)/final.def"]' $(call handoff_report,$(1)))" || \
+	test "$$$$(sha256sum $(call handoff_work,$(1))/final.def | cut -d' ' -f1)" = \
+	  "$$$$(jq -r '.inputs["$(call handoff_work,$(1))/final.def"]' $(call handoff_report,$(1)))" || \
 	  { echo "$(1): the layout differs from the one sign-off read; run sign-off again first"; false; }
 endef
 
@@ -68,7 +72,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(1),$(corne
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(1),$(mode),$(corner)))))
 
 # GDS AND WIRES OF $(1)
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(CURDIR)/$(call results,$(1))/6_final.gds | handoff-signed-$(1)
+# The level's final GDS, whose stream dates are cleared
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(CURDIR)/$(call handoff_work,$(1))/final.gds | handoff-signed-$(1)
 	mkdir -p $$(@D)
 	cp $$< $$@
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(call handoff_spef,$(1),%) | handoff-signed-$(1)
@@ -90,7 +95,7 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) | handoff-signed-$(
 	  changes=$$$$(git status --porcelain | wc -l); \
 	  if [ $$$$changes -eq 0 ]; then echo "# tree clean"; else echo "# tree dirty, $$$$changes changed or new paths:"; \
 	    git status --porcelain | sed 's/^/#   /'; fi; \
-	  echo "# sign-off report $$$$(sha256sum $(call handoff_report,$(1)) | cut -d' ' -f1) $(BUILD)/signoff/$(1)/report.json"; \
+	  echo "# sign-off report $$$$(sha256sum $(call handoff_report,$(1)) | cut -d' ' -f1) $(call handoff_signoff,$(1))/report.json"; \
 	  cd $$(@D) && sha256sum $$(notdir $$^); } > $$@.new
 	mv $$@.new $$@
 endef
