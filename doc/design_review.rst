@@ -11,6 +11,10 @@ clock delay were reviewed the same way and added R21 to R28. An independent
 review of the partitions' planned clock feed, the memory clock alignment and
 the port registers' lead added R29 to R36, and a review of each partition's
 feed buffer trims and of the port cells moved after routing added R37 to R44.
+The release 1.2 change (the error sources in the result word, its method as
+a change on the routed top, its frozen table and its scan plan) was reviewed
+against the requirements and the plan before its layout was signed off, and
+added R45 to R54.
 Each row gives
 the failing case, its severity, the fix now in the plan and the interface
 specification, and the test or run that covers it.
@@ -448,4 +452,102 @@ Bench runs are named by their plusargs.
        five moved cells in one row.
      - Minor
      - The plan, the tools' notes and the run record now describe them.
+     - Review
+   * - R45
+     - The specification did not say what data an uncorrectable class word or
+       join table word yields. With a double error in a class word and a
+       single error planted in T0 at the address that the raw bits give, the
+       model and the RTL could both be right and disagree on bit 8.
+     - Serious
+     - Interface, Words and error codes: such a word is used with its data bits as read,
+       the lookup goes on at the address that they give, and the word read
+       there sets its own source bit.
+     - ``test=ecc``, whose sources sequence runs a directed case for each of
+       the seven join inputs, with and without an error at the address that
+       the raw bits give; three RTL variants that mask a table bit after an
+       uncorrectable word each fail it
+   * - R46
+     - The goals on cells added and removed were set below what their own
+       derivation allowed if every freed filler were laid again, and one
+       window of freed fillers alone holds about 300 fill cells.
+     - Serious
+     - The goals stand as set before the first layout. The script puts every
+       freed filler that no new cell overlaps back under its own name, so
+       only the fillers under new cells count, and sign-off's frozen check
+       counts fillers in neither figure.
+     - Sign-off's frozen and goals checks on the changed top (record Release 1.2 change)
+   * - R47
+     - The frozen exception ``u_join.res_data*_DFF_P__*`` also matched the tie
+       cells of bits 15:12, which must stay.
+     - Minor
+     - The exception names the eight tie cells of bits 11:4 one by one, and
+       the filler pattern, which matched no change, is gone.
+     - Sign-off's frozen check (record Release 1.2 change)
+   * - R48
+     - The new registers move the top's mean clock arrival by about 0.7 ps at
+       SS, above the 0.5-ps trigger, and sizing the feed's cells again would
+       change clock cells that the frozen table keeps.
+     - Minor
+     - Only the partitions' own feed buffers may be sized again, and only for
+       a gain. In the change's runs they stayed as released, so the clock
+       tree check holds them; a sized one would have to be listed. The flow's
+       4-ps guard on each instance's aim still applies, and flat timing judges
+       the offsets.
+     - Layout log of the change; flat timing on the changed top
+   * - R49
+     - Runs of new registers inserted by place into chains 0 to 15 would make
+       their 208-flop share stale, and a run placed behind a link's hold
+       cells could meet a clock 140 ps apart with no hold delay in shift.
+     - Minor
+     - The runs go into chains 16 to 19 only (606 or 607 flops). The flow's
+       constraints leave ``scan_enable`` free, so the repair meets hold on the
+       new shift links, and sign-off times shift mode at both corners.
+     - Scan shift on the changed top; sign-off's slack check in shift mode
+   * - R50
+     - The method had no antenna step after the incremental routing, while
+       long new nets run beside the tables.
+     - Minor
+     - The repair on routed wires mends antenna faults that its rounds'
+       routing makes (its default). Sign-off gives antennas as not
+       applicable, since the kit has no antenna rules.
+     - None beyond the repair's own check
+   * - R51
+     - A start driver sized up by the repair has no room unless a filler
+       beside it gives way, so it would be moved.
+     - Minor
+     - Start cells are held from sizing as well as moving. The repair may
+       buffer a start net only where a start endpoint lost slack below its
+       margin.
+     - Sign-off's frozen check and the goal on moved cells (record Release 1.2 change)
+   * - R52
+     - Tying a new register to a leaf 10 ps earlier than its stage's status
+       register could cost setup, and a window judged at SS alone says little
+       about hold at FF.
+     - Minor
+     - Each new register starts beside its stage's status register and takes
+       the leaf and scan enable net of its nearest start register on the
+       ungated tree, at most two on a leaf. Setup and hold on every path are
+       judged at both corners by the repair and sign-off.
+     - Sign-off's slack and clocks checks (record Release 1.2 change)
+   * - R53
+     - The verification plan tested the class word alone in each partition,
+       had no mixed corrected-and-uncorrectable case, no acknowledgement right
+       after a lookup with errors in the same table, and no reset with source
+       bits in flight.
+     - Minor
+     - The bench's sources sequence, run within ``test=ecc``, plants single
+       and double errors in every word kind of each partition (root entry, a
+       node of each bank, class word) and in each table, mixes corrected and
+       uncorrectable sources in one lookup, puts lookups with errors one slot
+       from clean lookups and acknowledgements, and resets with errors in
+       flight. Its own check fails unless it saw each case.
+     - ``test=ecc`` on the patched copy; with the release 1.1 RTL it fails
+   * - R54
+     - The plan said each source bit ORs a word's two status bits (a partition
+       ORs four), did not say where the 2-ps and 4-ps margins come from, and
+       still gave 208 top flops for every chain.
+     - Minor
+     - The plan's Release 1.2 change section states both ORs and names the
+       released repair and guard as the margins' source. Chains 0 to 15 keep
+       their 208.
      - Review
