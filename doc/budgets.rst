@@ -169,8 +169,14 @@ Run t14:
 Final layouts
 -------------
 
-Runs p15 and t29 (release 1.1), slow functional flat timing, every port
-group of every instance against revision 1. The least margin is +23 ps, at
+Runs p15 and e11 (release 1.2, the change on release 1.1's top), slow
+functional flat timing, every port group of every instance against revision
+1. The least margin is +22 ps, at ``u_dst_low``'s ``class_*`` outputs, which
+now also feed the error-source logic:
+
+.. include:: budgets/flat_e11.rst
+
+Runs p15 and t29 (release 1.1). The least margin is +23 ps, at
 ``u_dst_low``'s ``rx_out`` outputs:
 
 .. include:: budgets/flat_t29.rst

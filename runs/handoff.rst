@@ -107,6 +107,36 @@ no path into a gated register:
      - 5839.7 ps
      - 5839.8 ps
 
+Run h4, on layouts p15 and e11 (release 1.2)
+--------------------------------------------
+
+``make eco-handoff`` and ``make eco-handoff-check`` on the layouts of p15
+and of the changed top, run e11, in the working checkout at commit 03243f8.
+The manifests name that commit and list eight changed documents and run
+records in the tree, none of them an input of the sets. The top's set comes
+from the change's database and its sign-off run; its GDS is the final GDS
+with the stream dates cleared. Both sets pass:
+
+::
+
+   mode   corner check   read-back ns  sign-off ns  difference ps
+   func   SS     setup       0.013903     0.013903          0.000
+   func   FF     hold        0.006762     0.006790         -0.028
+   HANDOFF CHECK trie_partition PASS
+
+   func   SS     setup       0.033716     0.033716          0.000
+   func   TT     setup       0.175163     0.174049          1.114
+   func   FF     setup       0.240065     0.238954          1.111
+   func   FF     hold        0.006137     0.006137          0.000
+   shift  SS     setup       5.569087     5.569620         -0.533
+   scan: 20 chains, 5754 own flops, netlist 5754 scan flops
+   ports: netlist 1454, abstract 1454 signal and 2 supply, GDS labels 1456, size (331.592, 203.6), GDS boundary (331.592, 203.6)
+   HANDOFF CHECK mashhad_pcl PASS
+
+Every mode and corner was read back, and the largest difference is 1.114 ps.
+The ports are those of release 1.1; the top's own flops on its chains rose
+from 5,724 to 5,754 with the change's 30 registers.
+
 Run h3, on layouts p15 and t29 (release 1.1)
 --------------------------------------------
 

@@ -8,12 +8,15 @@ picture_lefs  = $(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
 
+# The top is drawn as released in 1.2, with the change on release 1.1's layout.
+PICTURE_LAYOUT_mashhad_pcl ?= $(BUILD)/mashhad_pcl_eco/final.def
+
 # A picture is redrawn on every call from the layout as it stands, so that it never starts the layout flow. The
 # drawing stops on any missing input.
 define picture_rule
 doc/images/$(1).png: FORCE
 	mkdir -p $$(@D)
-	PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_LEFS="$(call picture_lefs,$(1))" PICTURE_FONT=$(PICTURE_FONT) \
+	PICTURE_DEF=$(or $(PICTURE_LAYOUT_$(1)),$(BUILD)/$(1)/final.def) PICTURE_LEFS="$(call picture_lefs,$(1))" PICTURE_FONT=$(PICTURE_FONT) \
 	PICTURE=$$@ PICTURE_WIDTH=800 $(PYTHON_EXE) scripts/layout_picture.py
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
