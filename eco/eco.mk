@@ -97,7 +97,8 @@ eco: eco-final
 # on the changed top: four-state on its RTL and netlist, scan shift, flat timing on its extraction, SLVT share
 # and the floorplan check of its final layout.
 ECO_CHECKS_DIR = $(BUILD)/checks_eco
-ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_DIR=$(ECO_DESIGN_DIR) \
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) four_state_files_rtl="$(eco_rtl_files)" \
+	four_state_files_trie_partition="$(filter-out %/trie_partition.sv,$(eco_rtl_files)) $(BUILD)/trie_partition/synth/trie_partition.v" \
 	FOUR_STATE_NETLIST_mashhad_pcl=$(ECO_SYNTH) SCAN_NETLIST_mashhad_pcl=$(ECO_WORK)/final.v \
 	FLAT_NETLIST_mashhad_pcl=$(ECO_WORK)/final.v FLAT_SPEF_DIR_mashhad_pcl=$(BUILD)/signoff/mashhad_pcl_eco/parasitics \
 	VT_LAYOUT_mashhad_pcl=$(ECO_WORK)/final.def

@@ -455,6 +455,28 @@ from the committed tree of the commit named.
      - 3,503
      - clock_plan
      - ba6eaa3
+   * - e7
+     - mashhad_pcl, changed
+     - sign-off
+     - +16.6
+     - 0
+     - -6.0 (SS)
+     - 0
+     - 0
+     - 3,527
+     - eco
+     - a20bdaf
+   * - e11
+     - mashhad_pcl, changed
+     - sign-off
+     - +33.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,523
+     - eco
+     - a20bdaf
    * - t19
      - mashhad_pcl
      - GDS, flat
@@ -522,3 +544,10 @@ from an empty build folder at 84c9980 gave the same figures.
 
 The fresh-clone run of ``make signoff`` and the release runs of both levels,
 on the layouts of p12 and t22, are in the record Release 1.0.
+
+Runs e1 to e11 are the release 1.2 change on the routed top of t29, each from
+t29's database. Only e7 and e11 were signed off in full; the others are
+described in the run record Release 1.2 change, with what the layout
+program's own log showed, and their other figures were not kept. The commit
+of e7 and e11 is that of the script's last form; e7 ran an earlier form of
+it from the working tree.

@@ -261,3 +261,69 @@ Not done or not checked:
   dates.
 - Only these two builds were compared. A difference that another machine or
   another KLayout version would bring is unchecked.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1 as it was and adds the error sources to the
+result word as a change on its routed top (record Release 1.2 change). Make
+rebuilds release 1.1 first, then applies the change's patches to a copy of
+the RTL and bench and makes the change on release 1.1's routed database.
+
+``make signoff THREADS=8`` from a fresh clone of commit 03243f8, with an
+empty build folder, took 69 minutes 25 seconds. It rebuilt release 1.1 to
+the final DEFs of runs p15 and t29 (the checksums above), signed off both
+levels and ran the own checks, then made the change on t29's routed database
+and signed off the changed top, run e11, and ran the own checks on it:
+
+::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: trie_partition
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS
+   VT SHARE PASS: SLVT 7.7% (partition), 14.5% (top), 10.3% (whole block), limit under 25%
+   SIGNOFF PASS mashhad_pcl_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS
+   VT SHARE PASS: SLVT 7.7% (partition), 14.4% (top), 10.3% (whole block), limit under 25%
+
+The clone stood beside the working checkout, where sign-off found the locked
+limits, so ``lock`` passed at every level. The changed top's final DEF and
+GDS equal those of the working checkout's run e11:
+
+::
+
+   bc0a607987a41126ab0d05ae2d6f1a18124b5a802fe7b71bf81302e271f53f80  mashhad_pcl_eco final.def
+   136d60010cb7b12e3ff62f8924166c7b5431a8bdcadfb26f4ad141c557aedcbd  mashhad_pcl_eco final.gds
+
+The GDS of both release 1.1 levels now repeats as well: the clone's final
+GDS equal the cleared checksums of both earlier builds (see GDS dates above,
+67d56b1d... for the partition and cef96ffd... for the top). Every figure of
+the three sign-off reports equals the working checkout's runs p15, t29 and
+e11 but the bench's simulation time (4.1, 2.9 and 5.0 s against 4.0, 3.1 and
+4.9 s), and the clone's e11 adds the coverage figures (100% of lines and
+branches) that the working checkout's run lost to its coverage error. The own checks of the changed top printed
+a harmless ``jq`` error in that run, since their make call pointed the design
+folder at the change's, which holds no partition description; the checks now
+take the changed RTL list alone (commit after 03243f8).
+
+``signoff run --release`` on the layouts of p15 and e11, each into a folder
+of its own, passed:
+
+::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make eco-handoff`` and ``make eco-handoff-check`` passed (run h4 in the
+hand-off record). The project's CI (``.ci/run`` from a fresh clone of
+10a36fc, with an empty environment) ended with CI PASS in 9 minutes 30
+seconds; it now also runs the change's design and bench checks.
+
+

@@ -10,8 +10,14 @@ a spine between them holds header intake, two port-range binary searches over
 cross-product tables. The parser's 576-bit receive bus passes through the
 partitions with two cycles of delay.
 
-**Status: signed off at both levels, release 1.1 (commit 23e3b3b).** Both levels pass the sign-off command (SIGNOFF PASS, runs p15
-and t29, laid out from commit 05f400f), and the RTL is frozen. The partitions
+**Status: signed off, release 1.2 (record Release 1.2).** Release 1.2 adds
+the error sources to the result word (bits 11:4, interface, Result word) as
+an engineering change on release 1.1's routed top, with the partition left as
+it was. The partition (run p15), release 1.1's top (run t29) and the changed
+top (run e11) pass the sign-off command (SIGNOFF PASS), and `make signoff`
+rebuilds release 1.1 bit for bit before it applies the change
+([record of the change](runs/eco.rst)). The RTL and bench of release 1.1 are
+frozen; the change's RTL and bench are patches in eco/. The partitions
 take their clock from a planned feed, balanced at both corners, with each
 partition's own feed buffer trimmed on the routed wires; flat timing passes its
 5-ps clock bound at SS and FF. The memories' clocks are aligned with the
@@ -24,12 +30,13 @@ breakdown tables of [runs p12 and t22](runs/clock/hold_p12_t22.rst) and
 [runs p15 and t29](runs/clock/hold_p15_t29.rst), `make hold-breakdown`). The
 pending list is empty. The integration notes,
 [doc/integration.rst](doc/integration.rst), tell a chip team how to place and
-connect the block, and `make handoff` builds its hand-off views.
+connect the block, and `make eco-handoff` builds the hand-off views of
+release 1.2 (`make handoff` those of release 1.1).
 
 ![Top level, routed, cells shaded by unit, with the partitions' clock feed](doc/images/mashhad_pcl.png)
 
-*The routed top of release 1.1 (run t29), drawn by `make pictures` from its
-final DEF. Standard cells are shaded by unit. The partitions' clock feed, its
+*The routed top of release 1.2 (run e11, release 1.1's top with the
+change), drawn by `make pictures` from its final DEF. Standard cells are shaded by unit. The partitions' clock feed, its
 nine buffers and their nets from the clock port to each partition's clock
 pin, is drawn in orange, and the three delay cells ahead of the top's own
 tree in teal.*
@@ -41,37 +48,38 @@ tree in teal.*
 ## Targets and results
 
 Figures come from the sign-off command's runs on the routed layouts of
-release 1.1, run p15 (partition) and run t29 (top), both laid out from commit
-05f400f, unless a row names another source. A rebuild from an empty build
-folder at commit 84c9980 gave the same figures. Sign-off timing is at the slow corner (SS, 0.63 V,
+release 1.2: run p15 (the partition, laid out from commit 05f400f for release
+1.1) and run e11 (release 1.1's top, run t29, with the change), unless a row
+names another source. The change's record gives t29's figures beside e11's. Sign-off timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with extracted parasitics and
 5% OCV. Figures marked (est.) rest on the memories' typical-only timing views
 or on the partition's abstract at the top.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| clock | 1.125 GHz (888.9 ps) | partition setup +13.9 ps, hold +6.8 ps; top setup +38.1 ps, hold +9.9 ps, partitions by their views (est.) | met |
+| clock | 1.125 GHz (888.9 ps) | partition setup +13.9 ps, hold +6.8 ps; top setup +33.7 ps, hold +6.1 ps, partitions by their views (est.) | met |
 | throughput | 1 header / 3 cycles | 3.000 cycles per header (bench workload run) | met |
 | latency | 30 cycles | 25 with the credit rule kept, 27 for a header sent without credit (bench, all runs) | met |
 | pass-through | exactly 2 cycles | 2 in every cycle of every run (bench) | met |
 | partition size | 21,000 cells estimated, 42,000 at most | 5,229 cells synthesized (`synth_cells`), 7,889 placed | estimate corrected, see below |
-| top's own size | 13,000 cells estimated, 26,000 at most | 11,657 cells synthesized (`synth_cells`), 20,260 placed | within the estimate |
-| all levels | about 97,000 cells, 20 SRAMs | 32,544 cells synthesized without tie cells (`all_levels_cells`), 51,816 placed, 20 SRAMs | estimate corrected, see below |
+| top's own size | 13,000 cells estimated, 26,000 at most | 11,761 cells synthesized (`synth_cells`), 20,397 placed | within the estimate |
+| all levels | about 97,000 cells, 20 SRAMs | 32,648 cells synthesized without tie cells (`all_levels_cells`), 51,953 placed, 20 SRAMs | estimate corrected, see below |
 | partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um, the locked outline goal (floorplan check, sign-off goals) | met, frozen |
 | die | locked outline goal | 331.592 x 203.60 um (67,512 um2, sign-off goals) | met, frozen |
 | row channel | 12 um at most | 11.862 um (floorplan check) | met |
-| SLVT share | under 25% of cells | 7.7% partition, 14.5% top, 10.3% whole block (make vt-share) | met |
+| SLVT share | under 25% of cells | 7.7% partition, 14.4% top, 10.3% whole block (make vt-share) | met |
 | static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.92% VDD and 1.82% VSS top, with the bump plan's ninth column back on its 30-um grid | met |
 | DRC, LVS | clean | clean at both levels | met |
-| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 599 to 601 a top chain, 12,008 flops in all (make scan-shift) | met |
-| four-state after reset | no unknown control output | none (make four-state, RTL and both synthesized netlists) | met |
+| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 600 or 601 a top chain through a partition, 606 or 607 a top chain of the top's own flops, 12,038 flops in all (make eco-checks) | met |
+| four-state after reset | no unknown control output | none (make eco-checks, the changed RTL and both synthesized netlists) | met |
 | bench coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
-| hold cells | | partition 1,482 (run p15), top 1,776 (run t29), against 1,846 and 1,536 in runs p12 and t22 of release 1.0 (hold breakdown tables, make hold-breakdown) | |
-| power (typical, workload) | | partition 27.7 mW, whole block 150.4 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
-| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +34.6 ps at SS, hold +8.2 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -2.9 to -1.3 ps from the top's at SS, +2.5 to +3.4 ps at FF against a bound of 5 ps (make flat-timing, in the layout program; run t29) | met |
-| partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +23 ps (flat timing) | met |
-| clock insertion | | 286.6 ps at SS, 211.5 at TT, 169.6 at FF at the top; 163.4, 117.4 and 92.4 ps in the partition (run record Clock feed, insertion delay and hold cells) | |
+| hold cells | | partition 1,482 (run p15), top 1,776 (run t29) and 11 more in the change (run e11), against 1,846 and 1,536 in runs p12 and t22 of release 1.0 (hold breakdown tables, make hold-breakdown) | |
+| power (typical, workload) | | partition 27.7 mW, whole block 150.5 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
+| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +33.2 ps at SS, hold +6.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -3.0 to -1.5 ps from the top's at SS, +2.4 to +3.3 ps at FF against a bound of 5 ps (make eco-checks, in the layout program; run e11) | met |
+| partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +22 ps (flat timing, run e11) | met |
+| clock insertion | | 286.8 ps at SS, 211.6 at TT, 169.7 at FF at the top (run e11); 163.4, 117.4 and 92.4 ps in the partition (run record Clock feed, insertion delay and hold cells) | |
+| the change | frozen table, goals set before its first layout | 145 cells added (at most 400), 8 removed (300), none moved (0) or resized (10), 267 nets rerouted (600); ports, pins, outline, placement and clock tree kept but for the listed exceptions (sign-off's frozen check, run e11) | met |
 
 Sizes. The estimate of 21,000 cells a partition assumed one evaluation unit
 for each of the five trie levels. The slot schedule shares one unit between
@@ -109,7 +117,7 @@ The table gives sign-off's `synth_cells`, and the all-levels row sign-off's
   on missing trims and on a port cell that may not move (commit d445f37,
   after release 1.1, same final DEFs).
 - The clock insertion delay was not shortened in release 1.1. The top's
-  registers see a mean of 286.6 ps at SS in run t29. The partitions'
+  registers see a mean of 286.6 ps at SS in run t29 (286.8 ps in run e11). The partitions'
   registers hang on the feed (135.2 to 136.2 ps to their pins) and on their
   own tree (163.4 ps, with the port driver that the partition's sign-off
   counts). By segment, from the clock insertion table of
@@ -125,6 +133,14 @@ The table gives sign-off's `synth_cells`, and the all-levels row sign-off's
   The delay cells are there only to meet the partitions, so the insertion
   can fall only with a shorter partition tree, which we did not rebuild
   (run record Clock feed, insertion delay and hold cells).
+
+- In the release 1.2 change, sign-off's mutant draws fell in none of the new
+  logic, so it was mutated by hand as well (record Release 1.2 change). The
+  change finds its cones with the layout program's netlist update on a
+  scratch copy; equivalence and the frozen check judge the result, and the
+  update itself is not otherwise checked. The generated flat timing tables of
+  runs t12, t14 and t22 keep unescaped underscores; only those of t29 and e11
+  were written by the present generator.
 
 ## Closure
 
@@ -188,12 +204,14 @@ from a report, a review or a failing test.
 |---|---|---|---|
 | 1.0 | 22a9bfb | SIGNOFF PASS at both levels, also with `--release` (runs p12 and t22); own checks pass but flat timing's clock bound at FF (pending) | frozen RTL, flow, constraints, sign-off configurations, own checks, hand-off rules, integration notes, run records |
 | 1.1 | 23e3b3b | SIGNOFF PASS at both levels, also with `--release` (runs p15 and t29, laid out from 05f400f); a fresh clone's `make signoff` passes sign-off and every own check, flat timing and the floorplan check included; CI passes; pending list empty (record Release 1.0 and 1.1) | the partitions' planned clock feed with each instance's feed buffer trimmed on the routed wires, memory clock alignment and port register lead, fewer hold cells, port cells moved into the north band after routing, flat timing and floorplan check in the layout program, the bump grid fix, the testbench locked as released in 1.0 |
+| 1.2 | (record Release 1.2) | SIGNOFF PASS for the partition (run p15), release 1.1's top (run t29) and the changed top (run e11), the partition and the changed top also with `--release`; a fresh clone's `make signoff` rebuilds release 1.1 bit for bit, applies the change and passes sign-off and every own check on both tops; CI passes; pending list empty (record Release 1.2) | the error sources in the result word (bits 11:4) as an engineering change on release 1.1's routed top: RTL and bench patches, the change's script, sign-off configuration with frozen table and goals, own checks and hand-off of the changed top; GDS without stream dates; review rows R45 to R54 |
 
 Release 1.0 left flat timing's clock bound at FF pending. Release 1.1 passes
 every own check, with an empty pending list, and the integration notes take
 their figures from its runs p15 and t29. Commit ba6eaa3 carried the same
 layouts and checks before the notes were moved, and was first recorded as
-1.1. No tag is set; each release
+1.1. Release 1.2 keeps release 1.1 as it was and adds the change on its top;
+its integration notes take the top's figures from run e11. No tag is set; each release
 is named by its commit. Each release's fresh-clone run and release runs are
 recorded in [Releases](runs/release.rst).
 
@@ -204,7 +222,8 @@ The test command, which CI runs from `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants) at both levels, the partition's flow through global placement with
+mutants) at both levels, those of the release 1.2 change (lock, design, bench)
+on the patched copy of the RTL and bench, the partition's flow through global placement with
 its own checks and the equivalence proof of that netlist, the floorplan check,
 the early sign-off check of both levels, and the bench's padding run.
 
@@ -217,7 +236,10 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make layout` | both levels from RTL to GDS, the partition's abstract included |
-| `make signoff` | `make layout`, then sign-off of the partition, then of the top, then the floorplan check and the project's own checks |
+| `make signoff` | `make layout`, then sign-off of the partition, then of the top, then the floorplan check and the project's own checks; then the release 1.2 change (`make eco-signoff`) |
+| `make eco` | the release 1.2 change on release 1.1's routed top: the patched copy, its synthesis, the changed cones, the edit, placement, routing, repair, fill and GDS |
+| `make eco-signoff` | `make eco`, then sign-off of the changed top (`signoff-mashhad_pcl_eco`), its floorplan check and the project's own checks on it (`eco-checks`) |
+| `make eco-handoff`, `make eco-handoff-check` | the hand-off views of release 1.2 (the partition's and the changed top's) and their read-back check |
 | `make signoff-trie_partition`, `make signoff-mashhad_pcl` | sign-off of one level; the top's runs after the partition's |
 | `make checks` | four-state simulation, scan shift through every chain, flat timing, SLVT share |
 | `make floorplan-check` | outlines, channels, pins, power straps and scan chains of both placed levels |
@@ -255,6 +277,7 @@ design descriptions.
 | `flow/`, `Makefile` | layout flow settings and scripts for both levels |
 | `scripts/` | floorplan check, four-state, scan shift, flat timing, SLVT share, bump feed points, hand-off views and their check, hold counts, mutant proof, layout pictures, GDS dates |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `designs/` | design descriptions read by sign-off and by the flow |
+| `designs/` | design descriptions read by sign-off and by the flow; `designs/eco/` the release 1.2 change's, on the patched copy |
+| `eco/` | the release 1.2 change: RTL and bench patches, its make rules and the script that makes it on the routed top |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool layer: command lines, synthesis script, equivalence job |
