@@ -326,4 +326,25 @@ hand-off record). The project's CI (``.ci/run`` from a fresh clone of
 10a36fc, with an empty environment) ended with CI PASS in 9 minutes 30
 seconds; it now also runs the change's design and bench checks.
 
+Commit 4cb28ac
+~~~~~~~~~~~~~~
 
+Commit 4cb28ac carries these records and the own checks' make call fixed
+above; the flow, the patches and the change's script are those of 03243f8.
+``make signoff THREADS=8`` from a fresh clone of 4cb28ac, with an empty build
+folder, took 57 minutes 59 seconds and gave the same verdict lines as above,
+now without the ``jq`` error, and the same final DEFs and GDS at all three
+levels:
+
+::
+
+   08d6f2024db90ea26683874fd20059558d16b071cfe28566bea8fcd3b96fe934  trie_partition final.def
+   b53cd3dd66ffa569cd86132b687716148ece3b6070fb26e94a975b4bc339bb04  mashhad_pcl final.def
+   bc0a607987a41126ab0d05ae2d6f1a18124b5a802fe7b71bf81302e271f53f80  mashhad_pcl_eco final.def
+   67d56b1d3932f7fed5a992beba0c3a34c79a371bd607bf025f87d91bf8452b9c  trie_partition final.gds
+   cef96ffd14c11d296e322bc6f18cbd9a5367a90ff0fee30ed352ba9b79b3c6f9  mashhad_pcl final.gds
+   136d60010cb7b12e3ff62f8924166c7b5431a8bdcadfb26f4ad141c557aedcbd  mashhad_pcl_eco final.gds
+
+The project's CI (``.ci/run`` from a fresh clone of 4cb28ac, with an empty
+environment) ended with CI PASS in 7 minutes 30 seconds. Release 1.2 is
+commit 4cb28ac; the repository holds no tag for it.
