@@ -278,4 +278,3 @@ include scripts/hold.mk
 include scripts/clock.mk
 include scripts/pictures.mk
 include scripts/mutants.mk
-include eco/eco.mk

@@ -10,11 +10,9 @@ CI_TOP_NETLIST = $(CI_DIR)/mashhad_pcl/mashhad_pcl.v
 ci: ci-function ci-layout ci-early padding
 	@echo "CI PASS"
 
-# The release 1.2 change's function checks run on the patched copy of the RTL and bench.
-ci-function: eco-source
+ci-function:
 	signoff run signoff/trie_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trie_partition
 	signoff run signoff/mashhad_pcl.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mashhad_pcl
-	signoff run signoff/mashhad_pcl_eco.toml --only lock,design,bench --out $(CI_DIR)/mashhad_pcl_eco
 
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory place-trie_partition
@@ -35,8 +33,8 @@ ci-early: $(CI_TOP_NETLIST)
 
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each level, the top after the partition whose run
-# it reads, and the project's own checks; then the release 1.2 change on the released top, with its own sign-off
-# and checks. All of them run, the own checks past a failing one too; the target fails if any did. A top run that
+# it reads, and the project's own checks. All of them run, the own checks past a failing one too; the target
+# fails if any did. A top run that
 # started while the partition's rewrote its folder would read no power for the partitions, so every run
 # holds a lock on the sign-off folder and the two never run side by side. SIGNOFF_ARGS=--record renews the
 # recorded figures after a change that moves them.
@@ -51,7 +49,6 @@ signoff: layout
 	$(call signoff_run,mashhad_pcl) || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 signoff-trie_partition: gds-trie_partition
 	$(call signoff_run,trie_partition)

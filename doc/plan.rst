@@ -386,138 +386,3 @@ memory kind, boundary writes under searches, reset in mid-traffic, light
 traffic through the FIFO bypass, a burst after reset, a header without
 credit, and an empty trie. The partitions are tested where they stand, by the
 top's bench.
-
-Release 1.2 change
-------------------
-
-Release 1.2 adds the error sources to the result word (interface, Result
-word): bit 4 + *p* for partition *p* and bit 8 + *t* for join table T\ *t*.
-The partitions already report ``class_error`` and send their raw class words,
-so the change lies in the join chain and the result register. A table's
-source bit is the OR of its word's two status bits, and a partition's the OR
-of its class word's two and its ``class_error`` pair. Each travels down the
-chain beside the two status bits that exist today, gated by the same lookup
-valids:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Stage
-     - Bits
-     - Holds
-   * - ``source_15``
-     - 15
-     - 4
-     - partitions' errors (class word, root entry, nodes)
-   * - ``source_16``, ``source_17``
-     - 16, 17
-     - 6
-     - the above, T0 and T1
-   * - ``source_18``, ``source_19``
-     - 18, 19
-     - 7
-     - the above and T2
-   * - ``res_data[11:4]``
-     - 20
-     - 8
-     - the above and T3, in the result register
-
-The 30 new registers sit on the ungated clock, like the status registers
-beside them, and the eight result bits already exist as registers held at 0
-by tie cells. Throughput, latency and the pass-through do not change.
-
-The change is made as an engineering change on release 1.1's routed top, and
-the partition is not touched. The frozen RTL, bench, constraints and flow
-scripts stay as released, and make rebuilds release 1.1 first. The RTL change
-and the model and bench changes are patches that make applies to a copy.
-
-- Synthesis runs on the patched copy with the released script, libraries and
-  constraints, with the partition as a black box. Registers keep their names.
-- The changed cones are found on a scratch copy of the routed database: the
-  layout program's netlist update gives every register the signal of the new
-  netlist and reuses the start's logic where it serves, but it also strips
-  scan, repair and hold cells that the synthesized netlist lacks. Only the
-  cells that it adds are taken, with the drivers of their inputs and the loads
-  of their outputs. Tie cells that it adds on the scan outputs are left out,
-  since the layout's chains drive those ports.
-- These cells are built into the real database. The new registers become scan
-  flops of their size. Start pins that a new cell drives (the D pins of result
-  bits 11:4) leave their old nets, and cells left without loads (their eight
-  tie cells) are removed.
-- Placement: every start cell stays where it was, and none is sized. A new
-  register starts on the status register of its stage, which the RTL pairs
-  it with, and every other new cell at the mean of the pins that it connects
-  to. Placed by their data pins alone, the last stage's registers fell in the
-  table field, 90 to 120 um from any leaf of the ungated clock. Fillers within
-  10 um along the row and 3 um across it of a new cell's first place may give
-  way, and the new cells are legalized. Freed fillers that no new cell
-  overlaps go back under their own names, and new fillers fill the rest.
-- Clock: once legal, each new register takes the clock leaf and the scan
-  enable net of its nearest start register on a leaf of the ungated tree, so
-  that both arrive as they do there, and a leaf takes at most two new
-  registers. The top's leaves arrive between about 150 and 290 ps by design,
-  so a register hung on the nearest leaf buffer alone met an early clock and
-  missed the scan enable's budget, and one far from its leaf slowed the
-  leaf's edge past the slew limit. Eight new registers on one leaf delayed it
-  enough to break hold by 11 ps at a start register beside them.
-- Scan: the 30 new registers, in a short path by their places, are cut into
-  four runs of 7 or 8, and each run goes into a different one of chains 16 to
-  19, which the top's own flops share, after that chain's register nearest to
-  it and behind any hold cells on that link. Chains 0 to 15 keep their 208
-  top flops. The shared chains then hold 606 or 607 flops, against a bound of
-  632 (5% over the mean of 601.9). A run of 7 changes its chain's inversion,
-  which the scan shift test finds for itself. The flow's constraints leave
-  ``scan_enable`` free, so the repair also meets hold on the new shift links.
-- Routing is incremental. The repair on extracted wires may size and buffer
-  only new cells and the nets that the change touched, with the margins of
-  the released repair on routed wires (2 ps setup, 5 ps hold). It also mends
-  antenna faults that its rounds' routing makes. A start endpoint that is
-  now below those margins at either corner, and either was not before or has
-  lost more than 0.5 ps (a leaf or start net took new loads), has the net
-  into it freed, and the repair runs once more.
-- The partitions' clock feed is not part of the change. The script measures
-  each partition's offset from the top's mean before and after on full
-  extraction. The new registers move the top's mean, which the offsets count
-  from, so a move is expected. If one moved by more than 0.5 ps, each
-  partition's own feed buffer is sized again for its aim, as the released
-  flow does last on the routed wires. The delay cells ahead of the top's tree
-  stay as released, since sizing them moves every register and port. The guard of the released flow, which stops it when an
-  instance lies more than 4 ps from its aim, applies. The trims were read on
-  release 1.1's wires and are not read again, since the change routes no
-  wire beside the feed's legs.
-- Fillers are laid again in the gaps, and the flow's final report and stream
-  run on the result.
-
-Sign-off of the change has its own configuration, with the same limits, the
-resynthesized netlist for equivalence, and a frozen table against release
-1.1's routed top:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kept
-     - Except
-     - Reason
-   * - ports, pins, pin order, outline
-     -
-     - The change adds no port and moves no pin.
-   * - placement
-     - fillers, the tie cells of result bits 11:4
-     - Fillers give way to new cells. The tie cells are dead once the bits
-       have drivers.
-   * - clock tree
-     - the new registers
-     - They are added sinks on existing leaves. A feed buffer sized again
-       would fail this check and would have to be listed with its reason.
-
-Its goals, set from the change's size before its first layout: at most 400
-cells added (30 registers and 73 gates, up to 60 repair and hold cells, and
-fillers laid again), at most 300 removed (8 tie cells and the fillers that give
-way), none moved, at most 10 resized and at most 600 nets rerouted.
-
-The bench patch tests each source alone with a single and a double error, two
-sources in one lookup, errors among clean lookups and an acknowledgement in
-the same traffic. The released bench still passes on the released RTL. Four-
-state, scan shift through every chain, flat timing, the floorplan check and
-the SLVT share run on the changed top as on the released one.

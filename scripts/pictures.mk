@@ -8,9 +8,6 @@ picture_lefs  = $(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
 
-# The top is drawn as released in 1.2, with the change on release 1.1's layout.
-PICTURE_LAYOUT_mashhad_pcl ?= $(BUILD)/mashhad_pcl_eco/final.def
-
 # A picture is redrawn on every call from the layout as it stands, so that it never starts the layout flow. The
 # drawing stops on any missing input.
 define picture_rule

@@ -10,28 +10,15 @@ a spine between them holds header intake, two port-range binary searches over
 cross-product tables. The parser's 576-bit receive bus passes through the
 partitions with two cycles of delay.
 
-**Status: signed off, release 1.2 (commit 4cb28ac).** Release 1.2 adds
-the error sources to the result word (bits 11:4, interface, Result word) as
-an engineering change on release 1.1's routed top, with the partition left as
-it was. The partition (run p15), release 1.1's top (run t29) and the changed
-top (run e11) pass the sign-off command (SIGNOFF PASS), and `make signoff`
-rebuilds release 1.1 bit for bit before it applies the change
-([record of the change](runs/eco.rst)). The RTL and bench of release 1.1 are
-frozen; the change's RTL and bench are patches in eco/. The partitions
-take their clock from a planned feed, balanced at both corners, with each
-partition's own feed buffer trimmed on the routed wires; flat timing passes its
-5-ps clock bound at SS and FF. The memories' clocks are aligned with the
-registers that launch into them. With that, the partition's hold cells fell
-by 20%, from 1,846 in run p12 to 1,482 in run p15. The top's rose by 16%,
-from 1,536 in run t22 to 1,776 in run t29, since it now pads the paths into
-the partitions' pins (266 cells, none before) and more register inputs (462
-against 288), while its memory write-data and input-port classes fell (hold
-breakdown tables of [runs p12 and t22](runs/clock/hold_p12_t22.rst) and
-[runs p15 and t29](runs/clock/hold_p15_t29.rst), `make hold-breakdown`). The
-pending list is empty. The integration notes,
+**Status: release 1.3 in progress; the last signed-off release is 1.2
+(commit 4cb28ac).** Release 1.2 added the error sources to the result word
+(bits 11:4, interface, Result word) as an engineering change on release 1.1's
+routed top ([record of the change](runs/eco.rst)). From release 1.3 on, that
+change is part of the RTL and the bench, and both levels are laid out anew
+from them. The figures below are those of release 1.2 until release 1.3's
+runs replace them. The integration notes,
 [doc/integration.rst](doc/integration.rst), tell a chip team how to place and
-connect the block, and `make eco-handoff` builds the hand-off views of
-release 1.2 (`make handoff` those of release 1.1).
+connect the block, and `make handoff` builds the hand-off views.
 
 ![Top level, routed, cells shaded by unit, with the partitions' clock feed](doc/images/mashhad_pcl.png)
 
@@ -215,6 +202,13 @@ its integration notes take the top's figures from run e11. No tag is set; each r
 is named by its commit. Each release's fresh-clone run and release runs are
 recorded in [Releases](runs/release.rst).
 
+Each release is rebuilt from its own commit: check it out beside the
+specification's lock and run `make signoff` with an empty build folder. A
+later release's lock may hold a later bench: from release 1.3 on, the locked
+bench is release 1.2's (the bench that release 1.2's change patched in), so
+an older commit's `signoff lock` reports its bench as changed, although that
+commit still builds and signs off as recorded.
+
 ## Using the repository
 
 The test command, which CI runs from `.ci/run`, is
@@ -222,8 +216,7 @@ The test command, which CI runs from `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants) at both levels, those of the release 1.2 change (lock, design, bench)
-on the patched copy of the RTL and bench, the partition's flow through global placement with
+mutants) at both levels, the partition's flow through global placement with
 its own checks and the equivalence proof of that netlist, the floorplan check,
 the early sign-off check of both levels, and the bench's padding run.
 
@@ -236,10 +229,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make layout` | both levels from RTL to GDS, the partition's abstract included |
-| `make signoff` | `make layout`, then sign-off of the partition, then of the top, then the floorplan check and the project's own checks; then the release 1.2 change (`make eco-signoff`) |
-| `make eco` | the release 1.2 change on release 1.1's routed top: the patched copy, its synthesis, the changed cones, the edit, placement, routing, repair, fill and GDS |
-| `make eco-signoff` | `make eco`, then sign-off of the changed top (`signoff-mashhad_pcl_eco`), its floorplan check and the project's own checks on it (`eco-checks`) |
-| `make eco-handoff`, `make eco-handoff-check` | the hand-off views of release 1.2 (the partition's and the changed top's) and their read-back check |
+| `make signoff` | `make layout`, then sign-off of the partition, then of the top, then the floorplan check and the project's own checks |
 | `make signoff-trie_partition`, `make signoff-mashhad_pcl` | sign-off of one level; the top's runs after the partition's |
 | `make checks` | four-state simulation, scan shift through every chain, flat timing, SLVT share |
 | `make floorplan-check` | outlines, channels, pins, power straps and scan chains of both placed levels |
@@ -277,7 +267,6 @@ design descriptions.
 | `flow/`, `Makefile` | layout flow settings and scripts for both levels |
 | `scripts/` | floorplan check, four-state, scan shift, flat timing, SLVT share, bump feed points, hand-off views and their check, hold counts, mutant proof, layout pictures, GDS dates |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `designs/` | design descriptions read by sign-off and by the flow; `designs/eco/` the release 1.2 change's, on the patched copy |
-| `eco/` | the release 1.2 change: RTL and bench patches, its make rules and the script that makes it on the routed top |
+| `designs/` | design descriptions read by sign-off and by the flow |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool layer: command lines, synthesis script, equivalence job |
