@@ -271,11 +271,7 @@ pairs, with the join logic in the channel of each pair. Intake and the port
 searches fill a north band above the tables and the result logic a south band.
 The join registers sit at the table ends rather than in the middle of the
 channel, since a table is 167 um tall. The 8-um bands of top rows along the
-north and south edges hold the buffers of the top ports. Legalization at
-placement can leave a port's first cell just outside its band, so after the
-routed repairs any such cell is moved into the band's innermost rows and
-routed again, and the floorplan check reads the port cells in the final
-layout.
+north and south edges hold the buffers of the top ports (Port cells).
 
 Clocks and scan
 ---------------
@@ -347,6 +343,191 @@ up to 5.4 ps at any slack (runs p9 and t15). The budgeted slow view of the
 partition raises its outputs' delays for early paths too, so the top's repair
 sees no hold need at a partition output at the slow corner. Hold binds at
 the fast corner there, which uses the real view.
+
+Clock trees
+-----------
+
+Run p15 clocks the partition's registers 163.4 ps after its ``clk`` pin at
+SS, counted with the BUFx4 driver that the partition's sign-off puts on the
+port. At the top, the feed takes 133 to 137 ps to each partition pin, and
+three delay cells (about 50 ps) ahead of the top's own tree hold the top's
+registers back to meet the partitions, so they arrive at 286.8 ps (run e11).
+The targets are at most 130 ps in the partition and 255 ps for the top's
+registers, both at SS, with the partition's constraint set unchanged
+(revision 1), flat timing's 5-ps clock bound at SS and FF, and every port of
+the four instances within its budget.
+
+We read the partition's tree on sign-off's SS extraction of p15. The
+longest branch, through the gate of a node unit, is typical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Delay at SS (ps)
+     - Cause
+   * - Port driver and net to the root
+     - BUFx4 (RVT) driver
+     - 14.9
+     - The root stands at the middle of the sinks, 27 um from the pin.
+   * - Root
+     - BUFx16f
+     - 34.7
+     - It drives ten loads spread over 60 by 40 um, and its edge is slow.
+   * - First level
+     - BUFx12f
+     - 25.3, and 8.4 of wire
+     - Repeats the root's wire towards the bank.
+   * - Clock gate
+     - ICGx1 (RVT)
+     - 21.9
+     - The RTL's gate is the kit's smallest, in RVT.
+   * - Gate's root
+     - BUFx8
+     - 33.2
+     - Drives eight leaf buffers.
+   * - Leaf
+     - BUFx6f
+     - 29.2
+     - About 20 registers each.
+
+Every path has five cell stages after the port's driver, at 21 to 35 ps
+each in LVT at SS. 1,187 of the 1,571 registers sit behind one of the 13
+clock gates, and the tree balances the ungated registers up to the gated
+branches with extra buffers (four between the root and a leaf), so the gate
+and its branch set the whole block's insertion. The cluster size, slew aim,
+buffer sizes and hop length of the tree builder each move the stage count
+or the stage delay, but not both in the same direction.
+
+The partition's tree is therefore built faster rather than shallower:
+
+- Each clock gate becomes ICGx4 in SLVT before the tree is built. It is the
+  same function as the RTL's ICGx1, with four times the drive and a faster
+  flavour, so the gate's own delay and that of the stage it drives fall.
+- The tree takes its buffers from BUFx4f to BUFx16f in SLVT only. An SLVT
+  buffer is about a fifth faster than the LVT one at SS, and the tree has
+  about 125 of them, 1.6% of the partition's cells, against the SLVT share
+  bar of 25%.
+- The memories' clock buffers follow the leaf buffers they copy, and the
+  port registers keep their 15-ps lead.
+
+Both SLVT cell kinds leak more; the partition's clock cells are about 22 um2,
+so the leakage added is small beside the memories' power, and sign-off's
+power figure shows it. Hold needs fewer cells behind a shorter tree, since the
+spread between early and late arrivals shrinks with the insertion.
+
+At the top the feed's nine buffers and the top's own tree move to SLVT as
+well. The three trees then keep scaling alike from FF to SS, which is what
+held the partitions in step with the top at both corners (Clocks and scan).
+The partitions' pins and registers arrive earlier, so the delay cells ahead
+of the top's tree shrink with the partition's tree. The delay cells keep
+their sizing among BUFx2 to BUFx12f in LVT and SLVT, and the feed keeps its
+four stages, lengths and layers, with each partition's own feed buffer sized
+again on the routed wires. The trims of the feed are read again on the new
+wires.
+
+A target missed after three different, well-founded attempts stays on the
+pending list with the best figure and what limits it.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for later changes in the metal
+layers only. Release 1.2's change (record Release 1.2 change) took 30
+registers and 73 gates: 30 NOR2, 14 INV, 5 OA21, 5 AO21, 3 OR2, 3 AND2, 2
+AOI21, 2 AO331, 2 AND4, 2 AND3 and one each of OR3, OA33, OA211, NAND2 and
+AO32. A change of that kind needs about one register and two or three gates
+for each bit. The changes that such a block can expect are of four shapes,
+and a group holds one of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - A result or flag bit, qualified by a valid
+     - 1 register, 2 NOR2, 1 INV
+   * - A compare of a few bits, such as a 4-bit field against a constant or
+       another field
+     - 2 XNOR2, 1 AND4, 1 NAND2
+   * - A select between two sources, or a merge into an existing bit
+     - 2 AO22, 2 AO21, 2 OA21
+   * - One more register stage on a short field
+     - 3 registers
+   * - Polarity, drive and spare logic around the above
+     - 2 NOR2, 3 INV, 1 NAND2, 2 AND2, 2 OR2, 1 AOI21, 2 BUFx4f
+
+A group is thus 4 SDFHx1 registers and 26 gates (4 NOR2x1, 4 INVx1, 2
+NAND2x1, 2 AND2x2, 2 OR2x2, 2 XNOR2x1, 1 AND4x1, 2 AO22x1, 2 AO21x1, 2
+OA21x2, 1 AOI21x1, 2 BUFx4f), all LVT, plus one TIELOx1 that ties its
+inputs: 31 cells. The top's groups add a second slice (2 registers, 4 NOR2,
+2 INV and 2 AO22, 41 cells), since a change there spans more bits, as release
+1.2's did over four join stages.
+
+Groups follow the data flow, so that a change finds one within a few
+microns of the logic it touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Beside
+   * - trie_partition
+     - 5
+     - each node unit (``u_node_a``, ``u_node_b``), the write buffer, the root
+       step and the class step
+   * - mashhad_pcl
+     - 10
+     - intake, each port search, the protocol map, the slot buffer and tokens,
+       each of the four join steps, and the result register
+
+That is 155 cells in the partition, 2.0% of the 7,889 placed cells of run
+p15, and 410 at the top, 2.0% of its 20,397 (run e11).
+
+Placement. The spare step runs after the first global placement, which
+places the logic without its ports, and before the main global placement.
+Each group goes to the free sites nearest the middle of the cells of its
+unit, in two or three rows, clear of macros, their halos, taps and the edge
+bands, and is fixed there. The main placement then places the logic around
+the groups, so that no legal cell moves for them later and the groups stand
+inside the units they serve. Spare cells are named ``spare_*``.
+
+Connections. Every input is tied to the group's tie cell and every output is
+left open. Repair, sizing, buffering and fill leave them alone (fixed and
+dont_touch, the tie nets too). The spare registers' clock pins hang on the
+ungated clock, so that the tree is built with them as sinks on their nearest
+leaves. A register wired into a change later then already has a balanced
+clock within the slew limit; hanging a new register onto a leaf in metal
+alone was what broke the slew limit and hold in release 1.2's first trials.
+The cost is the clock pin power of 20 registers in each partition and 40 at
+the top. Their scan enable and scan input are tied low, and they stay off the
+chains: full scan of the functional registers is unchanged, and a change
+that uses a spare register links it into a chain in metal where it needs
+scan. The tree builder does not take dont_touch registers, so the spare
+registers are held that way except while the tree is built.
+
+Counting. Spares count apart from the logic. Size figures and the comparison
+with the size estimates leave them out and give their count, the floorplan
+check gives utilization with and without them, and the partition's outline
+stays the locked one. A generated table lists each group with its level,
+place, cells and the units beside it.
+
+Port cells
+----------
+
+The first cell of every top port stands in the 8-um band of top rows along
+its die edge. Repair at placement rebuffers some test inputs, and
+legalization left five scan port cells in release 1.1 a few rows outside the
+north band, where an edit after routing moved them in. Instead, at the end of
+the placement stage, after its repair and legalization, each first cell that
+lies outside its band moves to the free site nearest its pin within the band
+and is fixed there, and the net from the port to it is held, so that later
+repairs buffer behind it. Nothing is moved after routing. The floorplan check
+judges the port bands on the DEF of the stage it is given (placed or final),
+and a first cell counts as inside its band only when its whole outline lies
+within 8 um of the edge.
 
 Power
 -----
