@@ -14,7 +14,11 @@ feed buffer trims and of the port cells moved after routing added R37 to R44.
 The release 1.2 change (the error sources in the result word, its method as
 a change on the routed top, its frozen table and its scan plan) was reviewed
 against the requirements and the plan before its layout was signed off, and
-added R45 to R54.
+added R45 to R54. Release 1.3's clock trees, spare cells and port cells at
+placement were reviewed against the requirements and the plan's new sections
+by a reviewer with no part in them, after the reference layout of the source
+with release 1.2's change and clock tree trials on its placement, and before
+any layout with spares or the new port cell step. That added R55 to R64.
 Each row gives
 the failing case, its severity, the fix now in the plan and the interface
 specification, and the test or run that covers it.
@@ -551,3 +555,156 @@ Bench runs are named by their plusargs.
        released repair and guard as the margins' source. Chains 0 to 15 keep
        their 208.
      - Review
+   * - R55
+     - The spare registers are SDFHx1 cells kept off the chains, but both
+       chain checks count every scan flop of a level. The scan shift test
+       compares the flops it flushes with every ``SDF*`` cell in the netlist,
+       so the partition shows 1,571 on chains against 1,591 and the top 12,008
+       against 12,148 (60 top spares and 20 in each instance). The floorplan
+       check faults "20 of 1591 scan flops are on no chain" on the placed
+       partition, and CI's layout target runs that check, so CI fails at the
+       first landing.
+     - Serious
+     - Put the spare registers on the chains (R56). If they stay off, both
+       checks must leave out ``spare_*`` registers by name and print how many
+       they left out.
+     - ``make scan-shift`` on both levels, ``make floorplan-check`` in CI
+   * - R56
+     - Both stitching scripts take every ``SDFH*`` instance. If the spares
+       exist before the stitch by location, it puts them on the chains. At the
+       tree step the stitch by leaf disconnects the SI pin of every scan flop.
+       On a spare that pin sits on a dont_touch tie net, so the flow stops on
+       odb's guard (ODB-0372), or on ODB-0370 once the registers are held
+       again. The plan also lets a later change leave a used spare register
+       off the chains "where it needs scan", while the specification asks for
+       full scan.
+     - Serious
+     - Stitch the spare registers into the chains like any other flop, with SE
+       on ``scan_enable`` and only D tied, and hold only the gates and the D
+       tie nets. The sign-off command's notes also say to leave spare flops free. The
+       partition's chains become 397 or 398 flops. The top's chains 0 to 15
+       hold 605 or 606 and chains 16 to 19 hold 614, which is 1.1% over the
+       mean of 607.4, so the share of 208 can stay. The plan's chain figures
+       change with them, and the words "where it needs scan" go.
+     - The tree step's log, ``make scan-shift``, ``make floorplan-check``
+   * - R57
+     - The top's ten groups of 41 cells hold 60 registers, not the 40 that the
+       clock pin cost names. The groups are also sized from release 1.2, but
+       that change does not fit them. Its 30 new registers all stood in join
+       stages 15 to 19 (4, 6, 6, 7 and 7 bits). The four join-step groups hold
+       24 spare registers, and the stages 18 and 19 alone took 14 registers,
+       against the 6 in one step's group.
+     - Minor
+     - Give 60. Size each join-step group from release 1.2's need at its
+       stages, or say that a change of that width takes registers from the
+       nearby groups and give how far away they stand.
+     - The generated group table, set beside release 1.2's register count at
+       each stage
+   * - R58
+     - The plan does not define where a group goes. Most cells carry no unit
+       name: in release 1.2's placed DEFs, 5,529 of the top's cells and 3,598
+       of the partition's are synthesized gates named ``_N_``. The join is one
+       module with no step hierarchy, and in the placement without ports its
+       121 named cells spread from y 0.9 to 183.6 um. The first placement
+       ignores the ports, and the named cells then moved on to the placed DEF:
+       ``u_join`` by 16.8 um and ``u_l4.u_destination_port`` by 14.9 um at the
+       top, and ``u_node_a`` by 8.4 um in the partition. "Free sites" mean
+       nothing before legalization, and the new cells need a supply
+       connection, without which the placed stage's flow checks fail on
+       supply pins that are on no net.
+     - Minor
+     - Anchor each group to named registers of its unit, given as a pattern
+       in a table (for example ``u_join.status_18*`` and ``status_19*`` for
+       the T2 step). Take the anchor from a placement that saw the ports, such
+       as release 1.2's placed DEF. Take as free every site that no macro,
+       halo, tap, band, blockage or other group covers. Connect the supplies
+       of the new cells.
+     - The group table gives each group's distance to its anchor registers on
+       the placed DEF, and the flow checks in CI
+   * - R59
+     - "Nothing is moved after routing" means removing the top's
+       ``ROUTED_EDITS_TCL``. The Makefile then reads an empty script name, and
+       the rule added for R43 stops make at parse time for every target, CI
+       included. If the setting stays, the routed repair goes on moving port
+       cells after routing, against the plan.
+     - Serious
+     - The Makefile must take a missing or empty setting as no edits after
+       routing, and still stop on a named script that is not in the
+       repository. Row R43's coverage then changes.
+     - ``make -n ci`` with the setting removed, then CI
+   * - R60
+     - Only the first cells that lie outside the band are fixed and have their
+       port nets held. First cells already inside it stay free. The tree
+       step's repair (up to 40% of buffers), the repairs on global routes and
+       the repair on routed wires can then rebuffer those ports, as the repair
+       at placement did in release 1.1. The floorplan check in make signoff is
+       given the placed DEF, so a first cell added or moved after placement is
+       never judged. The check also counts a cell as inside when its inner
+       edge lies within the band plus 1 um, so a cell that ends 8.9 um from
+       the edge passes, against the plan's rule of the whole outline within
+       8 um.
+     - Serious
+     - At the end of placement, fix every top port's first cell and hold every
+       port net, not only the moved ones. Make signoff gives the check the
+       top's final DEF as a prerequisite, and CI gives it the placed one. Drop
+       the 1-um allowance.
+     - Floorplan check on the top's final DEF in make signoff, seen to fail on
+       a copy with one port cell whose outline ends 8.5 um from the edge
+   * - R61
+     - The clock port breaks the rule that every top port's first cell stands
+       in its band. In release 1.2's layout, the feed's root ``clkfeed_root``
+       stands at y 190.75 um, 12.85 um from the north edge. At the end of
+       placement ``clk`` has no first cell at all, since its loads are still
+       the gates, registers and spares of the top and the four partition pins.
+       The edit and the check skip ``clk`` by name, and no document says so.
+     - Minor
+     - Name ``clk`` as the exception and give the reason (the feed builds its
+       root after placement), or place the root inside the 8-um band and have
+       the check judge it on the final DEF.
+     - Floorplan check on the final DEF; review of the plan
+   * - R62
+     - When counting the chains of a partition, the top's floorplan check
+       reads the partition's final DEF whenever one exists. If the partition
+       is placed again but not routed, the check counts the previous
+       release's chains, the same fault as R40. It matters here, since the
+       spares move the partition's chain lengths (R56). The plan's sentence on
+       the DEF of the stage applies only to the port bands.
+     - Minor
+     - The top's check reads the partition's DEF of its own stage (placed with
+       placed, final with final), given as a prerequisite.
+     - Floorplan check, seen to fail with a partition final DEF older than
+       its placed DEF
+   * - R63
+     - The plan's own stage table, scaled by the kit's SS tables (SLVT 0.82
+       to 0.84 of LVT for BUFx6f to BUFx16f, the new gate about half the
+       old), gives about 136 ps on the longest branch and 132 ps on the mean.
+       The port's 14.9 ps and the 8.4 ps of wire do not change, so the target
+       of 130 ps rests on sharper edges that the plan does not count. Both
+       targets are set at SS only. The FF offset follows from each segment's
+       SS to FF ratio (release 1.2: feed pins 1.58, partition 1.77, top 1.69;
+       kit: SLVT buffers 1.66 to 1.75, LVT 1.76 to 1.88, ICGx1 RVT 2.17,
+       ICGx4 SLVT 1.71). The delay cells can do little about it. For each ps
+       at SS, the LVT and SLVT BUFx12f differ by 0.032 ps at FF, so 35 to 50
+       ps of delay cells shift the FF offset by only 1.1 to 1.6 ps. No project
+       check fails on a missed target, so a pending row would name no script.
+     - Minor
+     - Derive the partition's figure stage by stage with SLVT edges. Give the
+       expected FF offset of each partition from the segment ratios, against
+       flat timing's 5 ps and the 4-ps guard. Make ``make clock-insertion``
+       fail beyond the targets.
+     - ``make clock-insertion`` (SS and FF tables), the routed sizing's miss
+       of its aim, flat timing at FF
+   * - R64
+     - The documents contradict each other on SLVT. The Power section keeps
+       SLVT to critical paths, while the Clock trees section puts every tree
+       buffer, clock gate and feed buffer in SLVT. The settings still say
+       "SLVT for repair only" and that RVT is read for the RTL's clock gate.
+       The stage text calls all five stages LVT while the gate is RVT. The
+       SLVT share check counts the 155 and 410 spares as LVT cells, while the
+       plan counts spares apart from the logic.
+     - Minor
+     - The Power section names the clock cells as SLVT by choice, and the
+       settings' comments follow. The share check prints the clock cells and
+       the spares on lines of their own, and the plan says whether spares
+       count toward the 25%.
+     - Review, and the SLVT share check's output

@@ -417,15 +417,20 @@ so the leakage added is small beside the memories' power, and sign-off's
 power figure shows it. Hold needs fewer cells behind a shorter tree, since the
 spread between early and late arrivals shrinks with the insertion.
 
-At the top the feed's nine buffers and the top's own tree move to SLVT as
-well. The three trees then keep scaling alike from FF to SS, which is what
-held the partitions in step with the top at both corners (Clocks and scan).
-The partitions' pins and registers arrive earlier, so the delay cells ahead
-of the top's tree shrink with the partition's tree. The delay cells keep
-their sizing among BUFx2 to BUFx12f in LVT and SLVT, and the feed keeps its
-four stages, lengths and layers, with each partition's own feed buffer sized
-again on the routed wires. The trims of the feed are read again on the new
-wires.
+At the top the clock gates and the top's own tree move to SLVT as well. The
+feed keeps its four LVT stages, lengths and layers. Its legs are mostly wire,
+whose delay is the same at every corner: built in SLVT, it scaled 1.43 times
+from FF to SS on placement estimates, against 1.53 for the partitions' SLVT
+trees and 1.58 for the top's, and the partitions then lay 24 ps after the
+top's registers at SS and 26 ps at FF, which delay cells, slower at SS than
+at FF, cannot take out at both corners. In LVT the feed scales 1.53 times,
+and the partitions lie 43 ps (SS) and 32 ps (FF) after the top's registers,
+which two delay cells ahead of the top's tree take out to within 4 ps at
+both corners. The partitions' pins and registers arrive earlier than in
+release 1.2, so the delay cells shrink with the partition's tree. The delay
+cells keep their sizing among BUFx2 to BUFx12f in LVT and SLVT, and each
+partition's own feed buffer is sized again on the routed wires. The trims of
+the feed are read again on the new wires.
 
 A target missed after three different, well-founded attempts stays on the
 pending list with the best figure and what limits it.
@@ -462,8 +467,11 @@ A group is thus 4 SDFHx1 registers and 26 gates (4 NOR2x1, 4 INVx1, 2
 NAND2x1, 2 AND2x2, 2 OR2x2, 2 XNOR2x1, 1 AND4x1, 2 AO22x1, 2 AO21x1, 2
 OA21x2, 1 AOI21x1, 2 BUFx4f), all LVT, plus one TIELOx1 that ties its
 inputs: 31 cells. The top's groups add a second slice (2 registers, 4 NOR2,
-2 INV and 2 AO22, 41 cells), since a change there spans more bits, as release
-1.2's did over four join stages.
+2 INV and 2 AO22, 41 cells with 6 registers), since a change there spans more
+bits. A change as wide as release 1.2's, which took 30 registers over join
+stages 15 to 19 (14 of them in stages 18 and 19), takes registers from the
+join-step groups beside its own and from the result register's group, which
+stand along the same tables.
 
 Groups follow the data flow, so that a change finds one within a few
 microns of the logic it touches:
@@ -488,9 +496,13 @@ p15, and 410 at the top, 2.0% of its 20,397 (run e11).
 
 Placement. The spare step runs after the first global placement, which
 places the logic without its ports, and before the main global placement.
-Each group goes to the free sites nearest the middle of the cells of its
-unit, in two or three rows, clear of macros, their halos, taps and the edge
-bands, and is fixed there. The main placement then places the logic around
+Most gates carry no unit name, and the join chain has no hierarchy for its
+steps, so each group is anchored to named registers of its unit, given as a
+pattern in the level's settings (for example the status and source registers
+of stages 18 and 19 for the T2 step). A group goes to the sites nearest the
+middle of its anchor registers that no macro, halo, tap, edge band, blockage
+or other group covers, in two or three rows, is fixed there, and gets its
+supply connections. The main placement then places the logic around
 the groups, so that no legal cell moves for them later and the groups stand
 inside the units they serve. Spare cells are named ``spare_*``.
 
@@ -501,11 +513,14 @@ ungated clock, so that the tree is built with them as sinks on their nearest
 leaves. A register wired into a change later then already has a balanced
 clock within the slew limit; hanging a new register onto a leaf in metal
 alone was what broke the slew limit and hold in release 1.2's first trials.
-The cost is the clock pin power of 20 registers in each partition and 40 at
+The cost is the clock pin power of 20 registers in each partition and 60 at
 the top. Their scan enable and scan input are tied low, and they stay off the
-chains: full scan of the functional registers is unchanged, and a change
-that uses a spare register links it into a chain in metal where it needs
-scan. The tree builder does not take dont_touch registers, so the spare
+chains, so that a spare's inputs are all tied and its output open, and full
+scan of the functional registers is unchanged. The stitching scripts and
+both chain checks (the scan shift test and the floorplan check) leave out
+the ``spare_*`` registers by name and give their count. A change that makes a
+spare register functional also links it into a chain in metal, so that full
+scan holds. The tree builder does not take dont_touch registers, so the spare
 registers are held that way except while the tree is built.
 
 Counting. Spares count apart from the logic. Size figures and the comparison
@@ -517,17 +532,22 @@ place, cells and the units beside it.
 Port cells
 ----------
 
-The first cell of every top port stands in the 8-um band of top rows along
-its die edge. Repair at placement rebuffers some test inputs, and
+The first cell of every top port but ``clk`` stands in the 8-um band of top
+rows along its die edge. The clock port's first cell is the feed's root, which
+the feed places after the tree step (Clocks and scan). Repair at placement rebuffers some test inputs, and
 legalization left five scan port cells in release 1.1 a few rows outside the
 north band, where an edit after routing moved them in. Instead, at the end of
 the placement stage, after its repair and legalization, each first cell that
-lies outside its band moves to the free site nearest its pin within the band
-and is fixed there, and the net from the port to it is held, so that later
-repairs buffer behind it. Nothing is moved after routing. The floorplan check
-judges the port bands on the DEF of the stage it is given (placed or final),
-and a first cell counts as inside its band only when its whole outline lies
-within 8 um of the edge.
+lies outside its band moves to the free site nearest its pin within the band.
+Every port's first cell is then fixed and every port net held, the moved ones
+and the rest, so that later repairs buffer behind them. Nothing is moved
+after routing, and a missing or empty setting for edits after routing means
+none. The floorplan check
+judges the port bands, and the partitions' chains at the top, on the DEFs of
+the stage it is given (placed or final), which are its prerequisites: the
+final DEFs in ``make signoff``, the placed partition in CI. A first cell
+counts as inside its band only when its whole outline lies within 8 um of
+the edge.
 
 Power
 -----
@@ -551,8 +571,11 @@ each 128x64 and 256x32 2 mW and each 2048x39 5 mW. The top's analysis carries
 each partition's own power, SRAMs included, from that partition's sign-off
 run at its M6 supply pins.
 
-Threshold voltage. LVT is used first, and SLVT only on critical paths, held
-below 25% of cells by the project's own count.
+Threshold voltage. LVT is used first, and repair takes SLVT on critical
+paths. The clock gates and the tree's buffers at both levels are SLVT by
+choice (Clock trees). The spare cells are LVT. SLVT stays below 25% of the
+cells by the project's own count, which gives the clock cells and the spares
+on lines of their own.
 
 Verification
 ------------

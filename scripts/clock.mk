@@ -7,6 +7,9 @@ CLOCK_LEVELS       ?= $(LEVELS)
 CLOCK_CORNERS       = SS TT FF
 CLOCK_THREADS      ?= 4
 CLOCK_TOLERANCE_PS ?= 1.0
+# Mean clock insertion of each level's registers at SS, at most (Clock trees)
+CLOCK_TARGET_trie_partition ?= 130
+CLOCK_TARGET_mashhad_pcl    ?= 255
 CLOCK_DB_trie_partition ?= $(call results,trie_partition)/6_final.odb
 CLOCK_DB_mashhad_pcl    ?= $(call results,mashhad_pcl)/6_final.odb
 CLOCK_FALLBACK_SPEF_trie_partition ?= $(call results,trie_partition)/6_final.spef
@@ -30,7 +33,7 @@ clock_libs = $(CLOCK_LIBS_$(2)) $(call memory_libs,$(1)) \
 clock-insertion: $(addprefix clock-insertion-,$(CLOCK_RUNS))
 	@CLOCK_STEP=tables CLOCK_LEVELS="$(CLOCK_LEVELS)" CLOCK_CORNERS="$(CLOCK_CORNERS)" CLOCK_PARTITION=trie_partition \
 	CLOCK_TOLERANCE_PS=$(CLOCK_TOLERANCE_PS) CLOCK_DIR=$(CLOCK_DIR) \
-	$(foreach level,$(CLOCK_LEVELS),CLOCK_SIGNOFF_$(level)=$(CLOCK_SIGNOFF_$(level))) \
+	$(foreach level,$(CLOCK_LEVELS),CLOCK_SIGNOFF_$(level)=$(CLOCK_SIGNOFF_$(level)) CLOCK_TARGET_$(level)=$(CLOCK_TARGET_$(level))) \
 	tclsh scripts/clock_insertion.tcl > $(CLOCK_DIR)/tables.log 2>&1; echo "exit status $$?" >> $(CLOCK_DIR)/tables.log
 	@grep -v '^exit status' $(CLOCK_DIR)/tables.log
 	@grep -q '^CLOCK INSERTION' $(CLOCK_DIR)/tables.log || echo "CLOCK INSERTION FAIL: no verdict (log in $(CLOCK_DIR)/tables.log)"

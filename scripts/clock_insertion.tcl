@@ -710,6 +710,9 @@ foreach level $levels {
     set sum [expr { [figure $level $corner to_branch] + [figure $level $corner trunk] + [figure $level $corner gates] + \
       [figure $level $corner leaves] }]
     if { abs($sum - $measured) > 0.01 } { problem [format "%s %s: segments add up to %.3f ps, not %.3f" $level $corner $sum $measured] }
+    if { [info exists ::env(CLOCK_TARGET_$level)] && $corner eq "SS" && $measured > $::env(CLOCK_TARGET_$level) } {
+      problem [format "%s SS: mean arrival %.2f ps, over the target of %s ps" $level $measured $::env(CLOCK_TARGET_$level)]
+    }
     if { [figure $level $corner spef_note] ne "" } { puts "clock insertion $level $corner: [figure $level $corner spef_note]" }
     foreach { name instance } [figure $level $corner instances] {
       if { $instance eq "" } { problem "$level $corner: no clock path to $name" }
@@ -876,4 +879,5 @@ if { [llength $problems] } {
   puts "CLOCK INSERTION FAIL: [lindex $problems 0]$more"
   exit 1
 }
-puts "CLOCK INSERTION PASS: [join $levels { and }] at [join $corners {, }], every mean within $tolerance ps of sign-off's"
+puts "CLOCK INSERTION PASS: [join $levels { and }] at [join $corners {, }], every mean within $tolerance ps of sign-off's\
+  and within its target at SS"
