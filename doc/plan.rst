@@ -417,20 +417,24 @@ so the leakage added is small beside the memories' power, and sign-off's
 power figure shows it. Hold needs fewer cells behind a shorter tree, since the
 spread between early and late arrivals shrinks with the insertion.
 
-At the top the clock gates and the top's own tree move to SLVT as well. The
-feed keeps its four LVT stages, lengths and layers. Its legs are mostly wire,
-whose delay is the same at every corner: built in SLVT, it scaled 1.43 times
-from FF to SS on placement estimates, against 1.53 for the partitions' SLVT
-trees and 1.58 for the top's, and the partitions then lay 24 ps after the
-top's registers at SS and 26 ps at FF, which delay cells, slower at SS than
-at FF, cannot take out at both corners. In LVT the feed scales 1.53 times,
-and the partitions lie 43 ps (SS) and 32 ps (FF) after the top's registers,
-which two delay cells ahead of the top's tree take out to within 4 ps at
-both corners. The partitions' pins and registers arrive earlier than in
-release 1.2, so the delay cells shrink with the partition's tree. The delay
-cells keep their sizing among BUFx2 to BUFx12f in LVT and SLVT, and each
-partition's own feed buffer is sized again on the routed wires. The trims of
-the feed are read again on the new wires.
+At the top the clock gates, the top's own tree and the feed's nine buffers
+move to SLVT as well. The feed keeps its four stages and places. Its legs, 33,
+89, 50 and 37 um long on M6 and M7, make it mostly wire on minimum-width
+wires, and wire delay is the same at every corner. Built so in SLVT, the feed
+scaled 1.43 times from FF to SS on placement estimates, against 1.53 for the
+partitions' SLVT trees and 1.60 for the top's, and the partitions lay 24 ps
+after the top's registers at SS and 26 ps at FF, which delay cells, slower at
+SS than at FF, cannot take out at both corners. An LVT feed, tried next, lay
+3 ps before the top at SS and 8 ps after it at FF on the routed wires. The
+feed's nets are therefore routed 0.16 um wide (the next width that M6 and M7
+allow, five times the least) with twice the spacing, which takes most of the
+wire's resistance out. With SLVT buffers the routed feed then lay within 4.1
+ps of the top at SS and 1.3 ps at FF before any sizing, the top's registers
+arrived at 236 ps at SS on the flow's extraction, against 254 ps with LVT
+buffers, and the sized feed came within 2.5 ps of its aims. The delay cells
+ahead of the top's tree keep their sizing among BUFx2 to BUFx12f in LVT and
+SLVT, and each partition's own feed buffer is sized again on the routed
+wires. The trims of the feed are read again on the new wires.
 
 A target missed after three different, well-founded attempts stays on the
 pending list with the best figure and what limits it.

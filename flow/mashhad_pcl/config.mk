@@ -9,7 +9,8 @@ export SDC_FILE            = constraints/mashhad_pcl.flow.sdc
 export FLOW_SDC            = constraints/mashhad_pcl.flow.sdc
 
 # LIBRARIES
-# LVT first, SLVT for repair only. RVT is read for the port driver and the clock gate of the RTL.
+# LVT first, SLVT for repair and the clock cells. RVT is read for the port driver and the RTL's clock gate, which the
+# tree step replaces.
 # The partitions' memories are read too, for the derates of flat timing.
 export ASAP7_USE_VT  = LVT SLVT RVT
 export CORNERS       = slow fast
@@ -50,7 +51,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# The tree reaches the partitions' registers through the insertion delay of their views.
+# The tree reaches the partitions' registers through the insertion delay of their views. Its gates and buffers, and
+# the partitions' feed, are SLVT, as in the partition. The feed's legs are wide, since on minimum-width wires they
+# are mostly wire, scaled 1.43 times from FF to SS against 1.60 for the top's tree, and put the partitions out of
+# step with it by more than delay cells can take out at both corners (Clock trees).
+export CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_SL
+export FEED_CELL        = BUFx16f_ASAP7_75t_SL
+export FEED_WIRE_WIDTH  = 0.16
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -2,7 +2,7 @@
 # The four partitions take their clock over a tree of their own, laid out as an H below the clock port, so that
 # mirrored instances get the same stages, wire lengths and layers. The tree builder sees none of it: the pins are
 # taken off the clock before the tree and hung on the feed after it.
-set ::feed_cell BUFx16f_ASAP7_75t_L
+set ::feed_cell [expr { [info exists ::env(FEED_CELL)] ? $::env(FEED_CELL) : "BUFx16f_ASAP7_75t_L" }]
 set ::feed_delay_cells {}
 foreach size { 2 3 4 4f 5 6f 8 10 12f } {
   foreach flavour { L SL } {
@@ -88,8 +88,12 @@ proc build_partition_feed {} {
   set band_y [expr { ($table_top + $core_top) / 2.0 }]
   set root [feed_buffer clkfeed_root $port_x $band_y $clock]
   set feed {}
+  set middle [expr { [info exists ::env(FEED_MIDDLE_STAGE)] && $::env(FEED_MIDDLE_STAGE) }]
   foreach side { west east } x [list $west_x $east_x] {
     set corner [feed_buffer clkfeed_${side}_band $x $band_y [[$root findITerm Y] getNet]]
+    if { $middle } {
+      set corner [feed_buffer clkfeed_${side}_middle $x [expr { ($band_y + $tap_y) / 2.0 }] [[$corner findITerm Y] getNet]]
+    }
     set tap [feed_buffer clkfeed_${side}_tap $x $tap_y [[$corner findITerm Y] getNet]]
     dict set feed $side [list $x [[$tap findITerm Y] getNet]]
   }
@@ -101,6 +105,16 @@ proc build_partition_feed {} {
     set pin [$inst findITerm clk]
     $pin disconnect
     $pin connect [[$buffer findITerm Y] getNet]
+  }
+  # WIDE FEED WIRES
+  # The feed's legs are long enough that their wire delay, the same at every corner, puts the partitions out of
+  # step with the top's tree between SS and FF. Wide wires on M6 and M7 take most of that out.
+  if { [info exists ::env(FEED_WIRE_WIDTH)] && $::env(FEED_WIRE_WIDTH) ne "" } {
+    set width $::env(FEED_WIRE_WIDTH)
+    create_ndr -name clock_feed -width [list M6 $width M7 $width] -spacing [list M6 0.064 M7 0.064]
+    foreach net [$block getNets] {
+      if { [string match clkfeed_* [$net getName]] } { assign_ndr -ndr clock_feed -net [$net getName] }
+    }
   }
   # The layers of the feed's nets are the layout program's own setting, given by a hook.
   if { [info exists ::env(FEED_ROUTING_TCL)] } {

@@ -3,6 +3,20 @@
 # figure for clock wires.
 set_wire_rc -clock -layer M5
 
+# CLOCK GATES
+# The RTL's clock gate is the kit's smallest RVT gate. Every copy becomes the gate that the settings name, so that
+# the gated branches, which set the tree's balance, take a faster and stronger gate.
+if { [info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne "" } {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      replace_cell [get_cells [$inst getName]] $::env(CLOCK_GATE_CELL)
+      incr swapped
+    }
+  }
+  puts "clock: $swapped clock gates made $::env(CLOCK_GATE_CELL)"
+}
+
 # MEMORY CLOCK PINS
 # The tree builder would give the memories a tree of their own, clocked well before the registers that
 # read and write them. Their clock pins are taken off the clock for the build and hung on the register

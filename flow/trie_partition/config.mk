@@ -9,7 +9,8 @@ export SDC_FILE            = constraints/trie_partition.flow.sdc
 export FLOW_SDC            = constraints/trie_partition.flow.sdc
 
 # LIBRARIES
-# LVT first, SLVT for repair only. RVT is read for the port driver and the clock gate of the RTL.
+# LVT first, SLVT for repair and the clock cells. RVT is read for the port driver and the RTL's clock gate, which the
+# tree step replaces.
 export ASAP7_USE_VT  = LVT SLVT RVT
 export CORNERS       = slow fast
 export MEMORIES      = fakeram_256x128 fakeram7_128x64 fakeram7_256x32
@@ -42,6 +43,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# The RTL's clock gates (ICGx1, RVT) set the depth to which the tree balances every branch, so the tree takes the
+# kit's ICGx4 in SLVT in their place, and its buffers in SLVT (Clock trees).
+export CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_SL
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Registers that take inputs are clocked this far ahead of the tree's own latency, in ps. The input budgets' least
