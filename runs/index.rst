@@ -551,3 +551,120 @@ described in the run record Release 1.2 change, with what the layout
 program's own log showed, and their other figures were not kept. The commit
 of e7 and e11 is that of the script's last form; e7 ran an earlier form of
 it from the working tree.
+
+Closure notes
+-------------
+
+These notes say what each pass of the closure changed and which figures
+decided it. The run records named in each part give the failing paths, the
+diagnosis and the figures before and after.
+
+First pass
+~~~~~~~~~~
+
+Record Budgets, partition clocks and the top's power grid. The first full
+pass closed setup, the top's IR drop and hold in flat scan shift.
+
+Second pass
+~~~~~~~~~~~
+
+Records Scan balance, hold buffers and partition clocks, and Hold repair by
+endpoint class.
+
+- Flat timing now times every register in scan shift as well. With the test
+  enable held at 1 the timer lost the rising edge of the kit's clock gates,
+  so flat timing reads their Liberty without that condition.
+- We spread the top's own flops over all 20 chains, about 600 flops each,
+  behind each partition's chain, so that the partitions' scan inputs stay on
+  their ports.
+- Only hold repair may use the kit's hold buffers, at a 6-ps margin set from
+  how far sign-off's extraction moved hold slack. Hold cells fell by 43% in
+  the partition, from 3,217 in run p9 to 1,846 in run p12, and by 29% at the
+  top, from 2,158 in run t15 to 1,536 in run t22. The counts of p12 and t22
+  come from the `hold breakdown table of runs p12 and t22
+  <clock/hold_p12_t22.rst>`_. Those of p9 and t15 stand in the run record
+  Hold repair by endpoint class, from ``make hold-breakdown`` on those
+  layouts, whose generated table was not committed.
+- The top's layout reads the partitions' outputs at their budgets as well as
+  their inputs.
+- Each partition's clock delay is sized on global routes as well as after
+  the tree.
+
+Third pass
+~~~~~~~~~~
+
+Record Clock feed, insertion delay and hold cells at their cause.
+
+- The partitions' clock pins hang on a feed of their own, an H of four
+  buffer stages on M6 and M7, alike for the mirrored instances. Each
+  partition's own last stage is sized on the routed wires against a trim
+  read from sign-off's extraction. The delay cells ahead of the top's tree
+  are sized against both corners on placement, global routes and the
+  extracted wires. ``u_dst_low``, 8.0 ps late at FF in run t22, now sits with
+  the others, and the four lie within 4 ps of each other.
+- Each memory's clock buffer is fed and sized for the mean arrival of the
+  registers that launch into it, and the partition's port registers lead the
+  tree by 15 ps. Memory write-data hold cells fell from 864 to 574 in the
+  partition (runs p12 to p15) and from 176 to 129 at the top (runs t22 to
+  t29). At the top the cells on the partitions' pins rose from 0 to 266 and
+  those on register inputs from 288 to 462, so the top's hold cells rose in
+  all, from 1,536 to 1,776 (`hold breakdown tables of runs p12 and t22
+  <clock/hold_p12_t22.rst>`_ and `of runs p15 and t29
+  <clock/hold_p15_t29.rst>`_).
+- Flat timing and the floorplan check run in the layout program. The mutant
+  proof stays in Yosys, since the equivalence checker left it undecided
+  (Tools, Open tools).
+- The bump plan's ninth column is back on its 30-um grid. The top's drop of
+  1.92% (VDD) and 1.82% (VSS) in run e11 is measured with it.
+- Run t26 left two items pending, and both closed in runs t28 and t29. Flat
+  timing's clock bound missed at SS by 0.5 and 0.8 ps on two partitions and
+  closed with the trimmed feed buffers. The floorplan check's port bands
+  missed on five test-port cells 11 to 12 um from the north edge and closed
+  with the routed edit that moves them into the band.
+- After release 1.1 the flow stops on a feed instance beyond 4 ps of its aim,
+  on missing trims and on a port cell that may not move (commit d445f37, same
+  final DEFs). The review of the trims and the port-band edit (R37 to R44)
+  left three Minor items open, R40 to R42.
+- We did not shorten the clock insertion delay in release 1.1. In run t29
+  the top's registers see a mean of 286.6 ps at SS: 0.0 ps from the port to
+  the first branch point, since the feed's root and the delay cells ahead of
+  the top's tree both hang on the port's net, 217.2 ps of trunk (the port's
+  net, 9.7 ps to the first cell, the three delay cells and the tree's
+  buffers), 25.3 ps in the clock gates and 44.1 ps of leaves (`clock
+  insertion table of run t29 <clock/t29_mashhad_pcl.rst>`_). The trunk runs
+  from the port to the first clock gate, or to the input of an ungated
+  register's last buffer, and the leaves from the gates to the registers.
+  The delay cells are there only to meet the partitions, whose tree we did
+  not rebuild.
+
+The plan's changes were reviewed after each pass; the design review lists
+them as R21 to R36.
+
+Release 1.0 left flat timing's clock bound at FF pending. Commit ba6eaa3
+carried release 1.1's layouts and checks before the integration notes were
+moved, and was first recorded as release 1.1 (record Release 1.0, Commit
+ba6eaa3).
+
+Each sign-off run of the top holds a lock against the partition's, since a
+top run that started while the partition's run rewrote its folder read no
+power for the partitions.
+
+The release 1.2 change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Record Release 1.2 change. The change kept release 1.1's clock tree and
+joined its 30 new registers to existing leaves. From t29 to e11 the top's
+registers rose from 5,724 to 5,754 and their mean clock arrival from 286.6
+to 286.8 ps at SS (211.5 to 211.6 at TT, 169.6 to 169.7 at FF). The 563
+clock cells stayed, their wire grew from 13,890.8 to 14,068.2 um and the
+clock power from 1.277 to 1.298 mW. The top's hold cells rose by 11, all on
+scan links (232 to 243), from 1,776 to 1,787, and the worst hold at FF, a
+scan link, fell from 9.9 to 6.1 ps. The partition is p15's and unchanged.
+
+These are release 1.2's tables, the start of release 1.3, each from ``make
+clock-insertion`` or ``make hold-breakdown`` on the layouts of p15 and e11
+with their sign-off folders:
+
+- `Clock insertion, partition, run p15 <clock/p15_trie_partition.rst>`_
+- `Clock insertion, top, run e11 <clock/e11_mashhad_pcl.rst>`_
+- `Hold cells by endpoint class, runs p15 and e11 <clock/hold_p15_e11.rst>`_

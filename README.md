@@ -10,37 +10,24 @@ a spine between them holds header intake, two port-range binary searches over
 cross-product tables. The parser's 576-bit receive bus passes through the
 partitions with two cycles of delay.
 
-**Status: release 1.3 in progress; the last signed-off release is 1.2
-(commit 4cb28ac).** Release 1.2 added the error sources to the result word
-(bits 11:4, interface, Result word) as an engineering change on release 1.1's
-routed top ([record of the change](runs/eco.rst)). From release 1.3 on, that
-change is part of the RTL and the bench, and both levels are laid out anew
-from them. The figures below are those of release 1.2 until release 1.3's
-runs replace them. The integration notes,
-[doc/integration.rst](doc/integration.rst), tell a chip team how to place and
-connect the block, and `make handoff` builds the hand-off views.
-
 ![Top level, routed, cells shaded by unit, with the partitions' clock feed](doc/images/mashhad_pcl.png)
 
 *The routed top of release 1.2 (run e11, release 1.1's top with the
-change), drawn by `make pictures` from its final DEF. Standard cells are shaded by unit. The partitions' clock feed, its
-nine buffers and their nets from the clock port to each partition's clock
-pin, is drawn in orange, and the three delay cells ahead of the top's own
-tree in teal.*
-
-![Partition, routed, cells shaded by unit](doc/images/trie_partition.png)
-
-*The routed partition of release 1.1 (run p15), drawn the same way.*
+change), drawn by `make pictures` from its final DEF. Standard cells are
+shaded by unit. The partitions' clock feed, its nine buffers and their nets
+from the clock port to each partition's clock pin, is drawn in orange, and
+the three delay cells ahead of the top's own tree in teal.*
 
 ## Targets and results
 
 Figures come from the sign-off command's runs on the routed layouts of
 release 1.2: run p15 (the partition, laid out from commit 05f400f for release
 1.1) and run e11 (release 1.1's top, run t29, with the change), unless a row
-names another source. The change's record gives t29's figures beside e11's. Sign-off timing is at the slow corner (SS, 0.63 V,
-100 C) for setup and the fast corner for hold, with extracted parasitics and
-5% OCV. Figures marked (est.) rest on the memories' typical-only timing views
-or on the partition's abstract at the top.
+names another source. The change's record gives t29's figures beside e11's.
+Sign-off timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the
+fast corner for hold, with extracted parasitics and 5% OCV. Figures marked
+(est.) rest on the memories' typical-only timing views or on the partition's
+abstract at the top.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -55,17 +42,17 @@ or on the partition's abstract at the top.
 | die | locked outline goal | 331.592 x 203.60 um (67,512 um2, sign-off goals) | met, frozen |
 | row channel | 12 um at most | 11.862 um (floorplan check) | met |
 | SLVT share | under 25% of cells | 7.7% partition, 14.4% top, 10.3% whole block (make vt-share) | met |
-| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.92% VDD and 1.82% VSS top, with the bump plan's ninth column back on its 30-um grid | met |
+| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.92% VDD and 1.82% VSS top | met |
 | DRC, LVS | clean | clean at both levels | met |
-| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 600 or 601 a top chain through a partition, 606 or 607 a top chain of the top's own flops, 12,038 flops in all (make eco-checks) | met |
-| four-state after reset | no unknown control output | none (make eco-checks, the changed RTL and both synthesized netlists) | met |
+| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 600 or 601 a top chain through a partition, 606 or 607 a top chain of the top's own flops, 12,038 flops in all (release 1.2's make eco-checks) | met |
+| four-state after reset | no unknown control output | none (release 1.2's make eco-checks, the changed RTL and both synthesized netlists) | met |
 | bench coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
-| hold cells | | partition 1,482 (run p15), top 1,776 (run t29) and 11 more in the change (run e11), against 1,846 and 1,536 in runs p12 and t22 of release 1.0 (hold breakdown tables, make hold-breakdown) | |
+| hold cells | | partition 1,482 (run p15), top 1,787 (run e11), from the hold breakdown table of both runs (make hold-breakdown) | |
 | power (typical, workload) | | partition 27.7 mW, whole block 150.5 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
-| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +33.2 ps at SS, hold +6.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -3.0 to -1.5 ps from the top's at SS, +2.4 to +3.3 ps at FF against a bound of 5 ps (make eco-checks, in the layout program; run e11) | met |
+| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +33.2 ps at SS, hold +6.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -3.0 to -1.5 ps from the top's at SS, +2.4 to +3.3 ps at FF against a bound of 5 ps (release 1.2's make eco-checks, in the layout program; run e11) | met |
 | partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +22 ps (flat timing, run e11) | met |
-| clock insertion | | 286.8 ps at SS, 211.6 at TT, 169.7 at FF at the top (run e11); 163.4, 117.4 and 92.4 ps in the partition (run record Clock feed, insertion delay and hold cells) | |
+| clock insertion | | 286.8 ps at SS, 211.6 at TT, 169.7 at FF at the top (run e11); 163.4, 117.4 and 92.4 ps in the partition (run p15), from the clock insertion tables of both runs (make clock-insertion) | |
 | the change | frozen table, goals set before its first layout | 145 cells added (at most 400), 8 removed (300), none moved (0) or resized (10), 267 nets rerouted (600); ports, pins, outline, placement and clock tree kept but for the listed exceptions (sign-off's frozen check, run e11) | met |
 
 Sizes. The estimate of 21,000 cells a partition assumed one evaluation unit
@@ -73,14 +60,13 @@ for each of the five trie levels. The slot schedule shares one unit between
 the levels of each bank, so the first synthesis came to 5,300 cells, and the
 outline was set from the synthesized size at the same 53% utilization (plan,
 Sizes and margins). This is a correction of the estimate, not a target met.
-Cells are counted as placed, buffers, clock tree and hold cells included,
-without fill, tap and decap cells.
+Placed cells include buffers, clock tree and hold cells, without fill, tap
+and decap cells.
 
-Synthesized cells. The synthesis log, sign-off's `synth_cells` and sign-off's
-size check count the same netlists (those of runs p15 and t29) in three ways.
-The table gives sign-off's `synth_cells`, and the all-levels row sign-off's
-`all_levels_cells`, which adds up the size check's counts (4 x 5,223 +
-11,652).
+Synthesized cells are counted three ways on the same netlists (those of runs
+p15 and t29). The table above gives sign-off's `synth_cells`, and the
+all-levels row sign-off's `all_levels_cells`, which adds up the size check's
+counts (4 x 5,223 + 11,652).
 
 | count | partition | top | what it holds |
 |---|---|---|---|
@@ -88,102 +74,50 @@ The table gives sign-off's `synth_cells`, and the all-levels row sign-off's
 | sign-off, `synth_cells` | 5,229 | 11,657 | standard cells, with the tie cells (6 and 5) and clock gates (13 and 183) |
 | sign-off's size check, `logic_cells` | 5,223 | 11,652 | standard cells less the tie cells (the check leaves out buffers too, and the netlists hold none) |
 
-## Open
+## Status
 
-- Nothing stands in signoff/pending. Flat timing's clock bound (run t26: two
-  partitions 0.5 and 0.8 ps over at SS) closed with the trimmed feed buffers,
-  and the floorplan check's port bands (five test-port cells 11 to 12 um from
-  the north edge) closed with the routed edit that moves them into the band
-  (run record Clock feed, insertion delay and hold cells, runs t28 and t29).
+**Release 1.3 is in progress; the last signed-off release is 1.2 (commit
+4cb28ac).** Release 1.2 added the error sources to the result word (bits
+11:4, interface, Result word) as an engineering change on release 1.1's
+routed top ([Release 1.2 change](runs/eco.rst)). From release 1.3 on, that
+change is part of the RTL and the bench, and both levels are laid out anew
+from them. The figures above are those of release 1.2 until release 1.3's
+runs replace them.
+
+The RTL is frozen (commit 1c2dcfc, with release 1.2's change folded in), and
+the outlines are locked as sign-off goals. An RTL change needs a reason from
+a report, a review or a failing test. The [table of runs](runs/index.rst)
+lists every run that decided something, with notes on how each pass of the
+closure got there. The integration notes,
+[doc/integration.rst](doc/integration.rst), tell a chip team how to place and
+connect the block, and `make handoff` builds the hand-off views.
+
+Open items:
+
+- Nothing stands in signoff/pending.
 - The review of the feed trims and the port-band edit (design review R37 to
   R44) leaves three Minor items open, none of which affects the release
   layouts. `make floorplan-check` run alone can read a final DEF older than
   the placement (R40), the port-band edit is not followed by its own timing
-  check (R41), and the moved cells keep their own x, 20 to 28 um from their
-  pins (R42). The flow now stops on a feed instance beyond 4 ps of its aim,
-  on missing trims and on a port cell that may not move (commit d445f37,
-  after release 1.1, same final DEFs).
-- The clock insertion delay was not shortened in release 1.1. The top's
-  registers see a mean of 286.6 ps at SS in run t29 (286.8 ps in run e11). The partitions'
-  registers hang on the feed (135.2 to 136.2 ps to their pins) and on their
-  own tree (163.4 ps, with the port driver that the partition's sign-off
-  counts). By segment, from the clock insertion table of
-  [run t29](runs/clock/t29_mashhad_pcl.rst) (`make clock-insertion`):
-
-  | segment | SS (ps) | what it is |
-  |---|---|---|
-  | port to the first branch point | 0.0 | none, since the feed's root and the delay cells ahead of the top's tree both hang on the port's net |
-  | trunk | 217.2 | from the port to the first clock gate, or to the input of an ungated register's last buffer, made of the port's net (9.7 ps to the first cell), the three delay cells and the tree's buffers |
-  | clock gates | 25.3 | the gates' own delay |
-  | leaves | 44.1 | the rest of the path, from the gates to the registers |
-
-  The delay cells are there only to meet the partitions, so the insertion
-  can fall only with a shorter partition tree, which we did not rebuild
-  (run record Clock feed, insertion delay and hold cells).
-
-- In the release 1.2 change, sign-off's mutant draws fell in none of the new
-  logic, so it was mutated by hand as well (record Release 1.2 change). The
-  change finds its cones with the layout program's netlist update on a
-  scratch copy; equivalence and the frozen check judge the result, and the
-  update itself is not otherwise checked. The generated flat timing tables of
-  runs t12, t14 and t22 keep unescaped underscores; only those of t29 and e11
-  were written by the present generator.
-
-## Closure
-
-The run records in [runs/](runs/index.rst) give each step. The first full
-pass closed setup, the top's drop and flat scan-shift hold
-([Budgets, partition clocks and the top's power grid](runs/closure.rst)).
-The second ([Scan balance, hold buffers and partition clocks](runs/balance.rst),
-[Hold repair by endpoint class](runs/hold_repair.rst)):
-
-- Flat timing now times every register in scan shift too. The kit's clock
-  gates lost their rising edge in the timer with the test enable held at 1,
-  so flat timing reads their Liberty without that condition.
-- The top's own flops are spread over all 20 chains, about 600 flops each,
-  after each partition's chain, so that the partitions' scan inputs stay on
-  their ports.
-- Hold repair alone may use the kit's hold buffers, at a 6-ps margin set
-  from how far sign-off's extraction moved hold slack. Hold cells fell by
-  43% in the partition, from 3,217 in run p9 to 1,846 in run p12, and by 29%
-  at the top, from 2,158 in run t15 to 1,536 in run t22. The counts of p12 and
-  t22 come from the [hold breakdown table](runs/clock/hold_p12_t22.rst) of
-  those runs. Those of p9 and t15 stand
-  in the run record Hold repair by endpoint class, from `make
-  hold-breakdown` on those layouts, whose generated table was not committed.
-- The top's layout reads the partitions' outputs at their budgets as well as
-  the inputs.
-- Each partition's clock delay is sized on global routes as well as after
-  the tree.
-
-The third pass ([Clock feed, insertion delay and hold cells](runs/clock_plan.rst)):
-
-- The partitions' clock pins hang on a feed of their own, an H of four
-  buffer stages on M6 and M7, alike for the mirrored instances; each
-  partition's own last stage is sized on the routed wires against a trim
-  read from sign-off's extraction. Delay cells
-  ahead of the top's tree are sized against both corners on placement, global
-  routes and the extracted wires. `u_dst_low`, 8.0 ps late at FF in run t22,
-  now sits with the others, and the four lie within 4 ps of each other.
-- Each memory's clock buffer is fed and sized for the mean arrival of the
-  registers that launch into it, and the partition's port registers lead the
-  tree by 15 ps. Memory write-data hold cells fell from 864 to 574 in the
-  partition (runs p12 to p15) and from 176 to 129 at the top (runs t22 to
-  t29). At the top the cells on the partitions' pins rose from 0 to 266 and
-  those on register inputs from 288 to 462, so the top's hold cells rose in
-  all, from 1,536 to 1,776 (hold breakdown tables of runs p12 and t22 and of
-  runs p15 and t29).
-- Flat timing and the floorplan check run in the layout program; the mutant
-  proof stays in Yosys, since the equivalence checker left it undecided
-  ([tools/README.rst](tools/README.rst)).
-- The bump plan's ninth column is back on its 30-um grid.
-
-The plan's changes were reviewed after each pass; the design review lists
-them as R21 to R36.
-
-RTL freeze: the RTL is frozen at commit 1c2dcfc, and the outlines above are
-fixed with it and locked as sign-off goals. An RTL change now needs a reason
-from a report, a review or a failing test.
+  check (R41), and the moved port cells keep their own x, 20 to 28 um from
+  their pins (R42).
+- The clock insertion delay has not been shortened. The top's registers see
+  a mean of 286.8 ps at SS in run e11, of which the trunk takes 217.4 ps (the
+  port's net, the three delay cells and the tree's buffers), the clock gates
+  25.2 ps and the leaves 44.2 ps ([clock insertion table of run
+  e11](runs/clock/e11_mashhad_pcl.rst)). The delay cells are there only to
+  meet the partitions, whose registers hang on the feed (135.2 to 136.2 ps
+  to their pins) and on their own tree (163.4 ps, with the port driver that
+  the partition's sign-off counts), so the insertion can fall only with a
+  shorter partition tree.
+- Sign-off's mutant draws fell in none of release 1.2's new logic, so it was
+  mutated by hand as well (record Release 1.2 change). The change found its
+  cones with the layout program's netlist update on a scratch copy;
+  equivalence and the frozen check judge the result, and the update itself
+  is not otherwise checked.
+- The generated flat timing tables of runs t12, t14 and t22 keep unescaped
+  underscores; only those of t29 and e11 were written by the present
+  generator.
 
 ## Releases
 
@@ -193,13 +127,9 @@ from a report, a review or a failing test.
 | 1.1 | 23e3b3b | SIGNOFF PASS at both levels, also with `--release` (runs p15 and t29, laid out from 05f400f); a fresh clone's `make signoff` passes sign-off and every own check, flat timing and the floorplan check included; CI passes; pending list empty (record Release 1.0 and 1.1) | the partitions' planned clock feed with each instance's feed buffer trimmed on the routed wires, memory clock alignment and port register lead, fewer hold cells, port cells moved into the north band after routing, flat timing and floorplan check in the layout program, the bump grid fix, the testbench locked as released in 1.0 |
 | 1.2 | 4cb28ac | SIGNOFF PASS for the partition (run p15), release 1.1's top (run t29) and the changed top (run e11), the partition and the changed top also with `--release`; a fresh clone's `make signoff` rebuilds release 1.1 bit for bit, applies the change and passes sign-off and every own check on both tops; CI passes; pending list empty (record Release 1.2) | the error sources in the result word (bits 11:4) as an engineering change on release 1.1's routed top: RTL and bench patches, the change's script, sign-off configuration with frozen table and goals, own checks and hand-off of the changed top; GDS without stream dates; review rows R45 to R54 |
 
-Release 1.0 left flat timing's clock bound at FF pending. Release 1.1 passes
-every own check, with an empty pending list, and the integration notes take
-their figures from its runs p15 and t29. Commit ba6eaa3 carried the same
-layouts and checks before the notes were moved, and was first recorded as
-1.1. Release 1.2 keeps release 1.1 as it was and adds the change on its top;
-its integration notes take the top's figures from run e11. No tag is set; each release
-is named by its commit. Each release's fresh-clone run and release runs are
+No tag is set; each release is named by its commit. The integration notes
+take release 1.1's figures from its runs p15 and t29, and release 1.2's top
+figures from run e11. Each release's fresh-clone run and release runs are
 recorded in [Releases](runs/release.rst).
 
 Each release is rebuilt from its own commit: check it out beside the
@@ -243,10 +173,9 @@ Other targets:
 | `make pictures` | the layout pictures of both levels in doc/images, the top's with the partitions' clock feed |
 
 The sign-off command `signoff` is a tool that the project needs; only its
-verdict SIGNOFF PASS counts as signed off. The two levels' sign-off runs are
-never started side by side: the top's run reads the partition's sign-off
-folder, and a top run that started while the partition's rewrote it read no
-power for the partitions. The make targets hold a lock for that. Synthesis, layout, simulation and
+verdict SIGNOFF PASS counts as signed off. The top's sign-off run reads the
+partition's sign-off folder, so the make targets hold a lock that keeps the
+two levels' runs from overlapping. Synthesis, layout, simulation and
 equivalence programs, with their versions and the step each runs, are listed
 in [tools/README.rst](tools/README.rst). The flow runs on
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform. `jq` reads the
@@ -265,8 +194,9 @@ design descriptions.
 | `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `Makefile` | layout flow settings and scripts for both levels |
-| `scripts/` | floorplan check, four-state, scan shift, flat timing, SLVT share, bump feed points, hand-off views and their check, hold counts, mutant proof, layout pictures, GDS dates |
+| `ci.mk`, `.ci/run` | CI and sign-off targets, and the script that CI starts |
+| `scripts/` | floorplan check, four-state, scan shift, flat timing, SLVT share, bump feed points, hand-off views and their check, hold counts, clock insertion, mutant proof, layout pictures, GDS dates |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `designs/` | design descriptions read by sign-off and by the flow |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, closure notes and a record of each run that decided something |
 | `tools/` | the tool layer: command lines, synthesis script, equivalence job |
