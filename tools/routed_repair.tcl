@@ -25,10 +25,3 @@ if { [llength [partition_instances]] } {
 set level_args [expr { [info exists ::env(ROUTED_REPAIR_ARGS)] ? $::env(ROUTED_REPAIR_ARGS) : {} }]
 repair_routed_timing -setup_margin 2 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)] {*}$level_args
 
-# A level's own edits on the routed wires, after the repairs (ROUTED_EDITS_TCL, such as cells moved into a band);
-# follow_edits places and routes what they changed.
-if { [info exists ::env(ROUTED_EDITS_TCL)] && $::env(ROUTED_EDITS_TCL) ne "" } {
-  follow_edits
-  source $::env(ROUTED_EDITS_TCL)
-  puts "routed edits: [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]"
-}
