@@ -60,9 +60,9 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl top_p
 CTS_SCRIPTS   = $(FLOW_SETTINGS) $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tcl hold_repair.tcl memory_clocks.tcl)
 ROUTE_SCRIPTS = $(ROUTED_REPAIR_TCL) $(addprefix flow/scripts/,global_route_repair.tcl hold_repair.tcl)
 FINISH_SCRIPTS_mashhad_pcl = flow/scripts/top_final.tcl
-# The top's own edits on the routed wires, after the routed repairs, as its settings name them
-ROUTED_EDITS_mashhad_pcl = $(subst $$(FLOW_SCRIPTS),flow/scripts,$(shell sed -n 's/^export ROUTED_EDITS_TCL *= *//p' flow/mashhad_pcl/config.mk))
-$(if $(wildcard $(ROUTED_EDITS_mashhad_pcl)),,$(error the top's routed edits script '$(ROUTED_EDITS_mashhad_pcl)' is not in the repository))
+# The top's own edits of the legal placement, at the end of the placement stage, as its settings name them
+PLACE_EDITS_mashhad_pcl = $(subst $$(FLOW_SCRIPTS),flow/scripts,$(shell sed -n 's/^export PLACE_EDITS_TCL *= *//p' flow/mashhad_pcl/config.mk))
+$(if $(wildcard $(PLACE_EDITS_mashhad_pcl)),,$(error the top's placement edits script '$(PLACE_EDITS_mashhad_pcl)' is not in the repository))
 # The partitions' clock feed is built at the top alone; the partition's flow reads the file but builds nothing.
 FEED_SCRIPTS_mashhad_pcl = flow/scripts/partition_clocks.tcl $(FEED_ROUTING_TCL)
 
@@ -94,9 +94,9 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 define level_rules
 $(call content_rule,synth-$(1),$(SYNTH_SCRIPT) constraints/$(1).flow.sdc $(DESIGN_DIR)/$(1).json $(call rtl_files,$(1)))
 $(call content_rule,floorplan-$(1),flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS_$(1)))
-$(call content_rule,place-$(1),$(PLACE_SCRIPTS))
+$(call content_rule,place-$(1),$(PLACE_SCRIPTS) $(PLACE_EDITS_$(1)))
 $(call content_rule,cts-$(1),$(CTS_SCRIPTS) $(FEED_SCRIPTS_$(1)))
-$(call content_rule,route-$(1),$(ROUTE_SCRIPTS) $(FEED_SCRIPTS_$(1)) $(ROUTED_EDITS_$(1)) $(FINISH_SCRIPTS_$(1)))
+$(call content_rule,route-$(1),$(ROUTE_SCRIPTS) $(FEED_SCRIPTS_$(1)) $(FINISH_SCRIPTS_$(1)))
 
 # SYNTHESIS OF $(1)
 $(BUILD)/$(1)/synth/$(1).v: $(call content,synth-$(1)) $(filter-out %_fast.lib %.latency,$(VIEWS_$(1)))
@@ -186,6 +186,9 @@ report-$(1): $(call results,$(1))/3_place.odb
 $(BUILD)/$(1)/placed.def: $(call results,$(1))/3_place.odb
 	FLOW_DB=$$< FLOW_DEF=$$@ FLOW_NETLIST=$(BUILD)/$(1)/placed.v \
 	$(FLOW_EXE) -exit -no_init flow/scripts/write_views.tcl > $(BUILD)/$(1)/write_views.log 2>&1
+# A placement older than a change of its stages' inputs is placed again, so that its views are never stale.
+$(call results,$(1))/3_place.odb: $(addprefix $(BUILD)/$(1)/stamps/,synth floorplan place)
+	$(call flow_make,$(1)) place
 $(BUILD)/$(1)/global_placed.def: $(call results,$(1))/3_3_place_gp.odb
 	FLOW_DB=$$< FLOW_DEF=$$@ FLOW_NETLIST=$(BUILD)/$(1)/global_placed.v \
 	$(FLOW_EXE) -exit -no_init flow/scripts/write_views.tcl > $(BUILD)/$(1)/write_views.log 2>&1
@@ -249,14 +252,20 @@ equivalence: $(BUILD)/$(EQ_LEVEL)/global_placed.def
 	EQ_THREADS=$(THREADS) $(EQUIV_CMD)
 
 # FLOORPLAN AND SCAN TARGETS
-floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+# The check judges one stage's DEF at every level, the placed one unless FLOORPLAN_STAGE=final, and the top's
+# check counts the partition's chains in the partition's DEF of the same stage.
+FLOORPLAN_STAGE ?= placed
+$(if $(filter placed final,$(FLOORPLAN_STAGE)),,$(error FLOORPLAN_STAGE is '$(FLOORPLAN_STAGE)', not placed or final))
+FLOORPLAN_LEVELS = $(sort $(LEVELS) $(if $(filter mashhad_pcl,$(LEVELS)),trie_partition))
+floorplan-check: $(foreach level,$(FLOORPLAN_LEVELS),$(BUILD)/$(level)/$(FLOORPLAN_STAGE).def)
 	for level in $(LEVELS); do \
-	  CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/placed.def CHECK_CONFIG=flow/$$level/config.mk \
+	  log=$(BUILD)/$$level/floorplan_check_$(FLOORPLAN_STAGE).log; \
+	  CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/$(FLOORPLAN_STAGE).def CHECK_CONFIG=flow/$$level/config.mk \
 	  CHECK_SYNTH_AREA=$(BUILD)/$$level/synth/synth_cells.txt \
 	  CHECK_LEFS="$(KIT_LEFS) $(call memory_lefs,mashhad_pcl) $(wildcard $(PARTITION_VIEW_LEF))" \
-	  $(FLOORPLAN_CHECK_CMD) scripts/floorplan_check.tcl > $(BUILD)/$$level/floorplan_check.log 2>&1; \
-	  grep -E "^(FAULT|FLOORPLAN|scan chain|utilization)" $(BUILD)/$$level/floorplan_check.log; \
-	  grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$$level/floorplan_check.log || exit 1; \
+	  $(FLOORPLAN_CHECK_CMD) scripts/floorplan_check.tcl > $$log 2>&1; \
+	  grep -E "^(FAULT|FLOORPLAN|layout read|scan chain|utilization)" $$log; \
+	  grep -q "^FLOORPLAN CHECK PASS" $$log || exit 1; \
 	done
 
 # SIGN-OFF'S EARLY CHECK

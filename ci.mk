@@ -33,11 +33,11 @@ ci-early: $(CI_TOP_NETLIST)
 
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each level, the top after the partition whose run
-# it reads, and the project's own checks. All of them run, the own checks past a failing one too; the target
-# fails if any did. A top run that
-# started while the partition's rewrote its folder would read no power for the partitions, so every run
-# holds a lock on the sign-off folder and the two never run side by side. SIGNOFF_ARGS=--record renews the
-# recorded figures after a change that moves them.
+# it reads, the floorplan check of both final layouts and the project's own checks. All of them run, the own
+# checks past a failing one too; the target fails if any did. A top run that started while the partition's
+# rewrote its folder would read no power for the partitions, so every run holds a lock on the sign-off folder
+# and the two never run side by side. SIGNOFF_ARGS=--record renews the recorded figures after a change that
+# moves them.
 SIGNOFF_LOCK = $(BUILD)/signoff/.lock
 SIGNOFF_ARGS ?=
 signoff_run  = mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml $(SIGNOFF_ARGS)
@@ -47,7 +47,7 @@ signoff: layout
 	status=0; \
 	$(call signoff_run,trie_partition) || status=1; \
 	$(call signoff_run,mashhad_pcl) || status=1; \
-	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 signoff-trie_partition: gds-trie_partition

@@ -409,10 +409,14 @@ Bench runs are named by their plusargs.
        DEF when that file exists. After a new placement without routing it
        reads the previous run's final layout and can pass on stale port cells.
      - Minor
-     - Left open: the check should take the final DEF as a prerequisite, or
-       fault when the final DEF is older than the placed one. In make signoff
-       the layout is built first, so the check is current there.
-     - The order of make signoff
+     - The check now takes the DEF of one stage as its prerequisite, the
+       placed DEF or with ``FLOORPLAN_STAGE=final`` the final one, reads the
+       partition's DEF of the same stage for its chains, and names in its log
+       the DEF that it read. No other stage's file is read. A placed database
+       older than its stages' inputs is placed again first. make signoff
+       checks the final DEFs, and CI the placed partition.
+     - make floorplan-check on the placed and on the final DEFs of both levels
+       after make layout
    * - R41
      - The port-band edit moves the port's nearest cell without checking that
        it is a movable standard cell, leaves the free site to legalization,
@@ -421,20 +425,26 @@ Bench runs are named by their plusargs.
        t29 nothing was lost (setup 3.962 to 3.966 ps, hold 10.03 ps on the
        flow's extraction).
      - Minor
-     - A port's nearest cell that is not a placed standard cell now stops the
-       flow. A check of setup and hold after the edit is left open; the
-       floorplan check and sign-off judge the result.
-     - The edit stopped on a copy of t29's routed database with one port cell
-       set FIRM; floorplan check and sign-off in make signoff
+     - The edit now runs at the end of the placement stage, after its repair
+       and legalization, and nothing is moved after routing. Only a placed
+       standard cell may move, and any other cell on a port's net outside the
+       band stops the flow. Each moved cell is fixed, and its port's net is
+       held, so that the repairs of the clock tree, hold, global routing and
+       the routed wires buffer behind it and time it with the rest.
+     - The edit stopped on a copy of a placed database with one port cell set
+       FIRM; sign-off's slack check on the top
    * - R42
      - The moved cells keep their own x, 20 to 28 um along the edge from their
        pins, so scan_in[12]'s port wire runs about 26 um on M4. The check
        accepts cells up to 1 um beyond the 8-um band with no written reason.
        These are test ports shifting at 100 MHz, so no timing is at risk.
      - Minor
-     - Left open: place each cell at the free site nearest its pin, and state
-       or drop the 1-um allowance.
-     - None
+     - Each moved cell takes the free legal site nearest its pin in the band.
+       The allowance is dropped: a cell is inside its band only when its whole
+       outline lies within 8 um of the edge, in the edit and in the check.
+     - The edit on a copy of a placed database that left five cells outside
+       the band placed all five within 1 um of their pins; the check failed on
+       a copy of a placed DEF with one port cell moved 8.93 um from the edge
    * - R43
      - The Makefile restarts routing on a change of the port-band script by its
        own path, not by the level's ROUTED_EDITS_TCL setting, so pointing the
@@ -443,7 +453,8 @@ Bench runs are named by their plusargs.
      - Minor
      - The Makefile takes the routed edits script from the level's
        ROUTED_EDITS_TCL setting and stops when that script is not in the
-       repository.
+       repository. Since the edit moved to placement, the same holds for the
+       PLACE_EDITS_TCL setting, and the script restarts the placement stage.
      - make stopped with the setting pointed at a missing script
    * - R44
      - The plan's Top and Clocks and scan sections did not describe the port

@@ -63,12 +63,12 @@ proc trace_chain { block chain } {
 }
 
 # PORT CELLS IN THE EDGE BANDS
-# The ports on the north and south edges whose nearest cell stands further from the edge than the band and one
-# micron: their names. The band is the configuration's EDGE_BAND, in um.
+# Every cell on the net of a north or south port must lie with its whole outline within the band of the
+# configuration's EDGE_BAND (um) from that edge. The faults name the port and the cell.
 proc ports_outside_band { block band } {
   set micron [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set reach [expr { $band + 1.0 }]
+  set band [expr { round($band * $micron) }]
   set outside {}
   foreach bterm [$block getBTerms] {
     if { [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" } { continue }
@@ -80,29 +80,22 @@ proc ports_outside_band { block band } {
     } else {
       continue
     }
-    set near 0
-    foreach iterm [[$bterm getNet] getITerms] {
-      set cell [[$iterm getInst] getBBox]
-      set distance [expr { ($edge eq "north" ? [$die yMax] - [$cell yMin] : [$cell yMax] - [$die yMin]) / double($micron) }]
-      if { $distance <= $reach } { set near 1 }
+    set net [$bterm getNet]
+    if { $net eq "NULL" || ![llength [$net getITerms]] } {
+      lappend outside "port [$bterm getName] reaches no cell"
+      continue
     }
-    if { !$near } { lappend outside [$bterm getName] }
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      set inside [expr { $edge eq "north" ? [$cell yMin] >= [$die yMax] - $band : [$cell yMax] <= [$die yMin] + $band }]
+      if { !$inside } {
+        set distance [expr { ($edge eq "north" ? [$die yMax] - [$cell yMin] : [$cell yMax] - [$die yMin]) / double($micron) }]
+        lappend outside [format "port %s's cell %s reaches %.3f um from the %s edge, outside its band" \
+          [$bterm getName] [[$iterm getInst] getName] $distance $edge]
+      }
+    }
   }
   return $outside
-}
-
-# Run from the check of the top: the ports outside their band in the level's routed layout
-if { [info exists ::env(CHECK_PORTS_OF)] } {
-  foreach lef $::env(CHECK_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(CHECK_PORTS_OF)
-  set block [ord::get_db_block]
-  foreach name [ports_outside_band $block $::env(CHECK_EDGE_BAND)] {
-    puts "port outside band $name"
-  }
-  puts "port band checked"
-  exit 0
 }
 
 # CHAINS OF A PARTITION
@@ -141,6 +134,7 @@ foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
 read_def $::env(CHECK_DEF)
+puts "layout read from $::env(CHECK_DEF)"
 set block [ord::get_db_block]
 set micron [expr { double([$block getDbUnitsPerMicron]) }]
 proc um { value } { return [expr { $value / $::micron }] }
@@ -359,30 +353,9 @@ if { $level eq "trie_partition" } {
   }
 }
 if { $level eq "mashhad_pcl" } {
-  # Each port's buffer stands in the band of top rows along its edge. Cells that the routed repairs place or
-  # move count where they end, so the level's final DEF beside this one is read when it is there, in a session
-  # of its own, and this DEF before the level is routed.
-  set final [file join [file dirname $::env(CHECK_DEF)] final.def]
-  if { [file exists $final] && [file normalize $final] ne [file normalize $::env(CHECK_DEF)] } {
-    set ::env(CHECK_PORTS_OF) $final
-    set ::env(CHECK_EDGE_BAND) [setting EDGE_BAND]
-    set failed [catch { exec -ignorestderr [info nameofexecutable] -exit -no_init -no_splash $::script } text]
-    unset ::env(CHECK_PORTS_OF)
-    if { $failed || ![regexp -line {^port band checked$} $text] } {
-      fault "the port cells in $final could not be checked: [lindex [split $text "\n"] end]"
-    } else {
-      puts "port cells read from $final"
-      foreach line [split $text "\n"] {
-        if { [regexp {^port outside band (.+)$} $line -> name] } {
-          fault "port $name has no buffer in the band along its edge"
-        }
-      }
-    }
-  } else {
-    puts "port cells read from $::env(CHECK_DEF)"
-    foreach name [ports_outside_band $block [setting EDGE_BAND]] {
-      fault "port $name has no buffer in the band along its edge"
-    }
+  puts "port cells read from $::env(CHECK_DEF)"
+  foreach text [ports_outside_band $block [setting EDGE_BAND]] {
+    fault $text
   }
 }
 for { set bit 0 } { $bit < $bits } { incr bit } {
@@ -395,21 +368,18 @@ for { set bit 0 } { $bit < $bits } { incr bit } {
 # Each chain runs from its scan_in port through the SI pins to its scan_out port, through any buffers that
 # repair put on the way. Every scan flop of the level lies on one chain. A top chain may pass through a
 # partition's chain, from its scan_in pin to the scan_out pin of the same index.
-# The chains of a partition, counted in its own layout: its final DEF beside the level's build folder, or its
-# placed DEF before it is routed. The layout program holds one design in a session, so each master is counted
-# by a session of its own, which runs this script with CHECK_CHAINS_OF set.
+# The chains of a partition, counted in its own layout of the same stage: its DEF of the same name in its own
+# folder beside the level's. The layout program holds one design in a session, so each master is counted by a
+# session of its own, which runs this script with CHECK_CHAINS_OF set.
 set partition_chains [dict create]
 proc partition_chain { master index } {
   upvar #0 partition_chains partition_chains
   if { ![dict exists $partition_chains $master] } {
     dict set partition_chains $master [dict create]
     set folder [file join [file dirname [file dirname $::env(CHECK_DEF)]] $master]
-    set def ""
-    foreach name { final.def placed.def } {
-      if { $def eq "" && [file exists [file join $folder $name]] } { set def [file join $folder $name] }
-    }
-    if { $def eq "" } {
-      fault "no layout of $master in $folder to count its scan chains"
+    set def [file join $folder [file tail $::env(CHECK_DEF)]]
+    if { ![file exists $def] } {
+      fault "no layout $def of $master to count its scan chains"
       return ""
     }
     set ::env(CHECK_CHAINS_OF) $def

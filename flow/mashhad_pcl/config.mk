@@ -47,6 +47,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY   = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# After that repair and its legalization, a port's first cell that stands outside its edge band is fixed at
+# the free site nearest its pin in the band.
+export PLACE_EDITS_TCL = $(FLOW_SCRIPTS)/port_band.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -79,8 +82,6 @@ export FEED_ROUTED_TRIMS = u_src_high 1.4 1.0 u_dst_high 1.4 1.0 u_src_low -1.4 
 # An instance's miss of its aim predicts its flat offset within about 1.2 ps (run t29), so the flow stops beyond
 # 4 ps, short of flat timing's 5-ps bound.
 export FEED_AIM_GUARD = 4.0
-# After the routed repairs, a port's first cell that stands outside its edge band is moved into it.
-export ROUTED_EDITS_TCL = $(FLOW_SCRIPTS)/port_band.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

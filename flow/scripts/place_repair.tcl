@@ -6,6 +6,12 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
+
+# A level's own edits of the legal placement (PLACE_EDITS_TCL, such as port cells moved into their band)
+if { [info exists ::env(PLACE_EDITS_TCL)] && $::env(PLACE_EDITS_TCL) ne "" } {
+  source $::env(PLACE_EDITS_TCL)
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -1,60 +1,134 @@
 # PORT CELLS INTO THE EDGE BANDS
-# Every top port's first cell stands in the band of top rows along its die edge (Floorplan, edge bands). Repair
-# at placement rebuffers some test inputs, and legalization can leave their first cell a few rows outside the
-# band, where moving it before the later repairs sent those repairs elsewhere. On the routed wires, after the
-# repairs, each such port's nearest cell is moved to the band's innermost row at its own x, and the caller's
-# legalization finds it a free site there and routes what moved.
+# Repair at placement rebuffers some test inputs, and legalization can leave such a port's first cell a few
+# rows outside the band of top rows along its edge. Each such cell takes the free site nearest its pin in the
+# band and is fixed there, and the port's net is held, so that the later repairs buffer behind the cell.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set band [expr { round($::env(EDGE_BAND) * $micron) }]
-set reach [expr { $band + $micron }]
 
-# The rows wholly inside each band, innermost first
-set north_rows {}
-set south_rows {}
+proc band_edge { die pin } {
+  if { [$pin yMax] >= [$die yMax] } { return north }
+  if { [$pin yMin] <= [$die yMin] } { return south }
+  return ""
+}
+
+proc in_band { die band edge box } {
+  if { $edge eq "north" } { return [expr { [$box yMin] >= [$die yMax] - $band }] }
+  return [expr { [$box yMax] <= [$die yMin] + $band }]
+}
+
+# Band rows
+# Each row segment wholly inside a band, with the cells that stand on it as taken spans of x.
+set segments {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMin] >= [$die yMax] - $band } { lappend north_rows [list [$box yMin] [$row getOrient]] }
-  if { [$box yMax] <= [$die yMin] + $band } { lappend south_rows [list [$box yMin] [$row getOrient]] }
+  foreach edge { north south } {
+    if { [in_band $die $band $edge $box] } {
+      lappend segments [list $edge [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$row getOrient] \
+        [[$row getSite] getWidth]]
+    }
+  }
 }
-set north_rows [lsort -integer -index 0 $north_rows]
-set south_rows [lsort -integer -decreasing -index 0 $south_rows]
-if { ![llength $north_rows] || ![llength $south_rows] } { error "no rows inside the edge bands" }
+if { ![llength $segments] } { error "port band: no rows inside the edge bands" }
 
+set taken [dict create]
+set lowest [expr { [$die yMax] - $band - 1 }]
+set highest [expr { [$die yMin] + $band + 1 }]
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "NONE" } { continue }
+  set box [$inst getBBox]
+  if { [$box yMax] <= $lowest && [$box yMin] >= $highest } { continue }
+  foreach segment $segments {
+    lassign $segment edge left right bottom top
+    if { [$box yMin] < $top && [$box yMax] > $bottom && [$box xMin] < $right && [$box xMax] > $left } {
+      dict lappend taken $bottom [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach segment $segments {
+    lassign $segment edge left right bottom top
+    if { [$box yMin] < $top && [$box yMax] > $bottom } {
+      dict lappend taken $bottom [list [$box xMin] [$box xMax] blockage]
+    }
+  }
+}
+
+# The legal origin nearest x in one segment for a cell of the given width: on the site grid, over no taken
+# span, and leaving no gap of a single site on either side.
+proc nearest_origin { segment spans width x } {
+  lassign $segment edge left right bottom top orient site
+  set best ""
+  set start $left
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list $right $right]]] {
+    lassign $span span_left span_right
+    set low [expr { $left + int(ceil(double($start - $left) / $site)) * $site }]
+    set high [expr { $left + int(floor(double(min($span_left, $right) - $width - $left) / $site)) * $site }]
+    set snapped [expr { $left + round(double($x - $left) / $site) * $site }]
+    foreach origin [list $low $high [expr { max($low + 2 * $site, min($high - 2 * $site, $snapped)) }]] {
+      if { $origin < $low || $origin > $high || $origin - $low == $site || $high - $origin == $site } { continue }
+      if { $best eq "" || abs($origin - $x) < abs($best - $x) } { set best $origin }
+    }
+    set start [expr { max($start, $span_right) }]
+  }
+  return $best
+}
+
+# Moves
 set moved 0
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" } { continue }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
-  if { [$pin yMax] >= [$die yMax] } {
-    set edge north
-  } elseif { [$pin yMin] <= [$die yMin] } {
-    set edge south
-  } else {
-    continue
-  }
-  set nearest ""
-  foreach iterm [[$bterm getNet] getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set distance [expr { $edge eq "north" ? [$die yMax] - [$box yMin] : [$box yMax] - [$die yMin] }]
-    if { $nearest eq "" || $distance < [lindex $nearest 1] } { set nearest [list [$iterm getInst] $distance] }
-  }
-  if { $nearest eq "" } { error "port [$bterm getName] drives or takes no cell" }
-  lassign $nearest inst distance
-  if { $distance <= $reach } { continue }
+  set edge [band_edge $die $pin]
+  if { $edge eq "" } { continue }
+  set net [$bterm getNet]
+  if { $net eq "NULL" || ![llength [$net getITerms]] } { error "port band: port [$bterm getName] reaches no cell" }
+  set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set pin_y [expr { $edge eq "north" ? [$die yMax] : [$die yMin] }]
 
-  # Only a placed standard cell may move here: a macro, a partition or a fixed cell stops the flow.
-  if { [[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni { PLACED } } {
-    error "port [$bterm getName]'s nearest cell [$inst getName] lies outside the band and may not be moved\
-      ([[$inst getMaster] getType], [$inst getPlacementStatus])"
+  set held 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    if { [in_band $die $band $edge $box] } { continue }
+
+    # Only a placed standard cell may move: a macro, a partition or a fixed cell stops the flow.
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" } {
+      error "port band: [$bterm getName]'s cell [$inst getName] lies outside the $edge band and may not move\
+        ([$master getType], [$inst getPlacementStatus])"
+    }
+
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set best ""
+    foreach segment $segments {
+      lassign $segment segment_edge left right bottom top orient
+      if { $segment_edge ne $edge || $top - $bottom != $height } { continue }
+      set spans [expr { [dict exists $taken $bottom] ? [dict get $taken $bottom] : {} }]
+      set spans [lsearch -all -inline -not -index 2 $spans [$inst getName]]
+      set origin [nearest_origin $segment $spans $width [expr { $pin_x - $width / 2 }]]
+      if { $origin eq "" } { continue }
+      set distance [expr { abs($origin + $width / 2 - $pin_x) + abs(($bottom + $top) / 2 - $pin_y) }]
+      if { $best eq "" || $distance < [lindex $best 0] } { set best [list $distance $origin $bottom $orient] }
+    }
+    if { $best eq "" } { error "port band: no free site in the $edge band for [$inst getName] ([$bterm getName])" }
+    lassign $best distance origin bottom orient
+
+    set from [list [expr { [$box xMin] / double($micron) }] [expr { [$box yMin] / double($micron) }]]
+    $inst setOrient $orient
+    $inst setLocation $origin $bottom
+    $inst setPlacementStatus FIRM
+    dict lappend taken $bottom [list $origin [expr { $origin + $width }] [$inst getName]]
+    incr moved
+    set held 1
+    puts [format "port band: %s's cell %s (%s) moved from %.3f %.3f to %.3f %.3f, %.2f um from its pin" \
+      [$bterm getName] [$inst getName] [$master getName] {*}$from [expr { $origin / double($micron) }] \
+      [expr { $bottom / double($micron) }] [expr { $distance / double($micron) }]]
   }
-  lassign [lindex [set ${edge}_rows] 0] row_y orient
-  set from [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] { expr { $value / double($micron) } }]
-  $inst setOrient $orient
-  $inst setLocation [[$inst getBBox] xMin] $row_y
-  $inst setPlacementStatus PLACED
-  incr moved
-  puts [format "port band: %s's cell %s moved from %.2f %.2f to the %s band's row at %.2f" [$bterm getName] \
-    [$inst getName] {*}$from $edge [expr { $row_y / double($micron) }]]
+  if { $held } { $net setDoNotTouch 1 }
 }
 puts "port band: $moved cells moved"
+check_placement -verbose
