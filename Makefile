@@ -56,8 +56,9 @@ VIEWS_mashhad_pcl          = $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PART
 FINAL_INPUTS_mashhad_pcl   = $(PARTITION_GDS)
 FLOORPLAN_SCRIPTS_trie_partition = $(addprefix flow/scripts/,dont_use.tcl partition_pins.tcl partition_macros.tcl scan_swap.tcl partition_pdn.tcl)
 FLOORPLAN_SCRIPTS_mashhad_pcl    = $(addprefix flow/scripts/,dont_use.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl)
-PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl top_ports.tcl)
-CTS_SCRIPTS   = $(FLOW_SETTINGS) $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tcl hold_repair.tcl memory_clocks.tcl)
+PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl spare_cells.tcl place_repair.tcl top_ports.tcl)
+CTS_SCRIPTS   = $(FLOW_SETTINGS) $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_order.tcl hold_repair.tcl memory_clocks.tcl \
+                spare_hold.tcl)
 ROUTE_SCRIPTS = $(ROUTED_REPAIR_TCL) $(addprefix flow/scripts/,global_route_repair.tcl hold_repair.tcl)
 FINISH_SCRIPTS_mashhad_pcl = flow/scripts/top_final.tcl
 # The top's own edits on the routed wires, after the routed repairs, as its settings name them
@@ -255,9 +256,18 @@ floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
 	  CHECK_SYNTH_AREA=$(BUILD)/$$level/synth/synth_cells.txt \
 	  CHECK_LEFS="$(KIT_LEFS) $(call memory_lefs,mashhad_pcl) $(wildcard $(PARTITION_VIEW_LEF))" \
 	  $(FLOORPLAN_CHECK_CMD) scripts/floorplan_check.tcl > $(BUILD)/$$level/floorplan_check.log 2>&1; \
-	  grep -E "^(FAULT|FLOORPLAN|scan chain|utilization)" $(BUILD)/$$level/floorplan_check.log; \
+	  grep -E "^(FAULT|FLOORPLAN|scan chain|utilization|spare cells)" $(BUILD)/$$level/floorplan_check.log; \
 	  grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$$level/floorplan_check.log || exit 1; \
 	done
+
+# SPARE CELLS
+# The table of spare groups in the integration notes, from the final DEFs of both levels
+SPARE_TABLE = doc/spares/spare_groups.rst
+.PHONY: spare-table
+spare-table: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	mkdir -p $(dir $(SPARE_TABLE))
+	python3 scripts/spare_table.py $(foreach level,$(LEVELS),--level $(level) $(BUILD)/$(level)/final.def flow/$(level)/config.mk) \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) $(SPARE_TABLE)
 
 # SIGN-OFF'S EARLY CHECK
 # The top's sign-off reads the partition at the typical corner too.

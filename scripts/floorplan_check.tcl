@@ -126,7 +126,7 @@ if { [info exists ::env(CHECK_CHAINS_OF)] } {
 # The flow's settings of the level, from its configuration
 set settings [dict create]
 set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
+foreach line [split [string map [list "\\\n" " "] [read $config]] "\n"] {
   if { [regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value] } { dict set settings $name $value }
 }
 close $config
@@ -207,21 +207,88 @@ if { $level eq "trie_partition" } {
   puts [format "utilization of the synthesized netlist: %.1f%%" $outline_utilization]
   if { abs($outline_utilization - 53.0) > 2.0 } { fault [format "outline utilization %.1f%%, not 53%%" $outline_utilization] }
 }
-# Fillers and decap cells, which a final layout holds, are no placed logic.
+# Fillers and decap cells, which a final layout holds, are no placed logic. Spare cells count apart.
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
+  } elseif { [string match spare_* [$inst getName]] } {
+    set spare_area [expr { $spare_area + $area }]
   } elseif { [$master getType] ne "CORE_SPACER" } {
     set cell_area [expr { $cell_area + $area }]
   }
 }
-puts [format "utilization placed: %.1f%% of the core, cells %.1f%% of the area that macros leave" \
-  [expr { 100.0 * ($cell_area + $macro_area) / $core_area }] [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]]
-if { $cell_area > 0.7 * ($core_area - $macro_area) } { fault "placed cells fill over 70% of the area that macros leave" }
+foreach { label area } [list "with spare cells" [expr { $cell_area + $spare_area }] "without spare cells" $cell_area] {
+  puts [format "utilization placed %s: %.1f%% of the core, cells %.1f%% of the area that macros leave" $label \
+    [expr { 100.0 * ($area + $macro_area) / $core_area }] [expr { 100.0 * $area / ($core_area - $macro_area) }]]
+}
+if { $cell_area + $spare_area > 0.7 * ($core_area - $macro_area) } {
+  fault "placed cells with the spare cells fill over 70% of the area that macros leave"
+}
+
+# SPARE CELLS
+# Every group of the configuration holds its cells and one tie cell, fixed and outside the edge bands. Every
+# input is on the group's tie, every output is open, and each register is clocked.
+set spare_groups [setting SPARE_GROUPS]
+set spare_contents 1
+foreach { cell count } [setting SPARE_CELLS] { incr spare_contents $count }
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } { dict set spare_cells [$inst getName] $inst }
+}
+set spare_registers 0
+set spare_found 0
+set band [expr { $level eq "mashhad_pcl" ? round([setting EDGE_BAND] * $micron) : 0 }]
+foreach group $spare_groups {
+  set name [lindex $group 0]
+  set members {}
+  dict for { cell inst } $spare_cells {
+    if { [regexp "^spare_${name}_(TIELOx1|\[A-Za-z0-9\]+_\[0-9\]+)\$" $cell] } { lappend members $inst }
+  }
+  incr spare_found [llength $members]
+  if { [llength $members] != $spare_contents } {
+    fault "spare group $name holds [llength $members] cells, not $spare_contents"
+  }
+  set tie [$block findNet spare_${name}_tie]
+  if { $tie eq "NULL" } {
+    fault "spare group $name has no tie net"
+    continue
+  }
+  foreach inst $members {
+    set cell [$inst getName]
+    set box [$inst getBBox]
+    if { [$inst getPlacementStatus] ni { FIRM LOCKED } } { fault "$cell is [$inst getPlacementStatus], not fixed" }
+    if { [$box yMin] < [$die yMin] + $band || [$box yMax] > [$die yMax] - $band } { fault "$cell stands in an edge band" }
+    if { [[$inst getMaster] isSequential] } { incr spare_registers }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if { [$mterm getSigType] in { POWER GROUND } } { continue }
+      set net [$iterm getNet]
+      if { [$mterm getIoType] eq "OUTPUT" } {
+        if { [string match TIELO* [[$inst getMaster] getName]] } {
+          if { $net ne $tie } { fault "$cell does not drive spare_${name}_tie" }
+        } elseif { $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+          fault "$cell [$mterm getName] drives [$net getName]"
+        }
+      } elseif { [$mterm getSigType] eq "CLOCK" } {
+        if { $net eq "NULL" || ($net ne [[$block findBTerm clk] getNet] && [$net getSigType] ne "CLOCK") } {
+          fault "$cell [$mterm getName] is not on the clock"
+        }
+      } elseif { $net ne $tie } {
+        fault "$cell [$mterm getName] is not on spare_${name}_tie"
+      }
+    }
+  }
+}
+if { $spare_found != [dict size $spare_cells] } {
+  fault "[expr { [dict size $spare_cells] - $spare_found }] spare cells belong to no group of the configuration"
+}
+puts [format "spare cells: %d in %d groups, %d of them registers, %.1f um2" [dict size $spare_cells] \
+  [llength $spare_groups] $spare_registers $spare_area]
 
 # MACROS
 # Orientation, side and order of each macro. West to east for the partition, by place for the top.
@@ -467,13 +534,22 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     puts "scan chain $chain: $length flops"
   }
 }
+# Spare registers count apart and lie on no chain.
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if { [string match spare_* [$inst getName]] } {
+    if { [string match SDFH* $master] } { incr spare_flops }
+    if { [dict exists $on_chain [$inst getName]] } { fault "spare register [$inst getName] lies on chain [dict get $on_chain [$inst getName]]" }
+    continue
+  }
   if { [string match SDFH* $master] } { incr flops }
   if { [string match DFF* $master] } { fault "[$inst getName] is a flop without scan" }
 }
-if { [dict size $on_chain] != $flops } { fault "[expr { $flops - [dict size $on_chain] }] of $flops scan flops are on no chain" }
+set chained [llength [lmap name [dict keys $on_chain] { if { [string match spare_* $name] } continue; set name }]]
+if { $chained != $flops } { fault "[expr { $flops - $chained }] of $flops scan flops are on no chain" }
+puts "scan chains: $chained of the level's own $flops scan flops on chains, $spare_flops spare registers apart"
 
 # BALANCE
 # No chain may exceed the mean of the level's chains by more than the bound of the project's checks.

@@ -31,7 +31,9 @@ step ports {
   foreach port [get_ports *] {
     puts "port [get_full_name $port] [get_property $port direction]"
   }
-  puts "scan_flops [llength [get_cells -filter {ref_name =~ SDF*}]]"
+  # Spare registers stay off the chains.
+  set scan_flops [lmap cell [get_cells -filter {ref_name =~ SDF*}] { if { [string match spare_* [get_name $cell]] } continue; set cell }]
+  puts "scan_flops [llength $scan_flops]"
   puts "cells [llength [get_cells *]]"
 }
 

@@ -8,6 +8,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV",)
 SCAN_FLOPS = ("SDF",)
+SPARE = "spare_"
 
 
 def tokens(path):
@@ -122,6 +123,8 @@ def trace(path, blocks):
             if kind == "flop":
                 if what in seen:
                     raise SystemExit(f"{top}: {what} is on two chains")
+                if what.startswith(SPARE):
+                    raise SystemExit(f"{top}: spare register {what} is on the chain from {scan_in}")
                 seen.add(what)
                 order.append(what)
                 length += 1
@@ -142,8 +145,10 @@ def trace(path, blocks):
         chains.append({"scan_in": scan_in, "scan_out": what, "length": length,
                        "own_flops": sum(1 for stage in order if isinstance(stage, str)), "inverting": inverted,
                        "order": order})
-    flops = sum(1 for cell, _, _ in instances if cell.startswith(SCAN_FLOPS))
-    return {"design": top, "netlist": path, "scan_flops": flops, "chained_flops": len(seen), "chains": chains}
+    flops = sum(1 for cell, name, _ in instances if cell.startswith(SCAN_FLOPS) and not name.startswith(SPARE))
+    spares = sum(1 for cell, name, _ in instances if cell.startswith(SCAN_FLOPS) and name.startswith(SPARE))
+    return {"design": top, "netlist": path, "scan_flops": flops, "spare_flops": spares, "chained_flops": len(seen),
+            "chains": chains}
 
 
 def main():
@@ -165,6 +170,8 @@ def main():
     for chain in result["chains"]:
         print(f"{result['design']} {chain['scan_in']} -> {chain['scan_out']}: {chain['length']} flops "
               f"({chain['own_flops']} own){', inverting' if chain['inverting'] else ''}")
+    print(f"{result['design']}: {result['chained_flops']} of {result['scan_flops']} scan flops on chains, "
+          f"{result['spare_flops']} spare registers apart")
     if result["chained_flops"] != result["scan_flops"]:
         print(f"{result['design']}: {result['scan_flops'] - result['chained_flops']} of {result['scan_flops']} "
               "scan flops are on no chain")

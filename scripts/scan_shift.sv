@@ -40,6 +40,7 @@ module scan_shift_check #(
   int unknowns [CHAINS];
   logic inverting [CHAINS];
   int flops;
+  int spares;    // spare registers, which stay off the chains
   real balance;  // percent above the mean that a chain may hold
 
   initial begin
@@ -49,6 +50,9 @@ module scan_shift_check #(
     bit failed;
     if (!$value$plusargs("flops=%d", flops)) begin
       $fatal(1, "scan-shift: no flop count given (+flops=N)");
+    end
+    if (!$value$plusargs("spares=%d", spares)) begin
+      $fatal(1, "scan-shift: no spare register count given (+spares=N)");
     end
     if (!$value$plusargs("balance=%f", balance)) begin
       $fatal(1, "scan-shift: no bound on the chain lengths given (+balance=PERCENT)");
@@ -105,7 +109,8 @@ module scan_shift_check #(
         $display("chain %0d: length %0d, %0s", chain, length[chain], inverting[chain] ? "inverting" : "not inverting");
       end
     end
-    $display("scan-shift: %0d chains, %0d flops on chains, %0d scan flops in the netlist", CHAINS, total, flops);
+    $display("scan-shift: %0d chains, %0d flops on chains, %0d scan flops in the netlist, %0d spare registers apart",
+             CHAINS, total, flops, spares);
     if (total != flops) begin
       failed = 1'b1;
     end

@@ -44,6 +44,21 @@ export SCAN_CHAINS     = 20
 export SCAN_CHAIN_FIRST = 0
 export SCAN_CROSSING_FLOPS = 208
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Spare groups for changes in the metal layers: each a name and the instances it stands beside, where a macro
+# stands for the cells on its own nets. A join step is its stage's registers and the table beside it. The top's
+# groups hold a second slice of 2 registers, 4 NOR2, 2 INV and 2 AO22, since a change here spans more bits.
+export SPARE_GROUPS    = {intake u_intake.*} {source_port u_l4.u_source_port.*} \
+                         {destination_port u_l4.u_destination_port.*} {protocol u_l4.u_protocol.*} \
+                         {slots u_slots.* u_tokens.*} \
+                         {join_16 u_join.status_16* u_join.source_16* u_join.u_table_t0.*} \
+                         {join_17 u_join.status_17* u_join.source_17* u_join.u_table_t1.*} \
+                         {join_18 u_join.status_18* u_join.source_18* u_join.u_table_t2.*} \
+                         {join_19 u_join.status_19* u_join.source_19* u_join.u_table_t3.*} \
+                         {result u_join.res_*}
+export SPARE_CELLS     = SDFHx1 6 NOR2x1 8 INVx1 6 NAND2x1 2 AND2x2 2 OR2x2 2 XNOR2x1 2 AND4x1 1 AO22x1 4 AO21x1 2 \
+                         OA21x2 2 AOI21x1 1 BUFx4f 2
+export SPARE_ROWS      = 3
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
 export PLACE_DENSITY   = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

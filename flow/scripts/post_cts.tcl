@@ -1,6 +1,8 @@
 source $::env(FLOW_SCRIPTS)/partition_clocks.tcl
 source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 source $::env(FLOW_SCRIPTS)/memory_clocks.tcl
+source $::env(FLOW_SCRIPTS)/spare_hold.tcl
+hold_spare_registers 1
 
 # MEMORY CLOCK PINS
 # Each memory gets a buffer of its own beside its clock pin, a copy of the register leaf buffer nearest to

@@ -46,3 +46,6 @@ if { [info exists ::env(PORT_CLOCK_LEAD)] } {
   }
   puts "clock: [llength $port_registers] registers that take inputs set $::env(PORT_CLOCK_LEAD) ps ahead"
 }
+
+source $::env(FLOW_SCRIPTS)/spare_hold.tcl
+hold_spare_registers 0

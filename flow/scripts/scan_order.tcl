@@ -128,10 +128,11 @@ foreach crossing $crossings {
 }
 
 # OLD LINKS
+# Spare registers stay off the chains, with their scan inputs on their group's tie.
 set flops {}
 set old_nets {}
 foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } { continue }
   lappend flops $inst
   set si [$inst findITerm SI]
   if { [$si getNet] ne "NULL" } { lappend old_nets [[$si getNet] getName] }

@@ -22,17 +22,23 @@ set area 0.0
 set slvt 0
 set rvt 0
 set flops 0
+set spares 0
 set micron [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [string match TAPCELL* [$master getName]] } { continue }
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+    continue
+  }
   incr cells
   set area [expr { $area + [$master getWidth] * [$master getHeight] / double($micron * $micron) }]
   if { [string match *_SL [$master getName]] } { incr slvt }
   if { [string match *_R [$master getName]] } { incr rvt }
   if { [string match SDFH* [$master getName]] } { incr flops }
 }
-puts [format "size: %d cells, %.0f um2, %d scan flops, SLVT %.1f%%, RVT %d" $cells $area $flops [expr { 100.0 * $slvt / $cells }] $rvt]
+puts [format "size: %d cells, %.0f um2, %d scan flops, SLVT %.1f%%, RVT %d, spare cells apart %d" $cells $area $flops \
+  [expr { 100.0 * $slvt / $cells }] $rvt $spares]
 report_design_area
 
 # TIMING

@@ -37,6 +37,14 @@ export PDN_TCL         = $(FLOW_SCRIPTS)/partition_pdn.tcl
 export SCAN_CHAINS     = 4
 export SCAN_CHAIN_FIRST = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Spare groups for changes in the metal layers: each a name and the instances it stands beside, where a macro
+# stands for the cells on its own nets. Every group holds these cells (LVT) and a tie cell, in three rows.
+export SPARE_GROUPS    = {node_a u_node_a.*} {node_b u_node_b.*} {write_buffer u_write_buffer.*} \
+                         {root_step u_root_step.*} {class_step class_* u_class_ram.*}
+export SPARE_CELLS     = SDFHx1 4 NOR2x1 4 INVx1 4 NAND2x1 2 AND2x2 2 OR2x2 2 XNOR2x1 2 AND4x1 1 AO22x1 2 AO21x1 2 \
+                         OA21x2 2 AOI21x1 1 BUFx4f 2
+export SPARE_ROWS      = 3
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
 export PLACE_DENSITY   = 0.62
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
