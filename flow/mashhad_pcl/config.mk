@@ -69,13 +69,11 @@ export PLACE_EDITS_TCL = $(FLOW_SCRIPTS)/port_band.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# The tree reaches the partitions' registers through the insertion delay of their views. Its gates and buffers, and
-# the partitions' feed, are SLVT, as in the partition. The feed's legs are wide, since on minimum-width wires they
-# are mostly wire, scaled 1.43 times from FF to SS against 1.60 for the top's tree, and put the partitions out of
-# step with it by more than delay cells can take out at both corners (Clock trees).
+# The tree reaches the partitions' registers through the insertion delay of their views. Its gates and buffers are
+# SLVT, as in the partition. The partitions' feed stays LVT: its long legs take about 23 ps of its delay in wire, the
+# same at every corner, and in SLVT it scaled too little from FF to SS to stay in step with the trees (Clock trees).
 export CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_SL
-export FEED_CELL        = BUFx16f_ASAP7_75t_SL
-export FEED_WIRE_WIDTH  = 0.16
+export FEED_CELL        = BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/post_cts.tcl
@@ -90,19 +88,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 
 # ROUTING
 # The partitions' clock feed is sized again on the extracted wires, against these offsets of the partitions'
-# mean from the top's at SS and FF, in ps. Sign-off's extraction and flat timing read the four instances of run
-# t26 6.75 ps (SS) and 4.15 ps (FF) later on the mean than the flow does on its own extraction, from the
-# partition's real pin drive and the coupling that only sign-off's extraction shows; the targets aim the mean at
-# the middle of flat timing's window on that reading.
-export FEED_ROUTED_TARGETS = -6.8 -4.2
-# Each partition's own feed buffer is then sized for its instance alone. Sign-off's extraction read the western
-# pair (the high instances, whose legs from the band to the tap run beside more wires) 1.4 ps (SS) and 1.0 ps
-# (FF) later than the mean, and the eastern pair as much earlier, beyond what the flow's extraction shows (run
-# t26: flat -1.7/-1.8 against -5.5/-5.8 ps at SS, +4.4 against +1.6/+1.3 ps at FF). Each instance aims at the
-# target less its trim: instance, SS and FF trims in ps.
-export FEED_ROUTED_TRIMS = u_src_high 1.4 1.0 u_dst_high 1.4 1.0 u_src_low -1.4 -1.0 u_dst_low -1.4 -1.0
-# An instance's miss of its aim predicts its flat offset within about 1.2 ps (run t29), so the flow stops beyond
-# 4 ps, short of flat timing's 5-ps bound.
+# mean from the top's at SS and FF, in ps. Flat timing on run t32's wires read the four instances 3.6 ps (SS) and
+# 1.7 ps (FF) later on the mean than the flow does in its own session, from the partitions' real pin drive; the
+# targets aim the mean at the middle of flat timing's window on that reading.
+export FEED_ROUTED_TARGETS = -3.6 -1.7
+# Each partition's own feed buffer is then sized for its instance alone, against the target less a trim of its
+# own (instance, SS and FF trims in ps). Release 1.1's trims took out coupling on the western legs that sign-off's
+# extraction showed on those wires. On release 1.3's wires flat timing read all four instances within 0.9 ps of
+# each other with no trims (run f4), so the trims are zero.
+export FEED_ROUTED_TRIMS = u_src_high 0 0 u_dst_high 0 0 u_src_low 0 0 u_dst_low 0 0
+# An instance's miss of its aim predicts its flat offset within about 2 ps (runs t29 and f4), so the flow stops
+# beyond 4 ps, short of flat timing's 5-ps bound.
 export FEED_AIM_GUARD = 4.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -106,16 +106,6 @@ proc build_partition_feed {} {
     $pin disconnect
     $pin connect [[$buffer findITerm Y] getNet]
   }
-  # WIDE FEED WIRES
-  # The feed's legs are long enough that their wire delay, the same at every corner, puts the partitions out of
-  # step with the top's tree between SS and FF. Wide wires on M6 and M7 take most of that out.
-  if { [info exists ::env(FEED_WIRE_WIDTH)] && $::env(FEED_WIRE_WIDTH) ne "" } {
-    set width $::env(FEED_WIRE_WIDTH)
-    create_ndr -name clock_feed -width [list M6 $width M7 $width] -spacing [list M6 0.064 M7 0.064]
-    foreach net [$block getNets] {
-      if { [string match clkfeed_* [$net getName]] } { assign_ndr -ndr clock_feed -net [$net getName] }
-    }
-  }
   # The layers of the feed's nets are the layout program's own setting, given by a hook.
   if { [info exists ::env(FEED_ROUTING_TCL)] } {
     source $::env(FEED_ROUTING_TCL)

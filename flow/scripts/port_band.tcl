@@ -1,7 +1,7 @@
 # PORT CELLS INTO THE EDGE BANDS
 # Repair at placement rebuffers some test inputs, and legalization can leave such a port's first cell a few
 # rows outside the band of top rows along its edge. Each such cell takes the free site nearest its pin in the
-# band and is fixed there, and the port's net is held, so that the later repairs buffer behind the cell.
+# band. Then every port's first cell is fixed and every port net held.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -78,6 +78,7 @@ proc nearest_origin { segment spans width x } {
 
 # Moves
 set moved 0
+set held 0
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" } { continue }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
@@ -88,7 +89,6 @@ foreach bterm [$block getBTerms] {
   set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
   set pin_y [expr { $edge eq "north" ? [$die yMax] : [$die yMin] }]
 
-  set held 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set box [$inst getBBox]
@@ -123,12 +123,21 @@ foreach bterm [$block getBTerms] {
     $inst setPlacementStatus FIRM
     dict lappend taken $bottom [list $origin [expr { $origin + $width }] [$inst getName]]
     incr moved
-    set held 1
     puts [format "port band: %s's cell %s (%s) moved from %.3f %.3f to %.3f %.3f, %.2f um from its pin" \
       [$bterm getName] [$inst getName] [$master getName] {*}$from [expr { $origin / double($micron) }] \
       [expr { $bottom / double($micron) }] [expr { $distance / double($micron) }]]
   }
-  if { $held } { $net setDoNotTouch 1 }
+
+  # Every first cell is fixed and every port net held, the moved ones and the rest, so that the later repairs
+  # buffer behind them and no first cell leaves its band.
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  $net setDoNotTouch 1
+  incr held
 }
-puts "port band: $moved cells moved"
+puts "port band: $moved cells moved, $held port nets held with their first cells fixed"
 check_placement -verbose
