@@ -417,24 +417,31 @@ so the leakage added is small beside the memories' power, and sign-off's
 power figure shows it. Hold needs fewer cells behind a shorter tree, since the
 spread between early and late arrivals shrinks with the insertion.
 
-At the top the clock gates, the top's own tree and the feed's nine buffers
-move to SLVT as well. The feed keeps its four stages and places. Its legs, 33,
-89, 50 and 37 um long on M6 and M7, make it mostly wire on minimum-width
-wires, and wire delay is the same at every corner. Built so in SLVT, the feed
-scaled 1.43 times from FF to SS on placement estimates, against 1.53 for the
-partitions' SLVT trees and 1.60 for the top's, and the partitions lay 24 ps
-after the top's registers at SS and 26 ps at FF, which delay cells, slower at
-SS than at FF, cannot take out at both corners. An LVT feed, tried next, lay
-3 ps before the top at SS and 8 ps after it at FF on the routed wires. The
-feed's nets are therefore routed 0.16 um wide (the next width that M6 and M7
-allow, five times the least) with twice the spacing, which takes most of the
-wire's resistance out. With SLVT buffers the routed feed then lay within 4.1
-ps of the top at SS and 1.3 ps at FF before any sizing, the top's registers
-arrived at 236 ps at SS on the flow's extraction, against 254 ps with LVT
-buffers, and the sized feed came within 2.5 ps of its aims. The delay cells
-ahead of the top's tree keep their sizing among BUFx2 to BUFx12f in LVT and
-SLVT, and each partition's own feed buffer is sized again on the routed
-wires. The trims of the feed are read again on the new wires.
+At the top the clock gates and the top's own tree move to SLVT as well, and
+the feed keeps its four LVT stages, places, lengths and layers. Its legs, 33,
+89, 50 and 37 um long on M6 and M7, give it about 23 ps of wire delay, which
+is the same at every corner, while the top's path from the port to its tree
+has next to none. The partitions' path therefore scales less from FF to SS
+than the top's tree, and the less so the more of its cell delay is SLVT:
+built in SLVT, the feed put the partitions 5.5 ps before the top's registers
+at SS and 4.0 ps after them at FF on sign-off's extraction (run t32), which
+delay cells, slower at SS than at FF, cannot take out at both corners within
+flat timing's 5-ps bound. LVT feed cells scale more, and with the LVT feed the
+four instances lay within 2.1 ps of the top's mean at both corners (run f4).
+The price is the feed's own delay, about 16 ps more at SS, which the top's
+registers must wait for. The delay cells ahead of the top's tree keep their
+sizing among BUFx2 to BUFx12f in LVT and SLVT, and each partition's own feed
+buffer is sized again on the routed wires against targets read from flat
+timing on release 1.3's wires, where the trims of release 1.1 were no longer
+seen.
+
+Two other answers were tried and not kept. The feed's nets routed 0.16 um
+wide (five times the least width) balanced well on the flow's extraction, but
+sign-off's extraction gives those wires the resistance and capacitance of
+minimum-width ones (1,384 against 1,323 ohms on the 89-um leg, where the flow
+reads 454), so flat timing saw no gain. A delay cell 35 um down the spine, to
+give the top's path some wire of its own, moved the offsets the wrong way
+(run f3).
 
 A target missed after three different, well-founded attempts stays on the
 pending list with the best figure and what limits it.
@@ -578,8 +585,8 @@ run at its M6 supply pins.
 Threshold voltage. LVT is used first, and repair takes SLVT on critical
 paths. The clock gates and the tree's buffers at both levels are SLVT by
 choice (Clock trees). The spare cells are LVT. SLVT stays below 25% of the
-cells by the project's own count, which gives the clock cells and the spares
-on lines of their own.
+cells by the project's own count, which takes in the clock cells and the
+spares.
 
 Verification
 ------------

@@ -88,17 +88,18 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 
 # ROUTING
 # The partitions' clock feed is sized again on the extracted wires, against these offsets of the partitions'
-# mean from the top's at SS and FF, in ps. Flat timing on run t32's wires read the four instances 3.6 ps (SS) and
-# 1.7 ps (FF) later on the mean than the flow does in its own session, from the partitions' real pin drive; the
-# targets aim the mean at the middle of flat timing's window on that reading.
+# mean from the top's at SS and FF, in ps. Flat timing with the flow's extraction read run t32's four instances 3.6
+# ps (SS) and 1.7 ps (FF) later on the mean than the flow's own session, from the partitions' real pin drive.
+# Sign-off's extraction adds coupling and puts them 6.8 and 4.2 ps later (run t33), so flat timing sits 1.9 to 4.6
+# ps late, within its 5 ps; aiming at the middle would clock the top's registers 3 ps later (Clock trees).
 export FEED_ROUTED_TARGETS = -3.6 -1.7
 # Each partition's own feed buffer is then sized for its instance alone, against the target less a trim of its
 # own (instance, SS and FF trims in ps). Release 1.1's trims took out coupling on the western legs that sign-off's
-# extraction showed on those wires. On release 1.3's wires flat timing read all four instances within 0.9 ps of
-# each other with no trims (run f4), so the trims are zero.
+# extraction showed on those wires. On release 1.3's wires flat timing read the four instances within 2 ps of each
+# other with no trims (runs f4 and t33), so the trims are zero.
 export FEED_ROUTED_TRIMS = u_src_high 0 0 u_dst_high 0 0 u_src_low 0 0 u_dst_low 0 0
-# An instance's miss of its aim predicts its flat offset within about 2 ps (runs t29 and f4), so the flow stops
-# beyond 4 ps, short of flat timing's 5-ps bound.
+# An instance's miss of its aim predicts its flat offset within about 2 ps on the flow's extraction (runs t29 and
+# f4), so the flow stops beyond 4 ps, short of flat timing's 5-ps bound.
 export FEED_AIM_GUARD = 4.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
