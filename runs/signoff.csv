@@ -4,32 +4,32 @@ mashhad_pcl,bench_latency_cycles,25
 mashhad_pcl,bench_passthrough_cycles,2
 mashhad_pcl,bench_workload_from_ns,4523
 mashhad_pcl,bench_workload_to_ns,5873.7
-mashhad_pcl,cell_area_um2,3502.67
+mashhad_pcl,cell_area_um2,3542.79
 mashhad_pcl,core_area_um2,66922.2
 mashhad_pcl,die_area_um2,67512.1
 mashhad_pcl,excepted_endpoints,0
 mashhad_pcl,exceptions,2
-mashhad_pcl,hold_slack_ns,0.009854
+mashhad_pcl,hold_slack_ns,0.008057
 mashhad_pcl,period_ns,0.888889
-mashhad_pcl,power_mw,150.403
-mashhad_pcl,setup_slack_ns,0.038115
-mashhad_pcl,synth_cells,11657
-mashhad_pcl,timed_endpoints,28714
-mashhad_pcl,wire_length_um,213091
+mashhad_pcl,power_mw,151.043
+mashhad_pcl,setup_slack_ns,0.046497
+mashhad_pcl,synth_cells,11715
+mashhad_pcl,timed_endpoints,28850
+mashhad_pcl,wire_length_um,216200
 trie_partition,bench_cycles_per_header,3
 trie_partition,bench_latency_cycles,25
 trie_partition,bench_passthrough_cycles,2
 trie_partition,bench_workload_from_ns,4523
 trie_partition,bench_workload_to_ns,5873.7
-trie_partition,cell_area_um2,1179.42
+trie_partition,cell_area_um2,1182.86
 trie_partition,core_area_um2,6497.47
 trie_partition,die_area_um2,8307.28
 trie_partition,excepted_endpoints,0
 trie_partition,exceptions,2
-trie_partition,hold_slack_ns,0.00679
+trie_partition,hold_slack_ns,0.007776
 trie_partition,period_ns,0.888889
-trie_partition,power_mw,27.6976
-trie_partition,setup_slack_ns,0.013903
+trie_partition,power_mw,27.7614
+trie_partition,setup_slack_ns,0.026447
 trie_partition,synth_cells,5229
 trie_partition,timed_endpoints,7690
-trie_partition,wire_length_um,90865.8
+trie_partition,wire_length_um,91390.5
