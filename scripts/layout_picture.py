@@ -20,6 +20,7 @@ UNITS = {
         ("class step", "#ccbb44", [r"u_output_gate\.", r"class_(data|flags|error)\[", r"class_valid\$"]),
         ("write buffer", "#ee6677", [r"u_write_buffer\.", r"write_(stage|target|entry)\["]),
         ("pass-through band", "#aa3377", [r"rx_out\["]),
+        ("spare cells", "#000000", [r"spare_"]),
     ],
     "mashhad_pcl": [
         ("intake", "#ee6677", [r"u_intake\."]),
@@ -27,6 +28,7 @@ UNITS = {
         ("protocol map", "#228833", [r"u_l4\.u_protocol\.", r"u_l4\.protocol_delay"]),
         ("join steps", "#ccbb44", [r"u_join\."]),
         ("slot buffer and tokens", "#aa3377", [r"u_slots\.", r"u_tokens\.", r"join_select\["]),
+        ("spare cells", "#000000", [r"spare_"]),
     ],
 }
 
