@@ -576,10 +576,13 @@ Bench runs are named by their plusargs.
        partition, and CI's layout target runs that check, so CI fails at the
        first landing.
      - Serious
-     - Put the spare registers on the chains (R56). If they stay off, both
-       checks must leave out ``spare_*`` registers by name and print how many
-       they left out.
-     - ``make scan-shift`` on both levels, ``make floorplan-check`` in CI
+     - The spare registers stay off the chains, so that their inputs stay tied
+       and their outputs open. The scan shift test and the floorplan check
+       leave out the ``spare_*`` registers by name, print how many they left
+       out, and fault on a spare found on a chain.
+     - ``make scan-shift`` and ``make floorplan-check`` on runs p17 and t33
+       (12,038 flops on the chains, 140 spares apart); each fails on a copy
+       with a spare on a chain
    * - R56
      - Both stitching scripts take every ``SDFH*`` instance. If the spares
        exist before the stitch by location, it puts them on the chains. At the
@@ -590,14 +593,12 @@ Bench runs are named by their plusargs.
        off the chains "where it needs scan", while the specification asks for
        full scan.
      - Serious
-     - Stitch the spare registers into the chains like any other flop, with SE
-       on ``scan_enable`` and only D tied, and hold only the gates and the D
-       tie nets. The sign-off command's notes also say to leave spare flops free. The
-       partition's chains become 397 or 398 flops. The top's chains 0 to 15
-       hold 605 or 606 and chains 16 to 19 hold 614, which is 1.1% over the
-       mean of 607.4, so the share of 208 can stay. The plan's chain figures
-       change with them, and the words "where it needs scan" go.
-     - The tree step's log, ``make scan-shift``, ``make floorplan-check``
+     - The stitch by leaf after the tree takes no ``spare_*`` register, so no
+       tie net is disconnected. The spare registers are released from
+       dont_touch while the tree is built and held again right after it, and
+       the plan says that a change which makes a spare register functional
+       links it into a chain, so that full scan holds.
+     - The tree step's log and ``make scan-shift`` on runs p17 and t33
    * - R57
      - The top's ten groups of 41 cells hold 60 registers, not the 40 that the
        clock pin cost names. The groups are also sized from release 1.2, but
@@ -606,11 +607,10 @@ Bench runs are named by their plusargs.
        24 spare registers, and the stages 18 and 19 alone took 14 registers,
        against the 6 in one step's group.
      - Minor
-     - Give 60. Size each join-step group from release 1.2's need at its
-       stages, or say that a change of that width takes registers from the
-       nearby groups and give how far away they stand.
-     - The generated group table, set beside release 1.2's register count at
-       each stage
+     - The plan gives 60 spare registers at the top and says that a change as
+       wide as release 1.2's takes registers from the join-step groups beside
+       its own and from the result register's group.
+     - The generated table of spare groups (runs p17 and t33)
    * - R58
      - The plan does not define where a group goes. Most cells carry no unit
        name: in release 1.2's placed DEFs, 5,529 of the top's cells and 3,598
@@ -624,14 +624,15 @@ Bench runs are named by their plusargs.
        connection, without which the placed stage's flow checks fail on
        supply pins that are on no net.
      - Minor
-     - Anchor each group to named registers of its unit, given as a pattern
-       in a table (for example ``u_join.status_18*`` and ``status_19*`` for
-       the T2 step). Take the anchor from a placement that saw the ports, such
-       as release 1.2's placed DEF. Take as free every site that no macro,
-       halo, tap, band, blockage or other group covers. Connect the supplies
-       of the new cells.
-     - The group table gives each group's distance to its anchor registers on
-       the placed DEF, and the flow checks in CI
+     - Each group is anchored to named cells of its unit, given as patterns in
+       the level's settings (the join steps by their stage registers and
+       table), on the placement that the first global placement gives, and
+       takes free sites clear of macros, halos, taps, bands, blockages and
+       other groups. The new cells get their supply connections.
+     - The generated table gives each group's place; in the final layouts the
+       partition's groups stand 1.5 to 11.6 um from their units' middles and
+       the top's 12.7 to 26.6 um, since the join logic spreads along the
+       tables; the flow checks in CI pass
    * - R59
      - "Nothing is moved after routing" means removing the top's
        ``ROUTED_EDITS_TCL``. The Makefile then reads an empty script name, and
@@ -639,10 +640,10 @@ Bench runs are named by their plusargs.
        included. If the setting stays, the routed repair goes on moving port
        cells after routing, against the plan.
      - Serious
-     - The Makefile must take a missing or empty setting as no edits after
-       routing, and still stop on a named script that is not in the
-       repository. Row R43's coverage then changes.
-     - ``make -n ci`` with the setting removed, then CI
+     - The routed-edits setting and its rule leave the Makefile, and the
+       placement edit has a setting of its own, which stops make when it names
+       a script that is not in the repository.
+     - ``make -n ci`` and CI on the release commit
    * - R60
      - Only the first cells that lie outside the band are fixed and have their
        port nets held. First cells already inside it stay free. The tree
@@ -655,12 +656,13 @@ Bench runs are named by their plusargs.
        the edge passes, against the plan's rule of the whole outline within
        8 um.
      - Serious
-     - At the end of placement, fix every top port's first cell and hold every
-       port net, not only the moved ones. Make signoff gives the check the
-       top's final DEF as a prerequisite, and CI gives it the placed one. Drop
-       the 1-um allowance.
-     - Floorplan check on the top's final DEF in make signoff, seen to fail on
-       a copy with one port cell whose outline ends 8.5 um from the edge
+     - At the end of placement every top port's first cell is fixed and every
+       port net held, the moved ones and the rest. ``make signoff`` gives the
+       floorplan check the final DEFs as prerequisites, CI the placed
+       partition, and the 1-um allowance is gone.
+     - Floorplan check on the placed and final DEFs of run t33 (no first cell
+       outside its band); it failed on a copy of a placed DEF with one port
+       cell 8.93 um from the edge
    * - R61
      - The clock port breaks the rule that every top port's first cell stands
        in its band. In release 1.2's layout, the feed's root ``clkfeed_root``
@@ -669,10 +671,10 @@ Bench runs are named by their plusargs.
        the gates, registers and spares of the top and the four partition pins.
        The edit and the check skip ``clk`` by name, and no document says so.
      - Minor
-     - Name ``clk`` as the exception and give the reason (the feed builds its
-       root after placement), or place the root inside the 8-um band and have
-       the check judge it on the final DEF.
-     - Floorplan check on the final DEF; review of the plan
+     - The plan names ``clk`` as the one port without a first cell in its band,
+       with the reason: its first cell is the feed's root, which the feed
+       places after the tree step.
+     - Review of the plan; floorplan check on the final DEF of run t33
    * - R62
      - When counting the chains of a partition, the top's floorplan check
        reads the partition's final DEF whenever one exists. If the partition
@@ -681,10 +683,9 @@ Bench runs are named by their plusargs.
        spares move the partition's chain lengths (R56). The plan's sentence on
        the DEF of the stage applies only to the port bands.
      - Minor
-     - The top's check reads the partition's DEF of its own stage (placed with
-       placed, final with final), given as a prerequisite.
-     - Floorplan check, seen to fail with a partition final DEF older than
-       its placed DEF
+     - The top's check counts the partition's chains in the partition's DEF of
+       the same stage, a prerequisite of the target.
+     - Floorplan check on both stages of run t33, which names the DEFs it read
    * - R63
      - The plan's own stage table, scaled by the kit's SS tables (SLVT 0.82
        to 0.84 of LVT for BUFx6f to BUFx16f, the new gate about half the
@@ -699,12 +700,13 @@ Bench runs are named by their plusargs.
        ps of delay cells shift the FF offset by only 1.1 to 1.6 ps. No project
        check fails on a missed target, so a pending row would name no script.
      - Minor
-     - Derive the partition's figure stage by stage with SLVT edges. Give the
-       expected FF offset of each partition from the segment ratios, against
-       flat timing's 5 ps and the 4-ps guard. Make ``make clock-insertion``
-       fail beyond the targets.
-     - ``make clock-insertion`` (SS and FF tables), the routed sizing's miss
-       of its aim, flat timing at FF
+     - The partition's figure was measured, not derived: 127.6 ps at SS without
+       spares (run p16) and 132.8 ps with them (run p17), against 130 ps, which
+       stays on the pending list after three attempts. ``make clock-insertion``
+       now fails beyond each level's target at SS. The FF offsets are judged by
+       flat timing, which passes at both corners (run t33).
+     - ``make clock-insertion`` on runs p17 and t33 (fails on the partition's
+       target, as listed), flat timing on run t33
    * - R64
      - The documents contradict each other on SLVT. The Power section keeps
        SLVT to critical paths, while the Clock trees section puts every tree
@@ -714,8 +716,8 @@ Bench runs are named by their plusargs.
        SLVT share check counts the 155 and 410 spares as LVT cells, while the
        plan counts spares apart from the logic.
      - Minor
-     - The Power section names the clock cells as SLVT by choice, and the
-       settings' comments follow. The share check prints the clock cells and
-       the spares on lines of their own, and the plan says whether spares
-       count toward the 25%.
-     - Review, and the SLVT share check's output
+     - The plan's Power section names the clock cells as SLVT by choice and the
+       spares as LVT, the settings' comments follow, and the SLVT share check
+       gives the whole levels, spares included, against the bar of 25%.
+     - The SLVT share check on run t33: 3.2% partition, 18.0% top, 8.9% whole
+       block
