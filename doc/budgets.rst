@@ -169,6 +169,12 @@ Run t14:
 Final layouts
 -------------
 
+Runs p17 and t33 (release 1.3), slow functional flat timing, every port
+group of every instance against revision 1, which the new trees meet in
+place. The least margin is +36 ps, at the ``rx_out*`` outputs of ``u_dst_high`` and ``u_dst_low``:
+
+.. include:: budgets/flat_t33.rst
+
 Runs p15 and e11 (release 1.2, the change on release 1.1's top), slow
 functional flat timing, every port group of every instance against revision
 1. The least margin is +22 ps, at ``u_dst_low``'s ``class_*`` outputs, which
