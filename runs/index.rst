@@ -521,6 +521,127 @@ from the committed tree of the commit named.
      - 3,483
      - balance
      - 7ab60f4
+   * - t30
+     - mashhad_pcl
+     - routing, stopped
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - trees_spares
+     - 98a4a1c
+   * - p16
+     - trie_partition
+     - sign-off
+     - +34.3
+     - 0
+     - +7.6
+     - not kept
+     - 0
+     - 1,162
+     - trees_spares
+     - 4c7bb71
+   * - t31
+     - mashhad_pcl
+     - routing, stopped
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - trees_spares
+     - 4c7bb71
+   * - f1
+     - mashhad_pcl
+     - routing, stopped
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - trees_spares
+     - 4c7bb71
+   * - f2
+     - mashhad_pcl
+     - routing
+     - +16.5 (flow)
+     - 0
+     - +9.3 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - trees_spares
+     - 4c7bb71
+   * - t32
+     - mashhad_pcl
+     - sign-off
+     - +30.7
+     - 0
+     - +7.1
+     - not kept
+     - 0
+     - 3,431
+     - trees_spares
+     - 4c7bb71
+   * - f3
+     - mashhad_pcl
+     - routing
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - trees_spares
+     - dc5b6db
+   * - p17
+     - trie_partition
+     - sign-off
+     - +26.4
+     - 0
+     - +7.8
+     - not kept
+     - 0
+     - 1,183
+     - trees_spares
+     - 511a107
+   * - p18
+     - trie_partition
+     - sign-off
+     - +22.8
+     - 0
+     - +8.1
+     - not kept
+     - 0
+     - 1,204
+     - trees_spares
+     - dc5b6db
+   * - f4
+     - mashhad_pcl
+     - GDS
+     - +12.5 (flow)
+     - 0
+     - +8.6 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - trees_spares
+     - dc5b6db
+   * - t33
+     - mashhad_pcl
+     - sign-off
+     - +46.5
+     - 0
+     - +8.1
+     - not kept
+     - 0
+     - 3,543
+     - trees_spares
+     - 511a107
 
 Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
 clocks, before the clock tree. From p4 and t8 on, ``PORT_BOUNDARIES`` is 63,
@@ -544,6 +665,18 @@ from an empty build folder at 84c9980 gave the same figures.
 
 The fresh-clone run of ``make signoff`` and the release runs of both levels,
 on the layouts of p12 and t22, are in the record Release 1.0.
+
+Runs p16 to p18, t30 to t33 and f1 to f4 are release 1.3's layouts of the
+source that holds release 1.2's change, recorded in the run record Release
+1.3: clock trees, spare cells and port cells; p17 and t33 are release 1.3.
+The f runs were judged by the flow's own figures or by flat timing on the
+flow's extraction and were not signed off. Run t30 used release 1.2's flow,
+and t31 and f1 stopped at the feed's guard in routing. The commit of p17 and
+t33 is that of their settings; t33 was laid out from 511a107, and p17 from
+the same partition settings (its DEF equals that of the rebuild from 511a107).
+Runs p16, t31, f1, f2 and t32 were laid out from the working tree of
+4c7bb71 and f3, f4 and p18 from that of dc5b6db, each with the settings named
+in the record.
 
 Runs e1 to e11 are the release 1.2 change on the routed top of t29, each from
 t29's database. Only e7 and e11 were signed off in full; the others are

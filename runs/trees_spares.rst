@@ -5,8 +5,10 @@ Release 1.3 lays both levels out anew from the source that holds release
 1.2's change (commit 98a4a1c). It shortens both clock trees, adds spare cell
 groups at both levels and places the scan port cells in their band at
 placement (plan, sections Clock trees, Spare cells and Port cells). Runs p16
-to p17 and t30 to t33 are its layouts; the trials k1 to k20 and f1 to f5 were
-judged at the tree step or after routing, on the flow's own figures.
+to p18 and t30 to t33 are its layouts, and p17 and t33 are release 1.3. The
+trials k1 to k20 were judged at the tree step on the flow's placement
+estimates, and f1 to f4 after routing or by flat timing on the flow's own
+extraction.
 
 Reference layout
 ----------------
@@ -265,3 +267,101 @@ from the top's mean, within the bound of 5 ps but not at its middle. Aiming
 the feed at release 1.1's targets would centre them, and clock the top's
 registers about 3 ps later, against the 255-ps target and 250.3 ps now; the
 layout was kept as it is.
+
+Port cells at placement
+-----------------------
+
+At the end of run t33's placement stage, after its repair and legalization,
+four scan input cells stood outside the north band and took the free sites
+nearest their pins::
+
+   port band: scan_in[12]'s cell rebuffer3206 (BUFx6f_ASAP7_75t_SL) moved from 125.658 191.160 to 103.518 202.770, 0.69 um from its pin
+   port band: scan_in[13]'s cell rebuffer3207 (BUFx6f_ASAP7_75t_SL) moved from 120.204 194.670 to 104.058 202.770, 0.75 um from its pin
+   port band: scan_in[14]'s cell rebuffer3208 (BUFx6f_ASAP7_75t_SL) moved from 128.034 190.620 to 104.598 202.770, 0.77 um from its pin
+   port band: scan_in[15]'s cell rebuffer3209 (BUFx3_ASAP7_75t_SL) moved from 130.356 190.620 to 105.138 202.770, 0.70 um from its pin
+   port band: 4 cells moved, 1453 port nets held with their first cells fixed
+
+Nothing moved after routing. The floorplan check passed on the placed and the
+final DEFs of both levels, with no first cell outside its band, and it failed
+on a copy of a placed DEF with one port cell 8.93 um from the north edge
+(design review R40 to R42).
+
+Spare cells at the top
+----------------------
+
+Run t33 holds the top's ten groups (410 cells, 60 registers). Each stands
+within 10.4 um of the middle of the cells it is anchored to (the tree step's
+log), and the generated table gives every group's place. The groups and
+their tie cells pass sign-off unchanged: no check needed a setting for them.
+
+Sign-off of release 1.3
+-----------------------
+
+Runs p17 and t33 both give SIGNOFF PASS (written with ``--record``, so that
+the recorded figures follow the new layouts). Before and after, from
+sign-off's reports and the generated tables (clock insertion and hold
+breakdown, each made by its make target on these runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p15 / e11 (release 1.2)
+     - p17 / t33 (release 1.3)
+   * - Setup SS, partition / top (ps)
+     - +13.9 / +33.7
+     - +26.4 / +46.5
+   * - Hold FF, partition / top (ps)
+     - +6.8 / +6.1
+     - +7.8 / +8.1
+   * - Partition clock arrival SS / TT / FF (ps)
+     - 163.4 / 117.4 / 92.4
+     - 132.8 / 99.8 / 82.9
+   * - Top clock arrival SS / TT / FF (ps)
+     - 286.8 / 211.6 / 169.7
+     - 250.3 / 191.3 / 159.9
+   * - Partition clock cells (buffers, gates)
+     - 125, 13
+     - 105, 13
+   * - Top clock cells (buffers, gates)
+     - 380, 183
+     - 350, 183
+   * - Clock power, partition / top (mW)
+     - 0.542 / 1.298
+     - 0.578 / 1.462
+   * - Hold cells, partition / top
+     - 1,482 / 1,787
+     - 1,308 / 936
+   * - Whole-block power (mW)
+     - 150.48
+     - 151.04
+   * - IR drop, partition / top VDD / top VSS
+     - 0.343% / 1.915% / 1.822%
+     - 0.343% / 1.920% / 1.826%
+   * - Placed cells, partition / top (spares)
+     - 7,889 / 20,397
+     - 7,799 (155) / 19,945 (410)
+
+The segments of each level's insertion at SS, TT and FF and the hold cells by
+endpoint class are in the generated tables (`partition, run p17
+<clock/p17_trie_partition.rst>`_, `top, run t33 <clock/t33_mashhad_pcl.rst>`_,
+`hold, runs p17 and t33 <clock/hold_p17_t33.rst>`_, against `run p15
+<clock/p15_trie_partition.rst>`_, `run e11 <clock/e11_mashhad_pcl.rst>`_ and
+`runs p15 and e11 <clock/hold_p15_e11.rst>`_). At the partition the port's
+stage and the leaves are shorter (port to the first branch 49.6 to 44.6 ps,
+gates 21.1 to 16.6 ps, leaves 57.8 to 39.5 ps at SS). At the top the trunk,
+which holds the feed's wait, fell from 217.4 to 200.7 ps, and the gates and
+leaves by 6.5 and 13.3 ps. The top's hold cells fell by 48%: on the paths into the
+partitions' pins from 266 to none, on register inputs from 462 to 235, on
+memory inputs from 292 to 105, on input ports from 524 to 420 and on scan
+links from 243 to 176. The partition's fell by 12%, most of them on register
+inputs (100 to 38) and input ports (728 to 675). We did not trace each class
+to its cause. The clock power rose by 7% in the partition and
+13% at the top, from the SLVT cells' leakage and the larger gates.
+
+Own checks on runs p17 and t33 all pass but the partition's clock insertion
+target (``make clock-insertion`` fails on it, as listed): flat timing in
+both modes at SS and FF (partitions +1.9 to +3.9 ps from the top's mean at SS,
++2.9 to +4.6 ps at FF, bound 5; least budget margin +36 ps), four-state, scan
+shift (12,038 flops on the chains, 140 spares apart), the SLVT share (3.2%,
+18.0% and 8.9%) and the floorplan check on both stages.
