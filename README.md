@@ -12,48 +12,47 @@ partitions with two cycles of delay.
 
 ![Top level, routed, cells shaded by unit, with the partitions' clock feed](doc/images/mashhad_pcl.png)
 
-*The routed top of release 1.2 (run e11, release 1.1's top with the
-change), drawn by `make pictures` from its final DEF. Standard cells are
-shaded by unit. The partitions' clock feed, its nine buffers and their nets
-from the clock port to each partition's clock pin, is drawn in orange, and
-the three delay cells ahead of the top's own tree in teal.*
+*The routed top of release 1.3 (run t33), drawn by `make pictures` from its
+final DEF. Standard cells are shaded by unit and the spare cells are black.
+The partitions' clock feed, its nine buffers and their nets from the clock
+port to each partition's clock pin, is drawn in orange, and the four delay
+cells ahead of the top's own tree in teal.*
 
 ## Targets and results
 
 Figures come from the sign-off command's runs on the routed layouts of
-release 1.2: run p15 (the partition, laid out from commit 05f400f for release
-1.1) and run e11 (release 1.1's top, run t29, with the change), unless a row
-names another source. The change's record gives t29's figures beside e11's.
-Sign-off timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the
-fast corner for hold, with extracted parasitics and 5% OCV. Figures marked
-(est.) rest on the memories' typical-only timing views or on the partition's
-abstract at the top.
+release 1.3: run p17 (the partition) and run t33 (the top), unless a row
+names another source. Sign-off timing is at the slow corner (SS, 0.63 V,
+100 C) for setup and the fast corner for hold, with extracted parasitics and
+5% OCV. Figures marked (est.) rest on the memories' typical-only timing views
+or on the partition's abstract at the top.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| clock | 1.125 GHz (888.9 ps) | partition setup +13.9 ps, hold +6.8 ps; top setup +33.7 ps, hold +6.1 ps, partitions by their views (est.) | met |
+| clock | 1.125 GHz (888.9 ps) | partition setup +26.4 ps, hold +7.8 ps; top setup +46.5 ps, hold +8.1 ps, partitions by their views (est.) | met |
 | throughput | 1 header / 3 cycles | 3.000 cycles per header (bench workload run) | met |
 | latency | 30 cycles | 25 with the credit rule kept, 27 for a header sent without credit (bench, all runs) | met |
 | pass-through | exactly 2 cycles | 2 in every cycle of every run (bench) | met |
-| partition size | 21,000 cells estimated, 42,000 at most | 5,229 cells synthesized (`synth_cells`), 7,889 placed | estimate corrected, see below |
-| top's own size | 13,000 cells estimated, 26,000 at most | 11,761 cells synthesized (`synth_cells`), 20,397 placed | within the estimate |
-| all levels | about 97,000 cells, 20 SRAMs | 32,648 cells synthesized without tie cells (`all_levels_cells`), 51,953 placed, 20 SRAMs | estimate corrected, see below |
-| partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um, the locked outline goal (floorplan check, sign-off goals) | met, frozen |
+| partition size | 21,000 cells estimated, 42,000 at most | 5,229 cells synthesized (`synth_cells`), 7,644 placed and 155 spares | estimate corrected, see below |
+| top's own size | 13,000 cells estimated, 26,000 at most | 11,715 cells synthesized (`synth_cells`), 19,535 placed and 410 spares | within the estimate |
+| all levels | about 97,000 cells, 20 SRAMs | 32,602 cells synthesized without tie cells (`all_levels_cells`), 50,111 placed and 1,030 spares, 20 SRAMs | estimate corrected, see below |
+| partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um for the synthesized netlist, the locked outline goal (sign-off goals); placed, 58.6% of the core with spares and 58.4% without (floorplan check) | met, frozen |
 | die | locked outline goal | 331.592 x 203.60 um (67,512 um2, sign-off goals) | met, frozen |
 | row channel | 12 um at most | 11.862 um (floorplan check) | met |
-| SLVT share | under 25% of cells | 7.7% partition, 14.4% top, 10.3% whole block (make vt-share) | met |
-| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.92% VDD and 1.82% VSS top | met |
+| SLVT share | under 25% of cells | 3.2% partition, 18.0% top, 8.9% whole block, with the clock cells and spares (make vt-share) | met |
+| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.92% VDD and 1.83% VSS top | met |
 | DRC, LVS | clean | clean at both levels | met |
-| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 600 or 601 a top chain through a partition, 606 or 607 a top chain of the top's own flops, 12,038 flops in all (release 1.2's make eco-checks) | met |
-| four-state after reset | no unknown control output | none (release 1.2's make eco-checks, the changed RTL and both synthesized netlists) | met |
+| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 600 or 601 a top chain through a partition, 606 or 607 a top chain of the top's own flops, 12,038 flops in all, the 140 spare registers apart (make scan-shift) | met |
+| four-state after reset | no unknown control output | none (make checks, run t33) | met |
 | bench coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
-| hold cells | | partition 1,482 (run p15), top 1,787 (run e11), from the hold breakdown table of both runs (make hold-breakdown) | |
-| power (typical, workload) | | partition 27.7 mW, whole block 150.5 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
-| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +33.2 ps at SS, hold +6.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival -3.0 to -1.5 ps from the top's at SS, +2.4 to +3.3 ps at FF against a bound of 5 ps (release 1.2's make eco-checks, in the layout program; run e11) | met |
-| partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +22 ps (flat timing, run e11) | met |
-| clock insertion | | 286.8 ps at SS, 211.6 at TT, 169.7 at FF at the top (run e11); 163.4, 117.4 and 92.4 ps in the partition (run p15), from the clock insertion tables of both runs (make clock-insertion) | |
-| the change | frozen table, goals set before its first layout | 145 cells added (at most 400), 8 removed (300), none moved (0) or resized (10), 267 nets rerouted (600); ports, pins, outline, placement and clock tree kept but for the listed exceptions (sign-off's frozen check, run e11) | met |
+| clock insertion | 130 ps in the partition, 255 ps at the top, at SS | partition 132.8 ps at SS, 99.8 at TT, 82.9 at FF; top 250.3, 191.2 and 159.9 ps; by segment in the clock insertion tables of runs p17 and t33 (make clock-insertion) | partition missed, pending; top met |
+| spare cells | groups beside the units, about 2% of the cells (plan) | partition 5 groups of 31, 155 cells with 20 registers (2.0% of its placed cells); top 10 groups of 41, 410 cells with 60 registers (2.1%); table of spare groups (make spare-table) | as planned |
+| port cells | first cell of every top port but `clk` in its 8-um band | all in their band, placed there at placement, fixed, with their nets held; nothing moved after routing (floorplan check on the placed and final DEFs of run t33) | met |
+| hold cells | | partition 1,308 (1,482 in release 1.2), top 936 (1,787), from the hold breakdown table of runs p17 and t33 (make hold-breakdown) | |
+| power (typical, workload) | | partition 27.76 mW, whole block 151.04 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
+| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +39.6 ps at SS, hold +8.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival +1.9 to +3.9 ps from the top's at SS, +2.9 to +4.6 ps at FF against a bound of 5 ps (make checks, in the layout program, on sign-off's extraction of run t33) | met |
+| partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +36 ps (flat timing, run t33) | met |
 
 Sizes. The estimate of 21,000 cells a partition assumed one evaluation unit
 for each of the five trie levels. The slot schedule shares one unit between
@@ -61,28 +60,32 @@ the levels of each bank, so the first synthesis came to 5,300 cells, and the
 outline was set from the synthesized size at the same 53% utilization (plan,
 Sizes and margins). This is a correction of the estimate, not a target met.
 Placed cells include buffers, clock tree and hold cells, without fill, tap
-and decap cells.
+and decap cells. The spare cells are counted apart and given beside them.
 
 Synthesized cells are counted three ways on the same netlists (those of runs
-p15 and t29). The table above gives sign-off's `synth_cells`, and the
+p17 and t33). The table above gives sign-off's `synth_cells`, and the
 all-levels row sign-off's `all_levels_cells`, which adds up the size check's
-counts (4 x 5,223 + 11,652).
+counts (4 x 5,223 + 11,710).
 
 | count | partition | top | what it holds |
 |---|---|---|---|
-| synthesis log | 5,233 | 11,665 | every instance, with the partition's 4 SRAMs, and the top's 4 join tables and 4 partition instances |
-| sign-off, `synth_cells` | 5,229 | 11,657 | standard cells, with the tie cells (6 and 5) and clock gates (13 and 183) |
-| sign-off's size check, `logic_cells` | 5,223 | 11,652 | standard cells less the tie cells (the check leaves out buffers too, and the netlists hold none) |
+| synthesis log | 5,233 | 11,723 | every instance, with the partition's 4 SRAMs, and the top's 4 join tables and 4 partition instances |
+| sign-off, `synth_cells` | 5,229 | 11,715 | standard cells, with the tie cells (6 and 5) and clock gates (13 and 183) |
+| sign-off's size check, `logic_cells` | 5,223 | 11,710 | standard cells less the tie cells (the check leaves out buffers too, and the netlists hold none) |
 
 ## Status
 
-**Release 1.3 is in progress; the last signed-off release is 1.2 (commit
-4cb28ac).** Release 1.2 added the error sources to the result word (bits
-11:4, interface, Result word) as an engineering change on release 1.1's
-routed top ([Release 1.2 change](runs/eco.rst)). From release 1.3 on, that
-change is part of the RTL and the bench, and both levels are laid out anew
-from them. The figures above are those of release 1.2 until release 1.3's
-runs replace them.
+**Release 1.3 passes sign-off at both levels (SIGNOFF PASS, runs p17 and
+t33) with one target open, the partition's clock insertion, which stands in
+signoff/pending.** Both levels are laid out anew from the RTL and bench that
+hold release 1.2's change, the error sources in the result word (bits 11:4,
+interface, Result word), which release 1.2 made as an engineering change on
+release 1.1's routed top ([Release 1.2 change](runs/eco.rst)). Release 1.3
+shortens both clock trees, adds groups of spare cells at both levels and
+places the port cells in their band at placement ([Release 1.3: clock trees,
+spare cells and port cells](runs/trees_spares.rst)). The release's
+fresh-clone run, its release runs and CI are recorded in
+[Releases](runs/release.rst).
 
 The RTL is frozen (commit 1c2dcfc, with release 1.2's change folded in), and
 the outlines are locked as sign-off goals. An RTL change needs a reason from
@@ -94,30 +97,21 @@ connect the block, and `make handoff` builds the hand-off views.
 
 Open items:
 
-- Nothing stands in signoff/pending.
-- The review of the feed trims and the port-band edit (design review R37 to
-  R44) leaves three Minor items open, none of which affects the release
-  layouts. `make floorplan-check` run alone can read a final DEF older than
-  the placement (R40), the port-band edit is not followed by its own timing
-  check (R41), and the moved port cells keep their own x, 20 to 28 um from
-  their pins (R42).
-- The clock insertion delay has not been shortened. The top's registers see
-  a mean of 286.8 ps at SS in run e11, of which the trunk takes 217.4 ps (the
-  port's net, the three delay cells and the tree's buffers), the clock gates
-  25.2 ps and the leaves 44.2 ps ([clock insertion table of run
-  e11](runs/clock/e11_mashhad_pcl.rst)). The delay cells are there only to
-  meet the partitions, whose registers hang on the feed (135.2 to 136.2 ps
-  to their pins) and on their own tree (163.4 ps, with the port driver that
-  the partition's sign-off counts), so the insertion can fall only with a
-  shorter partition tree.
+- The partition's clock insertion is pending
+  (`clock_insertion:trie_partition`): 132.8 ps at SS against the target of
+  130 ps (run p17). SLVT clock gates and tree buffers gave 127.6 ps before the
+  spare groups stood among the units' registers (run p16). The tree builder's
+  cluster size, span and slew aim each added levels or delay (trials k16, k19
+  and k20), and a root
+  beside the clock pin (run p18) raised the delay that the top's feed drives
+  beyond what the top's balance can take. The gated branches' five cell
+  stages set the depth. `make clock-insertion` fails on this target.
 - Sign-off's mutant draws fell in none of release 1.2's new logic, so it was
-  mutated by hand as well (record Release 1.2 change). The change found its
-  cones with the layout program's netlist update on a scratch copy;
-  equivalence and the frozen check judge the result, and the update itself
-  is not otherwise checked.
+  mutated by hand as well (record Release 1.2 change).
 - The generated flat timing tables of runs t12, t14 and t22 keep unescaped
-  underscores; only those of t29 and e11 were written by the present
-  generator.
+  underscores, so the partition budgets document, which includes them, gives
+  reference errors when it is rendered. Only the tables of t29, e11 and t33
+  were written by the present generator.
 
 ## Releases
 
@@ -128,9 +122,8 @@ Open items:
 | 1.2 | 4cb28ac | SIGNOFF PASS for the partition (run p15), release 1.1's top (run t29) and the changed top (run e11), the partition and the changed top also with `--release`; a fresh clone's `make signoff` rebuilds release 1.1 bit for bit, applies the change and passes sign-off and every own check on both tops; CI passes; pending list empty (record Release 1.2) | the error sources in the result word (bits 11:4) as an engineering change on release 1.1's routed top: RTL and bench patches, the change's script, sign-off configuration with frozen table and goals, own checks and hand-off of the changed top; GDS without stream dates; review rows R45 to R54 |
 
 No tag is set; each release is named by its commit. The integration notes
-take release 1.1's figures from its runs p15 and t29, and release 1.2's top
-figures from run e11. Each release's fresh-clone run and release runs are
-recorded in [Releases](runs/release.rst).
+give release 1.3's figures, from runs p17 and t33. Each release's fresh-clone
+run and release runs are recorded in [Releases](runs/release.rst).
 
 Each release is rebuilt from its own commit: check it out beside the
 specification's lock and run `make signoff` with an empty build folder. A
@@ -165,7 +158,8 @@ Other targets:
 | `make floorplan-check` | outlines, channels, pins, power straps and scan chains of both placed levels |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels from the signed-off layouts, and their read-back check |
 | `make hold-breakdown`, `make hold-margins` | hold cells by endpoint class at SS and FF; hold slack by stage against sign-off's extraction |
-| `make clock-insertion` | each level's clock insertion by segment at SS, TT and FF, the partitions' clock paths, clock cells and power |
+| `make clock-insertion` | each level's clock insertion by segment at SS, TT and FF, the partitions' clock paths, clock cells and power; fails where a level misses its target at SS |
+| `make spare-table` | the table of spare groups from the final DEFs of both levels |
 | `make mutant-proof` | equivalence proof of the top's surviving control mutant |
 | `make bench` | every bench run in the project's simulator |
 | `make padding` | the port-search runs with 40 boundaries, so that padding entries are searched |
