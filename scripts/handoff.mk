@@ -43,19 +43,14 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),$(HANDOFF_DIR)/$(1)/$(1
 endef
 
 # ONE MODE'S CONSTRAINTS AT ONE CORNER
-# Each mode's constraints are resolved in the open timer, as sign-off resolves them: the layout program picked a
-# memory's clock pin as the mean-arrival reference where sign-off's timer picks a register (run t33, 2.3 ps of
-# setup apart at SS).
-handoff_lefs = $(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)))
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(call handoff_work,$(1))/final.def $(call handoff_spef,$(1),$(3)) constraints/$(1).$(2).sdc \
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(call handoff_db,$(1)) $(call handoff_spef,$(1),$(3)) constraints/$(1).$(2).sdc \
     constraints/$(1).flow.sdc flow/scripts/handoff_sdc.tcl $(filter $(HANDOFF_DIR)/%,$(call handoff_libs,$(1),$(3))) \
     | handoff-signed-$(1)
 	mkdir -p $$(@D) $(HANDOFF_DIR)/logs/$(1)
-	HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
-	HANDOFF_DEF=$(call handoff_work,$(1))/final.def HANDOFF_LEFS="$(call handoff_lefs,$(1))" \
+	HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_DB=$(call handoff_db,$(1)) HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
 	HANDOFF_MODE_SDC=constraints/$(1).$(2).sdc HANDOFF_OUT=$$@ \
-	openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_sdc.tcl \
+	$(FLOW_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_sdc.tcl \
 	  > $(HANDOFF_DIR)/logs/$(1)/sdc_$(2)_$(3).log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/$(1)/sdc_$(2)_$(3).log; false)
 	test -s $$@
 endef

@@ -5,10 +5,7 @@
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
-foreach lef $::env(HANDOFF_LEFS) {
-  read_lef $lef
-}
-read_def $::env(HANDOFF_DEF)
+read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 source $::env(HANDOFF_MODE_SDC)
