@@ -107,6 +107,60 @@ no path into a gated register:
      - 5839.7 ps
      - 5839.8 ps
 
+Run h5, on layouts p17 and t33 (release 1.3)
+--------------------------------------------
+
+``make handoff`` and ``make -k handoff-check`` on the layouts of p17 and
+t33 in the working checkout at commit 5375fae. Both sets were built, and both
+read-backs fail their 2-ps tolerance on some worst setup slacks:
+
+::
+
+   func   SS     setup       0.024134     0.026447         -2.313
+   func   SS     hold        0.024866     0.025296         -0.430
+   func   TT     setup       0.061476     0.061476          0.000
+   func   TT     hold        0.014467     0.014467          0.000
+   func   FF     setup       0.080209     0.080246         -0.037
+   func   FF     hold        0.007797     0.007776          0.021
+   shift  SS     setup       5.734968     5.732656          2.312
+   shift  SS     hold        0.024866     0.025296         -0.430
+   shift  TT     setup       5.806822     5.806822          0.000
+   shift  TT     hold        0.014467     0.014467          0.000
+   shift  FF     setup       5.841668     5.841631          0.037
+   shift  FF     hold        0.007797     0.007776          0.021
+   scan: 4 chains, 1571 own flops, netlist 1571 scan flops
+   ports: netlist 796, abstract 796 signal and 2 supply, GDS labels 798, size (95.256, 87.21), GDS boundary (95.256, 87.21)
+   HANDOFF CHECK trie_partition FAIL
+   func   SS     setup       0.047279     0.046497          0.782
+   func   SS     hold        0.023158     0.023158          0.000
+   func   TT     setup       0.188724     0.185747          2.977
+   func   TT     hold        0.014744     0.014744          0.000
+   func   FF     setup       0.240208     0.238844          1.364
+   func   FF     hold        0.008057     0.008057          0.000
+   shift  SS     setup       5.596740     5.594348          2.392
+   shift  SS     hold        0.023158     0.023158          0.000
+   shift  TT     setup       5.699834     5.696858          2.976
+   shift  TT     hold        0.014744     0.014744          0.000
+   shift  FF     setup       5.751319     5.749956          1.363
+   shift  FF     hold        0.008057     0.008057          0.000
+   scan: 20 chains, 5754 own flops, netlist 5754 scan flops
+   ports: netlist 1454, abstract 1454 signal and 2 supply, GDS labels 1456, size (331.592, 203.6), GDS boundary (331.592, 203.6)
+   HANDOFF CHECK mashhad_pcl FAIL
+
+Five of the 24 comparisons of worst slack miss by 2.3 to 3.0 ps, all of them
+setup on port paths, and hold agrees within 0.5 ps. The port delays count
+from a reference register near the mean arrival, and the layout program,
+which resolves the hand-off constraints, picks another register than
+sign-off's timer: in the partition at SS the class memory's clock pin, where
+sign-off's timer takes ``u_node_b.evaluate_best_valid``. With the shorter
+trees of release 1.3 the candidates lie further apart than the 1.5 ps that
+the tolerance was set from. A trial that resolved the constraints in the open
+timer from the final DEF matched the partition's functional figures exactly,
+but its shift-mode figures at SS moved by 2.4 ps (setup) and 3.4 ps (hold),
+and the top's shift-mode setup by 5.1 to 7.3 ps, so it was not kept. The
+sets are complete and consistent otherwise (scan, ports, abstract and GDS
+checks pass). The check's misses are listed in the README's open items.
+
 Run h4, on layouts p15 and e11 (release 1.2)
 --------------------------------------------
 

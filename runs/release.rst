@@ -348,3 +348,59 @@ levels:
 The project's CI (``.ci/run`` from a fresh clone of 4cb28ac, with an empty
 environment) ended with CI PASS in 7 minutes 30 seconds. Release 1.2 is
 commit 4cb28ac; the repository holds no tag for it.
+
+Release 1.3
+-----------
+
+Release 1.3 holds release 1.2's change in its RTL and bench (commit 98a4a1c,
+byte for byte release 1.2's patched copies) and lays both levels out anew,
+with the shorter clock trees, the spare cell groups and the port cells placed
+in their band (record Release 1.3: clock trees, spare cells and port cells).
+Its layouts are runs p17 and t33.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff THREADS=8`` from a fresh clone of commit d76a047 beside the
+specification's lock, with an empty build folder, took 41 minutes 38 seconds
+and ended with status 0::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: trie_partition
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS
+   VT SHARE PASS: SLVT 3.2% (partition), 18.0% (top), 8.9% (whole block), limit under 25%
+
+The floorplan check judged the final DEFs. The clone's final DEFs and GDS
+equal the working checkout's (sha256)::
+
+   94122d259393727f0f33a2468ca2a25759f20b9950e52dd5c38dd231c0bc8f12  trie_partition final.def
+   c6e848a6913d940cce554b1caaf7f30fc495acf03413be265fb627ea118a4ef5  mashhad_pcl final.def
+   ab2dd8eb55889410c971dd5137faacbc67e75fa5ac981eea4cc1dc41675a85c4  trie_partition final.gds
+   538c4341b598ec417fc824c5c1f8daabdcec672b3180792ab0066b1fcf432aab  mashhad_pcl final.gds
+
+The commits after d76a047 change documents, run records and the hand-off
+rules (a trial that was reverted), none of them an input of ``make signoff``.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` on the working checkout's layouts, each into a
+folder of its own::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   TOP_RELEASE_LINE
+
+The pending list holds one row, the partition's clock insertion target, which
+is the project's own key and none of sign-off's checks.
+
+Hand-off and CI
+~~~~~~~~~~~~~~~
+
+``make handoff`` built both sets; ``make handoff-check`` fails on five worst
+setup slacks by 2.3 to 3.0 ps (run h5 in the hand-off record), a listed miss.
+The project's CI (``.ci/run`` from a fresh clone of 48b40d4, with an empty
+environment) ended with CI PASS in 12 minutes 42 seconds.

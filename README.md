@@ -87,7 +87,7 @@ spare cells and port cells](runs/trees_spares.rst)). The release's
 fresh-clone run, its release runs and CI are recorded in
 [Releases](runs/release.rst).
 
-The RTL is frozen (commit 1c2dcfc, with release 1.2's change folded in), and
+The RTL is frozen (commit 1c2dcfc, with release 1.2's change folded in at 98a4a1c), and
 the outlines are locked as sign-off goals. An RTL change needs a reason from
 a report, a review or a failing test. The [table of runs](runs/index.rst)
 lists every run that decided something, with notes on how each pass of the
@@ -106,6 +106,18 @@ Open items:
   beside the clock pin (run p18) raised the delay that the top's feed drives
   beyond what the top's balance can take. The gated branches' five cell
   stages set the depth. `make clock-insertion` fails on this target.
+- The hand-off read-back misses its 2-ps tolerance in five of its 24
+  comparisons (run h5): the partition's functional and shift setup at SS by
+  2.3 ps, and the top's functional setup at TT and shift setup at SS and TT
+  by 2.4 to 3.0 ps. When the layout program resolves the hand-off
+  constraints, it picks another mean-arrival reference than sign-off's timer
+  (in the partition at SS, the class memory's clock pin for a node-unit
+  register). Resolving them in the open timer matched the partition's
+  functional figures exactly but moved the top's shift-mode figures up to
+  7.3 ps, so it was not kept. `make handoff-check` fails on this.
+- Sign-off's extraction gives wires routed wider than the least width the
+  resistance and capacitance of least-width wires, so wide feed wires showed
+  no gain at sign-off (run t32). Release 1.3 routes none.
 - Sign-off's mutant draws fell in none of release 1.2's new logic, so it was
   mutated by hand as well (record Release 1.2 change).
 - The generated flat timing tables of runs t12, t14 and t22 keep unescaped
