@@ -392,7 +392,7 @@ Release runs
 folder of its own::
 
    SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   TOP_RELEASE_LINE
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The pending list holds one row, the partition's clock insertion target, which
 is the project's own key and none of sign-off's checks.
