@@ -404,3 +404,6 @@ Hand-off and CI
 setup slacks by 2.3 to 3.0 ps (run h5 in the hand-off record), a listed miss.
 The project's CI (``.ci/run`` from a fresh clone of 48b40d4, with an empty
 environment) ended with CI PASS in 12 minutes 42 seconds.
+
+Release 1.3 is commit dd8fffa, which carries these records; the repository holds
+no tag for it.
