@@ -214,18 +214,31 @@ layout: gds-trie_partition views gds-mashhad_pcl
 $(eval $(call content_rule,views,constraints/trie_partition.flow.sdc flow/scripts/partition_views.tcl))
 $(eval $(call content_rule,budget-view,signoff/trie_partition.toml scripts/budget_view.py))
 # From the routed partition with its extracted wires, one session for each corner, so that each view keeps its
-# own clock-to-output. The slow session writes the abstract.
+# own clock-to-output. Arguments: targets, corner, libraries, folder, extracted wires and further prerequisites.
+# The slow session also writes the abstract and the mean insertion delay.
 define view_rule
-$(1): $(PARTITION_RESULTS)/6_final.odb $(call content,views)
-	mkdir -p $(PARTITION_VIEW_DIR)
+$(1): $(PARTITION_RESULTS)/6_final.odb $(call content,views) $(6)
+	mkdir -p $(4)
 	VIEW_CORNER=$(2) VIEW_LIBS="$(3) $(call memory_libs,trie_partition)" VIEW_DB=$$< VIEW_SDC=constraints/trie_partition.flow.sdc \
-	VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
-	VIEW_DIR=$(PARTITION_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(FLOW_EXE) -exit -no_init flow/scripts/partition_views.tcl \
-	  > $(PARTITION_VIEW_DIR)/$(2).log 2>&1 || (tail -20 $(PARTITION_VIEW_DIR)/$(2).log; false)
+	VIEW_SPEF=$(5) \
+	VIEW_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) $(FLOW_EXE) -exit -no_init flow/scripts/partition_views.tcl \
+	  > $(4)/$(2).log 2>&1 || (tail -20 $(4)/$(2).log; false)
 endef
-$(eval $(call view_rule,$(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_LEF) $(PARTITION_LATENCY) &,slow,$(SLOW_LIBS)))
-$(eval $(call view_rule,$(PARTITION_VIEW_FAST),fast,$(FAST_LIBS)))
-$(eval $(call view_rule,$(PARTITION_VIEW_TYPICAL),typical,$(TYPICAL_LIBS)))
+# The layout's views, from the flow's extraction, which the top's layout reads
+$(eval $(call view_rule,$(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_LEF) $(PARTITION_LATENCY) &,slow,$(SLOW_LIBS),$(PARTITION_VIEW_DIR),$(PARTITION_RESULTS)/6_final.spef))
+$(eval $(call view_rule,$(PARTITION_VIEW_FAST),fast,$(FAST_LIBS),$(PARTITION_VIEW_DIR),$(PARTITION_RESULTS)/6_final.spef))
+$(eval $(call view_rule,$(PARTITION_VIEW_TYPICAL),typical,$(TYPICAL_LIBS),$(PARTITION_VIEW_DIR),$(PARTITION_RESULTS)/6_final.spef))
+# Sign-off's views, from the partition's sign-off extraction, which the top's sign-off reads, so that the top is
+# signed off on the wires that the partition was signed off on. They exist only after the partition's sign-off
+# run, and only for the layout that it read. On the flow's extraction the top's worst setup at a partition input
+# read up to 2.9 ps from what these views give (run h6).
+SIGNOFF_VIEW_DIR  = $(BUILD)/trie_partition/signoff_views
+SIGNOFF_VIEW_SPEF = $(BUILD)/signoff/trie_partition/parasitics
+$(eval $(call view_rule,$(SIGNOFF_VIEW_DIR)/trie_partition_slow.lib $(SIGNOFF_VIEW_DIR)/trie_partition.lef $(SIGNOFF_VIEW_DIR)/trie_partition_slow.latency &,slow,$(SLOW_LIBS),$(SIGNOFF_VIEW_DIR),$(SIGNOFF_VIEW_SPEF)/SS.spef,$(SIGNOFF_VIEW_SPEF)/SS.spef | signed-trie_partition))
+$(eval $(call view_rule,$(SIGNOFF_VIEW_DIR)/trie_partition_typical.lib,typical,$(TYPICAL_LIBS),$(SIGNOFF_VIEW_DIR),$(SIGNOFF_VIEW_SPEF)/TT.spef,$(SIGNOFF_VIEW_SPEF)/TT.spef | signed-trie_partition))
+$(eval $(call view_rule,$(SIGNOFF_VIEW_DIR)/trie_partition_fast.lib,fast,$(FAST_LIBS),$(SIGNOFF_VIEW_DIR),$(SIGNOFF_VIEW_SPEF)/FF.spef,$(SIGNOFF_VIEW_SPEF)/FF.spef | signed-trie_partition))
+.PHONY: signoff-views
+signoff-views: $(addprefix $(SIGNOFF_VIEW_DIR)/trie_partition_,slow.lib typical.lib fast.lib)
 views: $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) $(PARTITION_VIEW_TYPICAL) $(PARTITION_VIEW_FAST) \
 	$(PARTITION_BUDGET_VIEW)
 

@@ -32,12 +32,12 @@ ci-early: $(CI_TOP_NETLIST)
 	signoff run signoff/mashhad_pcl.toml --early $(CI_TOP_NETLIST) --out $(CI_DIR)/early_mashhad_pcl
 
 # SIGN-OFF
-# Every level from RTL to GDS, then the sign-off command on each level, the top after the partition whose run
-# it reads, the floorplan check of both final layouts and the project's own checks. All of them run, the own
-# checks past a failing one too; the target fails if any did. A top run that started while the partition's
-# rewrote its folder would read no power for the partitions, so every run holds a lock on the sign-off folder
-# and the two never run side by side. SIGNOFF_ARGS=--record renews the recorded figures after a change that
-# moves them.
+# Every level from RTL to GDS, then the sign-off command on each level, the top after the partition's run and
+# on the partition's views from that run's extraction, the floorplan check of both final layouts and the
+# project's own checks. All of them run, the own checks past a failing one too; the target fails if any did. A
+# top run that started while the partition's rewrote its folder would read no power for the partitions, so
+# every run holds a lock on the sign-off folder and the two never run side by side. SIGNOFF_ARGS=--record
+# renews the recorded figures after a change that moves them.
 SIGNOFF_LOCK = $(BUILD)/signoff/.lock
 SIGNOFF_ARGS ?=
 signoff_run  = mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml $(SIGNOFF_ARGS)
@@ -46,6 +46,7 @@ signoff_run  = mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK) signoff run si
 signoff: layout
 	status=0; \
 	$(call signoff_run,trie_partition) || status=1; \
+	$(MAKE) --no-print-directory signoff-views || status=1; \
 	$(call signoff_run,mashhad_pcl) || status=1; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
@@ -53,4 +54,5 @@ signoff: layout
 signoff-trie_partition: gds-trie_partition
 	$(call signoff_run,trie_partition)
 signoff-mashhad_pcl: layout signoff-trie_partition
+	$(MAKE) --no-print-directory signoff-views
 	$(call signoff_run,mashhad_pcl)

@@ -305,6 +305,13 @@ again whenever the wires beside the feed's legs move. The partition's own
 sign-off counts a BUFx4 driver at ``clk``, so its mean reads some 16 ps more at
 SS than its views'.
 
+The top's layout reads the partition's views written from the flow's
+extraction, since it comes before the partition's sign-off. The top's sign-off
+reads views written in the same way from the partition's sign-off extraction,
+so that the top is signed off on the wires that the partition was signed off
+on. The two sets differ by a few picoseconds at the partition's inputs (up to
+2.9 ps of setup at the top, run h6) and by 0.6 ps in mean insertion at SS.
+
 A memory's clock pin hangs on the register tree. Its buffer is fed from the
 net, of the leaf's and up to three above it, and given the size that bring the
 pin nearest the mean arrival of the registers that launch into it at both

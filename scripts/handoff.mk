@@ -33,7 +33,7 @@ handoff_files  = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .scan.json \
 define handoff_view_rule
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v) &: \
     $(call handoff_db,$(1)) $(call handoff_spef,$(1),$(2)) constraints/$(1).flow.sdc flow/scripts/handoff_views.tcl \
-    $(filter $(HANDOFF_DIR)/%,$(call handoff_libs,$(1),$(2))) | handoff-signed-$(1)
+    $(filter $(HANDOFF_DIR)/%,$(call handoff_libs,$(1),$(2))) | signed-$(1)
 	mkdir -p $$(@D) $(HANDOFF_DIR)/logs/$(1)
 	HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(call handoff_libs,$(1),$(2))" HANDOFF_DB=$(call handoff_db,$(1)) \
 	HANDOFF_SDC=constraints/$(1).flow.sdc HANDOFF_SPEF=$(call handoff_spef,$(1),$(2)) HANDOFF_DIR=$$(@D) \
@@ -42,23 +42,51 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),$(HANDOFF_DIR)/$(1)/$(1
 	test -s $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib
 endef
 
+# The kit's clock gates carry their CLK to GCLK arc under the condition (ENA) + (!ENA * SE). With scan_enable held
+# at 1 the timer passes no rising edge through a gate, and the registers behind it go untimed in shift mode. The
+# constraints' resolution and the read-back take a run-time copy of the kit's sequential cells without that
+# condition, as sign-off's timing does.
+HANDOFF_KIT = $(HANDOFF_DIR)/kit
+HANDOFF_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
+$(HANDOFF_KIT)/%.lib: $(KIT_LIBS)/%.lib
+	mkdir -p $(@D)
+	sed '/$(HANDOFF_GATE_CONDITION)/d' $< > $@.new
+	test $$(grep -c '$(HANDOFF_GATE_CONDITION)' $<) -gt 0
+	test $$(grep -c '$(HANDOFF_GATE_CONDITION)' $@.new) -eq 0
+	mv $@.new $@
+HANDOFF_KIT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach lib,$(corner_libs_$(corner)),\
+                     $(if $(findstring _SEQ_,$(lib)),$(HANDOFF_KIT)/$(notdir $(lib)))))
+
+# The timer's libraries of a level at one corner: the kit's cells with the sequential cells' copies, the memories
+# and the hand-off Liberty of each hardened block in the set given.
+timer_libs = $(foreach lib,$(corner_libs_$(2)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_KIT)/$(notdir $(lib)),$(lib))) \
+             $(call memory_libs,$(1)) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(3)/$(block)/$(block)_$(2).lib)
+
 # ONE MODE'S CONSTRAINTS AT ONE CORNER
+# Each mode's constraints are resolved in OpenROAD from the final DEF, with the libraries of sign-off's timing
+# (the sequential cells' copies above), so that the mean-arrival reference register is the one that sign-off's
+# timer picks. The layout program took the class memory's clock pin in the partition at SS, with either library
+# set, and the partition's read-back then stood 2.3 ps of setup from sign-off's (run h5). Resolved with the kit's own
+# sequential cells, the registers behind clock gates drop out of the shift mode's mean.
+handoff_lefs = $(KIT_LEFS) $(call memory_lefs,$(1)) $(filter %.lef,$(VIEWS_$(1)))
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(call handoff_db,$(1)) $(call handoff_spef,$(1),$(3)) constraints/$(1).$(2).sdc \
-    constraints/$(1).flow.sdc flow/scripts/handoff_sdc.tcl $(filter $(HANDOFF_DIR)/%,$(call handoff_libs,$(1),$(3))) \
-    | handoff-signed-$(1)
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(CURDIR)/$(call handoff_work,$(1))/final.def $(call handoff_spef,$(1),$(3)) \
+    constraints/$(1).$(2).sdc constraints/$(1).flow.sdc flow/scripts/handoff_sdc.tcl \
+    $(filter $(HANDOFF_DIR)/%,$(call timer_libs,$(1),$(3),$(HANDOFF_DIR))) | signed-$(1)
 	mkdir -p $$(@D) $(HANDOFF_DIR)/logs/$(1)
-	HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_DB=$(call handoff_db,$(1)) HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
+	HANDOFF_LIBS="$(call timer_libs,$(1),$(3),$(HANDOFF_DIR))" HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
+	HANDOFF_DEF=$(CURDIR)/$(call handoff_work,$(1))/final.def HANDOFF_LEFS="$(call handoff_lefs,$(1))" \
 	HANDOFF_MODE_SDC=constraints/$(1).$(2).sdc HANDOFF_OUT=$$@ \
-	$(FLOW_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_sdc.tcl \
+	openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_sdc.tcl \
 	  > $(HANDOFF_DIR)/logs/$(1)/sdc_$(2)_$(3).log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/$(1)/sdc_$(2)_$(3).log; false)
 	test -s $$@
 endef
 
-# A set is built only from the layout that sign-off read, since its wires come from sign-off's extraction.
+# A set, and sign-off's views of the partition, are built only from the layout that sign-off read, since their
+# wires come from sign-off's extraction.
 define handoff_signed_rule
-.PHONY: handoff-signed-$(1)
-handoff-signed-$(1):
+.PHONY: signed-$(1)
+signed-$(1):
 	test ! $(call handoff_db,$(1)) -nt $(call handoff_work,$(1))/final.def || \
 	  { echo "$(1): the routed database is newer than its DEF; write the DEF and run sign-off first"; false; }
 	test "$$$$(sha256sum $(call handoff_work,$(1))/final.def | cut -d' ' -f1)" = \
@@ -73,10 +101,10 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # GDS AND WIRES OF $(1)
 # The level's final GDS, whose stream dates are cleared
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(CURDIR)/$(call handoff_work,$(1))/final.gds | handoff-signed-$(1)
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(CURDIR)/$(call handoff_work,$(1))/final.gds | signed-$(1)
 	mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(call handoff_spef,$(1),%) | handoff-signed-$(1)
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(call handoff_spef,$(1),%) | signed-$(1)
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -89,7 +117,7 @@ $(HANDOFF_DIR)/$(1)/$(1).scan.json: $(HANDOFF_DIR)/$(1)/$(1).v scripts/scan_chai
 # MANIFEST OF $(1)
 # Every file with its hash, the commit and any uncommitted change in the tree, and the sign-off report that the
 # set answers to.
-$(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) | handoff-signed-$(1)
+$(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) | signed-$(1)
 	{ echo "# design $(1)"; \
 	  echo "# commit $$$$(git rev-parse HEAD)"; \
 	  changes=$$$$(git status --porcelain | wc -l); \
@@ -105,26 +133,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # Reads a set back and judges it against itself and sign-off's figures. HANDOFF_SET points it at another set,
 # such as a damaged copy.
 HANDOFF_SET       ?= $(HANDOFF_DIR)
-# Worst slacks may differ from sign-off's by 2 ps. The mean-arrival reference pin is picked from a near tie among
-# the registers, and the layout program picks another register than sign-off's timer, 1.5 ps apart at most.
-HANDOFF_TOLERANCE ?= 0.002
+# Worst slacks may differ from sign-off's by 0.1 ps. The read-back times the same netlist, wires, libraries and
+# resolved constraints as sign-off's timing, and the reports give six digits in ns; run h6 read all 24 figures
+# equal. In run h5 another reference register moved the partition's by 2.3 ps, and the top's sign-off on the
+# layout's partition views moved the top's by up to 3.0 ps.
+HANDOFF_TOLERANCE ?= 0.0001
 handoff_check_dir  = $(HANDOFF_SET)/check/$(1)
-handoff_check_libs = $(foreach lib,$(corner_libs_$(2)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_KIT)/$(notdir $(lib)),$(lib))) \
-                     $(call memory_libs,$(1)) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_SET)/$(block)/$(block)_$(2).lib)
-
-# The kit's clock gates carry their CLK to GCLK arc under the condition (ENA) + (!ENA * SE). With scan_enable held
-# at 1 the timer passes no rising edge through a gate, and the registers behind it go untimed in shift mode. The
-# read-back takes a run-time copy of the kit's sequential cells without that condition, as sign-off's timing does.
-HANDOFF_KIT = $(HANDOFF_DIR)/kit
-HANDOFF_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
-$(HANDOFF_KIT)/%.lib: $(KIT_LIBS)/%.lib
-	mkdir -p $(@D)
-	sed '/$(HANDOFF_GATE_CONDITION)/d' $< > $@.new
-	test $$(grep -c '$(HANDOFF_GATE_CONDITION)' $<) -gt 0
-	test $$(grep -c '$(HANDOFF_GATE_CONDITION)' $@.new) -eq 0
-	mv $@.new $@
-HANDOFF_KIT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach lib,$(corner_libs_$(corner)),\
-                     $(if $(findstring _SEQ_,$(lib)),$(HANDOFF_KIT)/$(notdir $(lib)))))
+handoff_check_libs = $(call timer_libs,$(1),$(2),$(HANDOFF_SET))
 
 define handoff_check_rules
 .PHONY: handoff-check-$(1) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-read-$(1)-$(mode)-$(corner)))

@@ -24,7 +24,8 @@ HOLD_INPUTS      ?=
 hold_source_db    = $(call results,$(1))/$(HOLD_STAGE).odb
 hold_source_spef  = $(if $(hold_final),$(if $(filter flow,$(HOLD_EXTRACTION)),$(call results,$(1))/6_final.spef,$(BUILD)/signoff/$(1)/parasitics/$(call hold_code,$(2)).spef))
 hold_source_power = $(if $(hold_final),$(BUILD)/signoff/$(1)/power/instances.tsv)
-hold_source_view  = $(if $(filter mashhad_pcl,$(1)),$(PARTITION_VIEW_DIR)/trie_partition_$(2).lib)
+# On sign-off's extraction the top reads the partition's views as its sign-off does, else the layout's.
+hold_source_view  = $(if $(filter mashhad_pcl,$(1)),$(if $(and $(hold_final),$(filter signoff,$(HOLD_EXTRACTION))),$(SIGNOFF_VIEW_DIR),$(PARTITION_VIEW_DIR))/trie_partition_$(2).lib)
 hold_input        = $(if $(1),$(if $(HOLD_INPUTS),$(HOLD_INPUTS)/$(2)/$(notdir $(1)),$(1)))
 hold_db           = $(call hold_input,$(hold_source_db),$(1))
 hold_sdc          = $(call hold_input,constraints/$(1).flow.sdc,$(1))
@@ -97,9 +98,12 @@ margin_sdc_final    = constraints/$(1).flow.sdc
 margin_sdc_signoff  = constraints/$(1).func.sdc
 MARGIN_LIBS_slow    = $(SLOW_LIBS)
 MARGIN_LIBS_fast    = $(FAST_LIBS)
+# The top reads the layout's partition views, and in the sign-off case those of the top's sign-off.
 MARGIN_VIEW_mashhad_pcl_slow = $(PARTITION_VIEW_SLOW)
 MARGIN_VIEW_mashhad_pcl_fast = $(PARTITION_VIEW_FAST)
-margin_libs = $(MARGIN_LIBS_$(2)) $(call memory_libs,$(1)) $(MARGIN_VIEW_$(1)_$(2))
+MARGIN_VIEW_mashhad_pcl_signoff_slow = $(SIGNOFF_VIEW_DIR)/trie_partition_slow.lib
+MARGIN_VIEW_mashhad_pcl_signoff_fast = $(SIGNOFF_VIEW_DIR)/trie_partition_fast.lib
+margin_libs = $(MARGIN_LIBS_$(2)) $(call memory_libs,$(1)) $(or $(MARGIN_VIEW_$(1)_$(3)_$(2)),$(MARGIN_VIEW_$(1)_$(2)))
 
 .PHONY: hold-margins $(addprefix hold-margins-,$(MARGIN_RUNS))
 hold-margins: $(addprefix hold-margins-,$(MARGIN_RUNS))
@@ -117,7 +121,7 @@ $(addprefix hold-margins-,$(MARGIN_RUNS)): hold-margins-%:
 	MARGIN_DB=$(call margin_db_$(call margin_word,$*,2),$(call margin_word,$*,1)) \
 	MARGIN_SPEF="$(call margin_spef_$(call margin_word,$*,2),$(call margin_word,$*,1),$(call margin_word,$*,3))" \
 	MARGIN_SDC=$(call margin_sdc_$(call margin_word,$*,2),$(call margin_word,$*,1)) \
-	MARGIN_LIBS="$(call margin_libs,$(call margin_word,$*,1),$(call margin_word,$*,3))" \
+	MARGIN_LIBS="$(call margin_libs,$(call margin_word,$*,1),$(call margin_word,$*,3),$(call margin_word,$*,2))" \
 	MARGIN_TABLE=$(MARGIN_DIR)/$*.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(FLOW_EXE) -exit -no_init -threads $(MARGIN_THREADS) scripts/hold_margins.tcl \
 	  > $(MARGIN_DIR)/$*.log 2>&1; echo "exit status $$?" >> $(MARGIN_DIR)/$*.log

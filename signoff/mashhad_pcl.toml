@@ -36,7 +36,8 @@ model = ["models/fakeram7_256x32.sv"]
 name = "trie_partition"
 lef = "build/trie_partition/views/trie_partition.lef"
 gds = "build/trie_partition/final.gds"
-lib = { slow = "build/trie_partition/views/trie_partition_slow.lib", typical = "build/trie_partition/views/trie_partition_typical.lib", fast = "build/trie_partition/views/trie_partition_fast.lib" }
+# The timing views come from the partition's sign-off extraction, written after its sign-off run.
+lib = { slow = "build/trie_partition/signoff_views/trie_partition_slow.lib", typical = "build/trie_partition/signoff_views/trie_partition_typical.lib", fast = "build/trie_partition/signoff_views/trie_partition_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -1,11 +1,14 @@
 # ONE MODE'S CONSTRAINTS, RESOLVED AT ONE CORNER
 # The mode's file sources the flow's constraints and the helper for the mean clock arrival. The timer runs
-# both on the routed layout with sign-off's wires and writes back what it holds, so the copy stands alone.
+# both on the final DEF with sign-off's wires and writes back what it holds, so the copy stands alone.
 # The reference pin of the mean arrival is chosen at each corner, so each corner gets its own file.
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
-read_db $::env(HANDOFF_DB)
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 source $::env(HANDOFF_MODE_SDC)
