@@ -37,7 +37,8 @@ What a set holds
    * - LEVEL.MODE.CORNER.sdc
      - The func and shift constraints written back by the timer, with the
        mean-arrival reference resolved to a register clock pin
-     - Routed database and sign-off's wires, one session a mode and corner
+     - Final DEF, sign-off's wires and the libraries of sign-off's timing,
+       one session a mode and corner in OpenROAD
    * - LEVEL.scan.json
      - Each chain by port, its length, polarity and order
      - Trace of LEVEL.v
@@ -63,8 +64,8 @@ handed-off Liberty, then the SPEF and the mode's SDC of the corner, with
 sign-off's timing settings (propagated clocks, on-chip variation, recovery,
 removal and clock-gating checks). A session fails on any warning or error
 line, on a driver with loads and no wires, on a partly annotated net, and on a
-log that stops early. Its worst setup and hold slacks must lie within 2 ps of
-sign-off's report. The timer also reads the three Liberty files of the level
+log that stops early. Its worst setup and hold slacks must lie within 0.1 ps
+of sign-off's report. The timer also reads the three Liberty files of the level
 alone, the layout program reads the abstract with the kit's technology LEF,
 and KLayout reads the GDS. The judge then compares:
 
@@ -106,6 +107,77 @@ no path into a gated register:
      - 9386.6 ps
      - 5839.7 ps
      - 5839.8 ps
+
+Run h6, on layouts p17 and t33 (release 1.3)
+---------------------------------------------
+
+Run h5 missed its tolerance for two causes, found by comparing each set's
+constraints with the constraints that sign-off's timer wrote for the same
+mode and corner:
+
+- Reference register. The layout program's mean-arrival helper took the
+  class memory's clock pin (``u_class_ram.u_macro/clk``) in the partition at
+  SS, where sign-off's timer takes ``u_node_b.evaluate_best_valid``. It did so
+  again with sign-off's libraries. OpenROAD, reading the final DEF with
+  sign-off's wires and the sequential cells' copy without the clock gates'
+  condition, picked sign-off's register in all twelve files of both levels.
+  With the kit's own sequential cells the registers behind clock gates drop
+  out of the shift mode's mean, which is why the earlier trial in the open
+  timer moved the shift figures.
+- Partition views. The top's sign-off read the partition's views written
+  from the flow's extraction, while the top's set is read back with the
+  partition's hand-off Liberty, written from sign-off's extraction. With the
+  reference registers equal, the top's read-back still stood 0.8 to 2.9 ps of
+  setup from sign-off's, at a partition input (``u_dst_low`` ``rst_n`` at TT).
+  The top's sign-off now reads views written from the partition's sign-off
+  extraction (``make signoff-views``, between the two sign-off runs). These
+  equal the hand-off Liberty apart from the library's name.
+
+The top was signed off again on layout t33 with the new views (SIGNOFF PASS,
+16 min 44 s, with ``--record``). Its worst setup at SS moved from +46.5 to
++47.3 ps, on the same path (``u_dst_low`` to join table T1), and hold stayed
+at +8.1 ps; power moved from 151.04 to 150.98 mW, and the drop stayed at
+1.920% and 1.826%. ``make handoff`` and ``make handoff-check`` then read every
+figure back equal, in the working checkout at commit 4d67a32:
+
+::
+
+   mode   corner check   read-back ns  sign-off ns  difference ps
+   func   SS     setup       0.026447     0.026447          0.000
+   func   SS     hold        0.025296     0.025296          0.000
+   func   TT     setup       0.061476     0.061476          0.000
+   func   TT     hold        0.014467     0.014467          0.000
+   func   FF     setup       0.080246     0.080246          0.000
+   func   FF     hold        0.007776     0.007776          0.000
+   shift  SS     setup       5.732656     5.732656          0.000
+   shift  SS     hold        0.025296     0.025296          0.000
+   shift  TT     setup       5.806822     5.806822          0.000
+   shift  TT     hold        0.014467     0.014467          0.000
+   shift  FF     setup       5.841631     5.841631          0.000
+   shift  FF     hold        0.007776     0.007776          0.000
+   HANDOFF CHECK trie_partition PASS
+
+   func   SS     setup       0.047279     0.047279          0.000
+   func   SS     hold        0.023158     0.023158          0.000
+   func   TT     setup       0.188179     0.188179          0.000
+   func   TT     hold        0.014744     0.014744          0.000
+   func   FF     setup       0.240196     0.240196          0.000
+   func   FF     hold        0.008057     0.008057          0.000
+   shift  SS     setup       5.597203     5.597203          0.000
+   shift  SS     hold        0.023158     0.023158          0.000
+   shift  TT     setup       5.699290     5.699290          0.000
+   shift  TT     hold        0.014744     0.014744          0.000
+   shift  FF     setup       5.751307     5.751307          0.000
+   shift  FF     hold        0.008057     0.008057          0.000
+   HANDOFF CHECK mashhad_pcl PASS
+
+The tolerance fell from 2 ps to 0.1 ps, since both sides now time the same
+netlist, wires, libraries and resolved constraints. On a bad input the check
+fails: a copy of the partition's set whose functional SS constraints take the
+class memory's clock pin as reference, with its manifest hash renewed, was
+read with ``make handoff-check HANDOFF_SET=build/handoff/damaged_ref
+HANDOFF_LEVELS=trie_partition`` and failed on that file's worst setup
+(-2.313 ps) and hold (-0.430 ps), with the other eleven figures equal.
 
 Run h5, on layouts p17 and t33 (release 1.3)
 --------------------------------------------

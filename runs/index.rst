@@ -642,6 +642,17 @@ from the committed tree of the commit named.
      - 3,543
      - trees_spares
      - 511a107
+   * - t33
+     - mashhad_pcl
+     - sign-off on the partition's sign-off views
+     - +47.3
+     - 0
+     - +8.1
+     - not kept
+     - 0
+     - 3,543
+     - handoff
+     - 4d67a32
 
 Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
 clocks, before the clock tree. From p4 and t8 on, ``PORT_BOUNDARIES`` is 63,

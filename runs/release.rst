@@ -405,5 +405,44 @@ setup slacks by 2.3 to 3.0 ps (run h5 in the hand-off record), a listed miss.
 The project's CI (``.ci/run`` from a fresh clone of 48b40d4, with an empty
 environment) ended with CI PASS in 12 minutes 42 seconds.
 
-Release 1.3 is commit dd8fffa, which carries these records; the repository holds
-no tag for it.
+Commit dd8fffa was first named as release 1.3, with the hand-off read-back
+failing. The release was then revised, as below, and is the later commit
+named at the end of this section.
+
+Revision: the top's sign-off views and the hand-off constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back's misses had two causes (run h6 in the hand-off record): the
+layout program chose another mean-arrival reference register than sign-off's
+timer, and the top's sign-off read partition views from the flow's extraction
+while the hand-off Liberty comes from sign-off's. Commit 16c6b62 resolves the
+hand-off constraints in OpenROAD with sign-off's libraries and signs the top
+off on partition views written from the partition's sign-off extraction
+(``make signoff-views``). The layouts are unchanged.
+
+``make signoff THREADS=8`` from a fresh clone of commit 4d67a32 beside the
+specification's lock, with an empty build folder, took 37 minutes 36 seconds
+and ended with status 0::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: trie_partition
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS
+   VT SHARE PASS: SLVT 3.2% (partition), 18.0% (top), 8.9% (whole block), limit under 25%
+
+Its final DEFs and GDS have the sha256 sums given above, and its sign-off
+views of the partition equal the working checkout's. Every figure of both
+sign-off reports equals the working checkout's but the bench's simulation
+time. The top's worst setup at SS reads +47.3 ps (+46.5 on the layout's
+views) and its power 150.98 mW (151.04); hold and drop are unchanged.
+
+``signoff run --release`` of the top on the working checkout, into a folder
+of its own, with the new views::
+
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's configuration and layout are unchanged, so its release run
+above stands.

@@ -11,8 +11,8 @@ mashhad_pcl,excepted_endpoints,0
 mashhad_pcl,exceptions,2
 mashhad_pcl,hold_slack_ns,0.008057
 mashhad_pcl,period_ns,0.888889
-mashhad_pcl,power_mw,151.043
-mashhad_pcl,setup_slack_ns,0.046497
+mashhad_pcl,power_mw,150.978
+mashhad_pcl,setup_slack_ns,0.047279
 mashhad_pcl,synth_cells,11715
 mashhad_pcl,timed_endpoints,28850
 mashhad_pcl,wire_length_um,216200

@@ -310,7 +310,7 @@ breakdown, each made by its make target on these runs):
      - p17 / t33 (release 1.3)
    * - Setup SS, partition / top (ps)
      - +13.9 / +33.7
-     - +26.4 / +46.5
+     - +26.4 / +47.3
    * - Hold FF, partition / top (ps)
      - +6.8 / +6.1
      - +7.8 / +8.1
@@ -328,19 +328,24 @@ breakdown, each made by its make target on these runs):
      - 350, 183
    * - Clock power, partition / top (mW)
      - 0.542 / 1.298
-     - 0.578 / 1.462
+     - 0.578 / 1.463
    * - Hold cells, partition / top
      - 1,482 / 1,787
      - 1,308 / 936
    * - Whole-block power (mW)
      - 150.48
-     - 151.04
+     - 150.98
    * - IR drop, partition / top VDD / top VSS
      - 0.343% / 1.915% / 1.822%
      - 0.343% / 1.920% / 1.826%
    * - Placed cells, partition / top (spares)
      - 7,889 / 20,397
      - 7,799 (155) / 19,945 (410)
+
+The top's figures are those of its second sign-off run on layout t33, which
+read the partition's views written from the partition's sign-off extraction
+(`Hand-off views <handoff.rst>`_, run h6). The first run, on the layout's
+views, read +46.5 ps, 1.462 mW of clock power and 151.04 mW.
 
 The segments of each level's insertion at SS, TT and FF and the hold cells by
 endpoint class are in the generated tables (`partition, run p17

@@ -29,7 +29,7 @@ or on the partition's abstract at the top.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| clock | 1.125 GHz (888.9 ps) | partition setup +26.4 ps, hold +7.8 ps; top setup +46.5 ps, hold +8.1 ps, partitions by their views (est.) | met |
+| clock | 1.125 GHz (888.9 ps) | partition setup +26.4 ps, hold +7.8 ps; top setup +47.3 ps, hold +8.1 ps, partitions by their sign-off views (est.) | met |
 | throughput | 1 header / 3 cycles | 3.000 cycles per header (bench workload run) | met |
 | latency | 30 cycles | 25 with the credit rule kept, 27 for a header sent without credit (bench, all runs) | met |
 | pass-through | exactly 2 cycles | 2 in every cycle of every run (bench) | met |
@@ -50,7 +50,7 @@ or on the partition's abstract at the top.
 | spare cells | groups beside the units, about 2% of the cells (plan) | partition 5 groups of 31, 155 cells with 20 registers (2.0% of its placed cells); top 10 groups of 41, 410 cells with 60 registers (2.1%); table of spare groups (make spare-table) | as planned |
 | port cells | first cell of every top port but `clk` in its 8-um band | all in their band, placed there at placement, fixed, with their nets held; nothing moved after routing (floorplan check on the placed and final DEFs of run t33) | met |
 | hold cells | | partition 1,308 (1,482 in release 1.2), top 936 (1,787), from the hold breakdown table of runs p17 and t33 (make hold-breakdown) | |
-| power (typical, workload) | | partition 27.76 mW, whole block 151.04 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
+| power (typical, workload) | | partition 27.76 mW, whole block 150.98 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
 | flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +39.6 ps at SS, hold +8.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival +1.9 to +3.9 ps from the top's at SS, +2.9 to +4.6 ps at FF against a bound of 5 ps (make checks, in the layout program, on sign-off's extraction of run t33) | met |
 | partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +36 ps (flat timing, run t33) | met |
 
@@ -86,6 +86,9 @@ places the port cells in their band at placement ([Release 1.3: clock trees,
 spare cells and port cells](runs/trees_spares.rst)). The release's
 fresh-clone run, its release runs and CI are recorded in
 [Releases](runs/release.rst).
+The top is signed off on the partition's timing views written from the
+partition's sign-off extraction, and both hand-off sets read back with every
+worst slack equal to sign-off's (run h6, [Hand-off views](runs/handoff.rst)).
 
 The RTL is frozen (commit 1c2dcfc, with release 1.2's change folded in at 98a4a1c), and
 the outlines are locked as sign-off goals. An RTL change needs a reason from
@@ -106,15 +109,6 @@ Open items:
   beside the clock pin (run p18) raised the delay that the top's feed drives
   beyond what the top's balance can take. The gated branches' five cell
   stages set the depth. `make clock-insertion` fails on this target.
-- The hand-off read-back misses its 2-ps tolerance in five of its 24
-  comparisons (run h5): the partition's functional and shift setup at SS by
-  2.3 ps, and the top's functional setup at TT and shift setup at SS and TT
-  by 2.4 to 3.0 ps. When the layout program resolves the hand-off
-  constraints, it picks another mean-arrival reference than sign-off's timer
-  (in the partition at SS, the class memory's clock pin for a node-unit
-  register). Resolving them in the open timer matched the partition's
-  functional figures exactly but moved the top's shift-mode figures up to
-  7.3 ps, so it was not kept. `make handoff-check` fails on this.
 - Sign-off's extraction gives wires routed wider than the least width the
   resistance and capacitance of least-width wires, so wide feed wires showed
   no gain at sign-off (run t32). Release 1.3 routes none.
@@ -165,8 +159,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make layout` | both levels from RTL to GDS, the partition's abstract included |
-| `make signoff` | `make layout`, then sign-off of the partition, then of the top, then the floorplan check and the project's own checks |
-| `make signoff-trie_partition`, `make signoff-mashhad_pcl` | sign-off of one level; the top's runs after the partition's |
+| `make signoff` | `make layout`, then sign-off of the partition, its views from sign-off's extraction, then sign-off of the top, then the floorplan check and the project's own checks |
+| `make signoff-trie_partition`, `make signoff-mashhad_pcl` | sign-off of one level; the top's runs after the partition's and its views |
 | `make checks` | four-state simulation, scan shift through every chain, flat timing, SLVT share |
 | `make floorplan-check` | outlines, channels, pins, power straps and scan chains of both placed levels |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels from the signed-off layouts, and their read-back check |
@@ -181,8 +175,9 @@ Other targets:
 
 The sign-off command `signoff` is a tool that the project needs; only its
 verdict SIGNOFF PASS counts as signed off. The top's sign-off run reads the
-partition's sign-off folder, so the make targets hold a lock that keeps the
-two levels' runs from overlapping. Synthesis, layout, simulation and
+partition's sign-off folder and the partition's views written from it
+(`make signoff-views`), so the make targets hold a lock that keeps the two
+levels' runs from overlapping. Synthesis, layout, simulation and
 equivalence programs, with their versions and the step each runs, are listed
 in [tools/README.rst](tools/README.rst). The flow runs on
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform. `jq` reads the
