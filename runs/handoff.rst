@@ -138,7 +138,8 @@ The top was signed off again on layout t33 with the new views (SIGNOFF PASS,
 +47.3 ps, on the same path (``u_dst_low`` to join table T1), and hold stayed
 at +8.1 ps; power moved from 151.04 to 150.98 mW, and the drop stayed at
 1.920% and 1.826%. ``make handoff`` and ``make handoff-check`` then read every
-figure back equal, in the working checkout at commit 4d67a32:
+figure back equal. The sets' manifests name commit 8a5c79b with a clean tree,
+where the check was run again with the same figures:
 
 ::
 

@@ -446,3 +446,13 @@ of its own, with the new views::
 
 The partition's configuration and layout are unchanged, so its release run
 above stands.
+
+``make handoff`` and ``make handoff-check`` at commit 8a5c79b, with a clean
+tree, pass at both levels with every worst slack equal to sign-off's (run h6
+in the hand-off record). The project's CI (``.ci/run`` from a fresh clone of
+8a5c79b, with an empty environment) ended with CI PASS in 5 minutes 34
+seconds.
+
+The pending list still holds the partition's clock insertion target alone.
+Release 1.3 is the commit that carries these records, named in the commit
+after it; the repository holds no tag for it.
