@@ -454,5 +454,5 @@ in the hand-off record). The project's CI (``.ci/run`` from a fresh clone of
 seconds.
 
 The pending list still holds the partition's clock insertion target alone.
-Release 1.3 is the commit that carries these records, named in the commit
-after it; the repository holds no tag for it.
+Release 1.3 is commit 4382e7f, which carries these records; the repository
+holds no tag for it.
