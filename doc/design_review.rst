@@ -347,10 +347,12 @@ Bench runs are named by their plusargs.
        sign-off's extraction and fails beyond 5 ps.
      - Flat timing on run t24 and on the fresh-clone run
    * - R34
-     - The lead asked for the partition's port registers covers 872 of its
-       1,575 registers, so it moves the mean with them. At 15 ps the tree
-       stands in two groups about 11 ps apart at SS, and ``rx_in`` hold at
-       FF fell to 7.2 ps in the partition alone.
+     - The tree builder is asked for a 15-ps lead at every partition
+       register that captures a path from a data input port (every input
+       but ``clk``, ``rst_n``, ``scan_enable`` and ``scan_in*``). That is 872
+       of its 1,575 registers, so the lead moves the mean arrival with them.
+       At 15 ps the tree stands in two groups about 11 ps apart at SS, and
+       ``rx_in`` hold at FF fell to 7.2 ps in the partition alone.
      - Minor
      - Kept at 15 ps, which left the fewest hold cells of three trials. The
        partition's sign-off and flat timing hold hold at both corners.

@@ -73,6 +73,34 @@ spine is as tall as both partition rows and the channel between them, and
 planned partition. The partition rows stand at 8.64 and 107.712 um, so the
 row channel is 11.862 um and each band 8.1 um with the core margin.
 
+Cell counts. Synthesized cells are counted three ways on the same netlists,
+here those of runs p17 and t33. Sign-off gives ``synth_cells`` for each level,
+and its ``all_levels_cells`` for the whole block adds up the size check's
+counts (4 x 5,223 + 11,710).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Partition
+     - Top
+     - What it holds
+   * - Synthesis log
+     - 5,233
+     - 11,723
+     - Every instance, with the partition's 4 SRAMs, and the top's 4 join
+       tables and 4 partition instances
+   * - Sign-off, ``synth_cells``
+     - 5,229
+     - 11,715
+     - Standard cells, with the tie cells (6 and 5) and clock gates (13 and
+       183)
+   * - Sign-off's size check, ``logic_cells``
+     - 5,223
+     - 11,710
+     - Standard cells less the tie cells (the check leaves out buffers too,
+       and the netlists hold none)
+
 Freeze. The RTL is frozen at the commit that set ``PORT_BOUNDARIES`` to 63
 (1c2dcfc), from which both levels were laid out and signed off with budget
 revision 1 (runs p9 and t15, again p12 and t22 for release 1.0, and p15 and t29 for release 1.1). The outlines above are fixed with it. From

@@ -28,7 +28,7 @@ def main():
         out.write(".. list-table::\n   :header-rows: 1\n\n")
         head = ["Instance", "Ports", "Direction", "Budget (ps)", "Top needs (ps)", "Margin (ps)", "Partition allows (ps)"]
         for row in [head] + rows:
-            cells = [cell.replace("*", "\\*") for cell in row]
+            cells = [cell.replace("*", "\\*").replace("_", "\\_") for cell in row]
             out.write("   * - " + "\n     - ".join(cells) + "\n")
 
 

@@ -62,16 +62,9 @@ Sizes and margins). This is a correction of the estimate, not a target met.
 Placed cells include buffers, clock tree and hold cells, without fill, tap
 and decap cells. The spare cells are counted apart and given beside them.
 
-Synthesized cells are counted three ways on the same netlists (those of runs
-p17 and t33). The table above gives sign-off's `synth_cells`, and the
-all-levels row sign-off's `all_levels_cells`, which adds up the size check's
-counts (4 x 5,223 + 11,710).
-
-| count | partition | top | what it holds |
-|---|---|---|---|
-| synthesis log | 5,233 | 11,723 | every instance, with the partition's 4 SRAMs, and the top's 4 join tables and 4 partition instances |
-| sign-off, `synth_cells` | 5,229 | 11,715 | standard cells, with the tie cells (6 and 5) and clock gates (13 and 183) |
-| sign-off's size check, `logic_cells` | 5,223 | 11,710 | standard cells less the tie cells (the check leaves out buffers too, and the netlists hold none) |
+The synthesized counts above are sign-off's `synth_cells` and
+`all_levels_cells`, which the plan sets beside the synthesis log's and the
+size check's counts (plan, Sizes and margins).
 
 ## Status
 
@@ -101,7 +94,7 @@ connect the block, and `make handoff` builds the hand-off views.
 Open items:
 
 - The partition's clock insertion is pending
-  (`clock_insertion:trie_partition`): 132.8 ps at SS against the target of
+  (`trie_partition_clock_insertion`): 132.8 ps at SS against the target of
   130 ps (run p17). SLVT clock gates and tree buffers gave 127.6 ps before the
   spare groups stood among the units' registers (run p16). The tree builder's
   cluster size, span and slew aim each added levels or delay (trials k16, k19
