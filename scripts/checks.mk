@@ -59,9 +59,10 @@ scan_files_trie_partition = $(SCAN_NETLIST_trie_partition)
 scan_files_mashhad_pcl    = $(SCAN_NETLIST_mashhad_pcl) $(SCAN_NETLIST_trie_partition)
 scan_bench_trie_partition = scan_shift_partition
 scan_bench_mashhad_pcl    = scan_shift_top
-# Spare registers are off the chains and count apart.
-scan_flops = $$(grep -E '^\s*SDF\w+\s' $(1) | grep -cvE '^\s*SDF\w+\s+\\?spare_')
-spare_flops = $$(grep -cE '^\s*SDF\w+\s+\\?spare_' $(1))
+# A spare register is used when its D is off its group's tie. A used one counts as a chain flop, and the unused
+# ones count apart. The top counts the partition's netlist once for each of its instances.
+scan_counted_trie_partition = $(SCAN_NETLIST_trie_partition)
+scan_counted_mashhad_pcl    = $(SCAN_NETLIST_mashhad_pcl) --block-netlist $(SCAN_NETLIST_trie_partition)
 # No chain may hold more than this share above the mean of its level's chains, in percent. The floorplan check
 # reads it too.
 export SCAN_BALANCE_PERCENT = 5
@@ -74,16 +75,11 @@ $(addprefix scan-shift-,$(SCAN_RUNS)): scan-shift-%: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	@echo "$*: $(scan_files_$*)"
 	@printf '%s\n' $(scan_files_$*) $(MODEL_FILES) scripts/scan_shift.sv $(CELL_MODELS) > $(CHECKS_DIR)/scan_shift/$*.f
-	@flops=$(call scan_flops,$(SCAN_NETLIST_$*)); spares=$(call spare_flops,$(SCAN_NETLIST_$*)); \
-	if [ $* = mashhad_pcl ]; then \
-	  instances=$$(grep -cE '^\s*trie_partition\s' $(SCAN_NETLIST_mashhad_pcl)); \
-	  flops=$$((flops + instances * $(call scan_flops,$(SCAN_NETLIST_trie_partition)))); \
-	  spares=$$((spares + instances * $(call spare_flops,$(SCAN_NETLIST_trie_partition)))); \
-	fi; \
-	$(call sim_run,$(CHECKS_DIR)/scan_shift/$*.f,$(scan_bench_$*),$(SIM_NETLIST) +flops=$$flops +spares=$$spares \
-	  +balance=$(SCAN_BALANCE_PERCENT)) \
+	@{ counts=$$(python3 scripts/scan_chains.py --counts $(scan_counted_$*)) && set -- $$counts && \
+	  $(call sim_run,$(CHECKS_DIR)/scan_shift/$*.f,$(scan_bench_$*),$(SIM_NETLIST) +flops=$$1 +spares=$$2 +used=$$3 \
+	  +balance=$(SCAN_BALANCE_PERCENT)); } \
 	  > $(CHECKS_DIR)/scan_shift/$*.log 2>&1; echo "exit status $$?" >> $(CHECKS_DIR)/scan_shift/$*.log
-	@grep -E '^(chain|scan-shift:|SCAN-SHIFT)' $(CHECKS_DIR)/scan_shift/$*.log | sed 's/^/$*: /' || true
+	@grep -E '^(chain|scan-shift:|SCAN-SHIFT|FAULT)' $(CHECKS_DIR)/scan_shift/$*.log | sed 's/^/$*: /' || true
 
 # FLAT TIMING
 # One session for each corner and mode, as sign-off times them. Parasitics come from sign-off's extraction and

@@ -225,8 +225,10 @@ if { $cell_area + $spare_area > 0.7 * ($core_area - $macro_area) } {
 }
 
 # SPARE CELLS
-# Every group of the configuration holds its cells and one tie cell, fixed and outside the edge bands. Every
-# input is on the group's tie, every output is open, and each register is clocked.
+# Every group of the configuration holds its cells and one tie cell, fixed and outside the edge bands, and each
+# register is clocked. An unused cell has every input on the group's tie and its output open. A change uses a
+# gate by giving its output a load, and a register by taking its D, SE and SI off the tie and its QN to a load,
+# and the register then joins a chain. A cell with an input off the tie and no load is half connected.
 set spare_groups [setting SPARE_GROUPS]
 set spare_contents 1
 foreach { cell count } [setting SPARE_CELLS] { incr spare_contents $count }
@@ -236,6 +238,8 @@ foreach inst [$block getInsts] {
 }
 set spare_registers 0
 set spare_found 0
+set spare_used [dict create]
+set used_registers [dict create]
 set band [expr { $level eq "mashhad_pcl" ? round([setting EDGE_BAND] * $micron) : 0 }]
 foreach group $spare_groups {
   set name [lindex $group 0]
@@ -255,9 +259,12 @@ foreach group $spare_groups {
   foreach inst $members {
     set cell [$inst getName]
     set box [$inst getBBox]
+    set register [[$inst getMaster] isSequential]
     if { [$inst getPlacementStatus] ni { FIRM LOCKED } } { fault "$cell is [$inst getPlacementStatus], not fixed" }
     if { [$box yMin] < [$die yMin] + $band || [$box yMax] > [$die yMax] - $band } { fault "$cell stands in an edge band" }
-    if { [[$inst getMaster] isSequential] } { incr spare_registers }
+    if { $register } { incr spare_registers }
+    set off_tie {}
+    set load ""
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if { [$mterm getSigType] in { POWER GROUND } } { continue }
@@ -266,15 +273,30 @@ foreach group $spare_groups {
         if { [string match TIELO* [[$inst getMaster] getName]] } {
           if { $net ne $tie } { fault "$cell does not drive spare_${name}_tie" }
         } elseif { $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-          fault "$cell [$mterm getName] drives [$net getName]"
+          set load [$net getName]
         }
       } elseif { [$mterm getSigType] eq "CLOCK" } {
         if { $net eq "NULL" || ($net ne [[$block findBTerm clk] getNet] && [$net getSigType] ne "CLOCK") } {
           fault "$cell [$mterm getName] is not on the clock"
         }
+      } elseif { $net eq "NULL" } {
+        fault "$cell [$mterm getName] is open"
       } elseif { $net ne $tie } {
-        fault "$cell [$mterm getName] is not on spare_${name}_tie"
+        lappend off_tie [$mterm getName]
       }
+    }
+    set used [expr { $register ? "D" in $off_tie : $load ne "" }]
+    if { $used } { dict lappend spare_used $name $cell }
+    if { $used && $register } {
+      dict set used_registers $cell $name
+      foreach pin { SE SI } {
+        if { $pin ni $off_tie } { fault "used spare register $cell has $pin on spare_${name}_tie" }
+      }
+    }
+    if { $register && !$used && $load ne "" } {
+      fault "spare register $cell has D on spare_${name}_tie but drives $load"
+    } elseif { [llength $off_tie] && $load eq "" } {
+      fault "$cell has [join $off_tie { and }] off spare_${name}_tie but drives nothing"
     }
   }
 }
@@ -283,6 +305,13 @@ if { $spare_found != [dict size $spare_cells] } {
 }
 puts [format "spare cells: %d in %d groups, %d of them registers, %.1f um2" [dict size $spare_cells] \
   [llength $spare_groups] $spare_registers $spare_area]
+set by_group {}
+dict for { name cells } $spare_used {
+  set registers [llength [lsearch -all -exact [dict values $used_registers] $name]]
+  lappend by_group "$name [llength $cells] with $registers [expr { $registers == 1 ? "register" : "registers" }]"
+}
+puts "spare cells used: [llength [concat {*}[dict values $spare_used]]], [dict size $used_registers] of them\
+  registers[expr { [llength $by_group] ? ", by group [join $by_group {, }]" : "" }]"
 
 # MACROS
 # Orientation, side and order of each macro. West to east for the partition, by place for the top.
@@ -504,22 +533,31 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     puts "scan chain $chain: $length flops"
   }
 }
-# Spare registers count apart and lie on no chain.
+# Unused spare registers count apart and lie on no chain. A used one counts as a scan flop of the level.
 set flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if { [string match spare_* [$inst getName]] } {
+  if { [string match spare_* $name] && ![dict exists $used_registers $name] } {
     if { [string match SDFH* $master] } { incr spare_flops }
-    if { [dict exists $on_chain [$inst getName]] } { fault "spare register [$inst getName] lies on chain [dict get $on_chain [$inst getName]]" }
+    if { [dict exists $on_chain $name] } { fault "unused spare register $name lies on chain [dict get $on_chain $name]" }
     continue
   }
   if { [string match SDFH* $master] } { incr flops }
-  if { [string match DFF* $master] } { fault "[$inst getName] is a flop without scan" }
+  if { [string match DFF* $master] } { fault "$name is a flop without scan" }
 }
-set chained [llength [lmap name [dict keys $on_chain] { if { [string match spare_* $name] } continue; set name }]]
+foreach name [dict keys $used_registers] {
+  if { ![dict exists $on_chain $name] } { fault "used spare register $name lies on no chain" }
+}
+set chained [llength [lmap name [dict keys $on_chain] {
+  if { [string match spare_* $name] && ![dict exists $used_registers $name] } continue
+  set name
+}]]
+set used_chained [llength [lmap name [dict keys $used_registers] { if { ![dict exists $on_chain $name] } continue; set name }]]
 if { $chained != $flops } { fault "[expr { $flops - $chained }] of $flops scan flops are on no chain" }
-puts "scan chains: $chained of the level's own $flops scan flops on chains, $spare_flops spare registers apart"
+puts "scan chains: $chained of the level's own $flops scan flops on chains, $used_chained of them used spare\
+  registers, $spare_flops spare registers apart"
 
 # BALANCE
 # No chain may exceed the mean of the level's chains by more than the bound of the project's checks.

@@ -31,8 +31,13 @@ step ports {
   foreach port [get_ports *] {
     puts "port [get_full_name $port] [get_property $port direction]"
   }
-  # Spare registers stay off the chains.
-  set scan_flops [lmap cell [get_cells -filter {ref_name =~ SDF*}] { if { [string match spare_* [get_name $cell]] } continue; set cell }]
+  # Unused spare registers, with D on their group's tie, stay off the chains; used ones are on them.
+  set scan_flops {}
+  foreach cell [get_cells -filter {ref_name =~ SDF*}] {
+    set d_net [get_name [get_nets -of_objects [get_pins -of_objects $cell -filter {lib_pin_name == D}]]]
+    if { [string match spare_* [get_name $cell]] && [string match spare_*_tie $d_net] } { continue }
+    lappend scan_flops $cell
+  }
   puts "scan_flops [llength $scan_flops]"
   puts "cells [llength [get_cells *]]"
 }

@@ -9,6 +9,7 @@ BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV",)
 SCAN_FLOPS = ("SDF",)
 SPARE = "spare_"
+SPARE_NAME = re.compile(r"spare_(\w+)_[A-Za-z0-9]+_\d+$")
 
 
 def tokens(path):
@@ -81,8 +82,65 @@ def parse(path):
     return top, ports, instances
 
 
+def spare_registers(top, instances):
+    """Used and unused spare registers. One is used when its D is off its group's tie, and then takes SE and SI
+    off the tie too. An unused one keeps all three on the tie and its QN open."""
+    loads = {}
+    for cell, name, pins in instances:
+        for pin, net in pins.items():
+            loads[net] = loads.get(net, 0) + 1
+    used, unused, faults = [], [], []
+    for cell, name, pins in instances:
+        if not cell.startswith(SCAN_FLOPS) or not name.startswith(SPARE):
+            continue
+        group = SPARE_NAME.match(name)
+        if not group:
+            faults.append(f"{top}: spare register {name} is not named spare_<group>_<cell>_<n>")
+            continue
+        tie = f"spare_{group.group(1)}_tie"
+        open_pins = [pin for pin in ("D", "SE", "SI") if pin not in pins]
+        if open_pins:
+            faults.append(f"{top}: spare register {name} has {' and '.join(open_pins)} open")
+        on_tie = [pin for pin in ("D", "SE", "SI") if pins.get(pin) == tie]
+        if "D" not in on_tie:
+            used.append(name)
+            if on_tie:
+                faults.append(f"{top}: used spare register {name} has {' and '.join(on_tie)} on {tie}")
+        else:
+            unused.append(name)
+            off_tie = [pin for pin in ("SE", "SI") if pin not in on_tie]
+            if off_tie:
+                faults.append(f"{top}: unused spare register {name} has D on {tie} but {' and '.join(off_tie)} off it")
+            if loads.get(pins.get("QN"), 0) > 1:
+                faults.append(f"{top}: unused spare register {name} has D on {tie} but drives {pins['QN']}")
+    return used, unused, faults
+
+
+def counts(paths):
+    """Scan flops, spare registers apart and used spare registers. A further netlist is a block, counted once
+    for each of its instances in the first."""
+    total = [0, 0, 0]
+    top_instances = None
+    for path in paths:
+        design, _, instances = parse(path)
+        used, unused, faults = spare_registers(design, instances)
+        if faults:
+            raise SystemExit("\n".join(faults))
+        flops = sum(1 for cell, name, _ in instances if cell.startswith(SCAN_FLOPS) and not name.startswith(SPARE))
+        if top_instances is None:
+            top_instances, times = instances, 1
+        else:
+            times = sum(1 for cell, _, _ in top_instances if cell == design)
+            if not times:
+                raise SystemExit(f"{path}: {design} has no instance in {paths[0]}")
+        for index, count in enumerate((flops + len(used), len(unused), len(used))):
+            total[index] += times * count
+    return total
+
+
 def trace(path, blocks):
     top, ports, instances = parse(path)
+    used, unused, faults = spare_registers(top, instances)
     loads = {}
     outputs = {}
     for cell, name, pins in instances:
@@ -123,8 +181,8 @@ def trace(path, blocks):
             if kind == "flop":
                 if what in seen:
                     raise SystemExit(f"{top}: {what} is on two chains")
-                if what.startswith(SPARE):
-                    raise SystemExit(f"{top}: spare register {what} is on the chain from {scan_in}")
+                if what in unused:
+                    raise SystemExit(f"{top}: unused spare register {what} is on the chain from {scan_in}")
                 seen.add(what)
                 order.append(what)
                 length += 1
@@ -145,19 +203,33 @@ def trace(path, blocks):
         chains.append({"scan_in": scan_in, "scan_out": what, "length": length,
                        "own_flops": sum(1 for stage in order if isinstance(stage, str)), "inverting": inverted,
                        "order": order})
+    faults += [f"{top}: used spare register {name} is on no chain" for name in used if name not in seen]
+    if faults:
+        raise SystemExit("\n".join(faults))
     flops = sum(1 for cell, name, _ in instances if cell.startswith(SCAN_FLOPS) and not name.startswith(SPARE))
-    spares = sum(1 for cell, name, _ in instances if cell.startswith(SCAN_FLOPS) and name.startswith(SPARE))
-    return {"design": top, "netlist": path, "scan_flops": flops, "spare_flops": spares, "chained_flops": len(seen),
-            "chains": chains}
+    return {"design": top, "netlist": path, "scan_flops": flops + len(used), "spare_flops": len(unused),
+            "used_spare_flops": len(used), "chained_flops": len(seen), "chains": chains}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Traces each scan chain of a routed netlist from scan_in[k] through SI and QN to scan_out[k].")
     parser.add_argument("netlist")
-    parser.add_argument("output")
+    parser.add_argument("output", nargs="?")
     parser.add_argument("--block", action="append", default=[], metavar="CHAINS.json",
                         help="chains of a hardened block instanced in the netlist, traced in its own netlist")
+    parser.add_argument("--counts", action="store_true",
+                        help="print only the scan flops, spare registers apart and used spare registers")
+    parser.add_argument("--block-netlist", action="append", default=[], metavar="BLOCK.v",
+                        help="with --counts, a block counted once for each of its instances in the netlist")
     arguments = parser.parse_args()
+    if arguments.counts:
+        try:
+            print(*counts([arguments.netlist] + arguments.block_netlist))
+        except SystemExit as error:
+            sys.exit("\n".join(f"FAULT: {line}" for line in str(error.code).splitlines()))
+        return
+    if arguments.output is None:
+        parser.error("no output file for the chains")
     blocks = {}
     for path in arguments.block:
         with open(path) as source:
@@ -171,7 +243,7 @@ def main():
         print(f"{result['design']} {chain['scan_in']} -> {chain['scan_out']}: {chain['length']} flops "
               f"({chain['own_flops']} own){', inverting' if chain['inverting'] else ''}")
     print(f"{result['design']}: {result['chained_flops']} of {result['scan_flops']} scan flops on chains, "
-          f"{result['spare_flops']} spare registers apart")
+          f"{result['used_spare_flops']} of them used spare registers, {result['spare_flops']} spare registers apart")
     if result["chained_flops"] != result["scan_flops"]:
         print(f"{result['design']}: {result['scan_flops'] - result['chained_flops']} of {result['scan_flops']} "
               "scan flops are on no chain")

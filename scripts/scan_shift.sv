@@ -39,8 +39,9 @@ module scan_shift_check #(
   int mismatches [CHAINS];
   int unknowns [CHAINS];
   logic inverting [CHAINS];
-  int flops;
-  int spares;    // spare registers, which stay off the chains
+  int flops;     // chain flops, used spare registers among them
+  int used;      // used spare registers, which join the chains
+  int spares;    // unused spare registers, which stay off the chains
   real balance;  // percent above the mean that a chain may hold
 
   initial begin
@@ -50,6 +51,9 @@ module scan_shift_check #(
     bit failed;
     if (!$value$plusargs("flops=%d", flops)) begin
       $fatal(1, "scan-shift: no flop count given (+flops=N)");
+    end
+    if (!$value$plusargs("used=%d", used)) begin
+      $fatal(1, "scan-shift: no count of used spare registers given (+used=N)");
     end
     if (!$value$plusargs("spares=%d", spares)) begin
       $fatal(1, "scan-shift: no spare register count given (+spares=N)");
@@ -109,9 +113,10 @@ module scan_shift_check #(
         $display("chain %0d: length %0d, %0s", chain, length[chain], inverting[chain] ? "inverting" : "not inverting");
       end
     end
-    $display("scan-shift: %0d chains, %0d flops on chains, %0d scan flops in the netlist, %0d spare registers apart",
-             CHAINS, total, flops, spares);
+    $display("scan-shift: %0d chains, %0d flops on chains, %0d scan flops in the netlist, ", CHAINS, total, flops,
+             "%0d of them used spare registers, %0d spare registers apart", used, spares);
     if (total != flops) begin
+      $display("scan-shift: FAIL, the chains hold %0d flops, not the netlist's %0d", total, flops);
       failed = 1'b1;
     end
 
