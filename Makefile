@@ -310,3 +310,4 @@ include scripts/hold.mk
 include scripts/clock.mk
 include scripts/pictures.mk
 include scripts/mutants.mk
+include eco/eco.mk

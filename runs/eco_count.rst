@@ -1,0 +1,210 @@
+Release 1.4 change
+==================
+
+Release 1.4 adds the count of dropped headers to the result word (interface,
+Result word and Credits and intake) as a change in the metal layers only, on
+the routed top of release 1.3 (run t33). It connects spare cells that release
+1.3 placed and routes the nets that it touches. No cell is added, removed,
+moved or resized, and the partition and its views are release 1.3's.
+
+Plan of the change
+------------------
+
+Function
+~~~~~~~~
+
+Result bits 15:12 carry ``overrun_count``, the drops that the result reports,
+held at 15. The RTL change (a patch to the join chain and the result type)
+adds a 4-bit register beside the overrun flag:
+
+- ``overrun_total`` is the count plus one when ``drop`` is high and the count
+  is below 15, else the count. It loads into bits 15:12 of every result, as
+  ``overrun | drop`` loads into bit 3, so a drop in the load cycle counts in
+  that result.
+- The count clears on reset and in each cycle in which a result loads
+  (``stage_valid[19]``), and otherwise takes ``overrun_total``.
+- The overrun flag stays as it is. It equals "count not zero" in every cycle,
+  because both clear under the same conditions, both take every drop, and the
+  count stops at 15 instead of wrapping.
+
+The result register's bits 15:12 already exist as scan registers on the
+result clock, each with its D on a tie cell, and bit 3's logic already holds
+every signal that the count needs: ``drop`` as its complement (``@drop_n``, the
+last buffer of the drop's wire from the header intake), the reset
+(``@reset_n``) and the complement of the load (``@valid_n``, from
+``stage_valid[19]``'s QN). The change script finds these three nets from the
+flag register and bit 3 by query, not by name.
+
+Gate netlist
+~~~~~~~~~~~~
+
+Every cell is one of the result group's spares (``spare_result_*``, beside
+the result register at about (164, 8) um). The registers hold the count, so
+each SDFHx1 gives its complement on QN (``count_n``), and the gates work from
+that. The step value ``step`` is the count plus one, held at 15, from the
+count alone, and ``drop`` picks it in an AO22, so the late drop passes one
+AO22 and one AND to a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Function
+     - Inputs
+     - Output
+   * - SDFHx1_0 to _3
+     - count bit *i*
+     - D ``next_i``, SE scan enable, SI chain
+     - QN ``count_n_i``
+   * - INVx1_0 to _3
+     - count bit *i*
+     - ``count_n_i``
+     - ``count_i``
+   * - INVx1_4
+     - drop
+     - ``@drop_n``
+     - ``drop``
+   * - AND4x1_0
+     - count is 15
+     - ``count_0`` to ``count_3``
+     - ``full``
+   * - OR2x2_0
+     - step bit 0
+     - ``count_n_0``, ``full``
+     - ``step_0``
+   * - XNOR2x1_0
+     - bit 1 flips
+     - ``count_n_1``, ``count_0``
+     - ``flip_1``
+   * - OR2x2_1
+     - step bit 1
+     - ``flip_1``, ``full``
+     - ``step_1``
+   * - NOR2x1_0
+     - bits 0 and 1 set
+     - ``count_n_0``, ``count_n_1``
+     - ``carry_2``
+   * - XNOR2x1_1
+     - bit 2 flips
+     - ``count_n_2``, ``carry_2``
+     - ``flip_2``
+   * - NOR2x1_1, INVx1_5
+     - step bit 2
+     - ``flip_2``, ``full``
+     - ``step_2``
+   * - AO21x1_0
+     - step bit 3
+     - ``carry_2``, ``count_2``; ``count_3``
+     - ``step_3``
+   * - AO22x1_0 to _3
+     - total bit *i*
+     - ``drop``, ``step_i``; ``@drop_n``, ``count_i``
+     - ``total_i``, to the count's logic and result bit 12 + *i*
+   * - AND2x2_0
+     - count kept
+     - ``@reset_n``, ``@valid_n``
+     - ``keep``
+   * - AND2x2_1
+     - next bit 0
+     - ``keep``, ``total_0``
+     - ``next_0``
+   * - AO21x1_1
+     - next bit 1
+     - ``total_1``, ``keep``; B on the tie
+     - ``next_1``
+   * - OA21x2_0, OA21x2_1
+     - next bits 2 and 3
+     - ``total_i``, A2 on the tie; ``keep``
+     - ``next_i``
+
+Step bit 3 is ``count_3`` or a carry out of bits 0 to 2, not their exclusive
+or, because the carry into a set bit 3 only comes at 15, where the count
+holds. The AO21 with its B input and the OA21s with their A2 input left on the
+group's tie (low) work as two-input ANDs. Where a pin is tied now, it stays
+on the tie and keeps its wire.
+
+Count against the groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used
+     - Free
+   * - result
+     - 4 SDFHx1, 6 INVx1, 2 XNOR2x1, 2 OR2x2, 2 NOR2x1, 1 AND4x1, 4 AO22x1,
+       2 AO21x1, 2 AND2x2, 2 OA21x2 (27 cells)
+     - 2 SDFHx1, 6 NOR2x1, 2 NAND2x1, 1 AOI21x1, 2 BUFx4f (13 cells)
+   * - join_19, at about (189, 36) um
+     - none
+     - all 40, kept for a hold or slew repair of this change
+
+The result bits' four tie cells (``u_join.res_data[12..15]$_DFF_P__5`` to
+``_8``) lose their only load. They stay in place, unconnected, since the
+change removes no cell.
+
+Scan
+~~~~
+
+The four count registers join scan chain 19, which holds result bit 13: after
+``res_data[13]`` and ahead of ``res_data[1]``, in bit order, and on bit 13's
+scan enable net. Four more inversions keep the chain's inversion as it was.
+Chain 19 grows from 606 to 610 flops (the top's bound is 632, 5% over the mean
+of its chains). Scan shift and the floorplan check count the used spare
+registers on their chain and the unused ones apart.
+
+Timing
+~~~~~~
+
+On release 1.3's sign-off extraction, ``@drop_n`` arrives at 697 ps at SS and
+bit 3's register meets setup with 333 ps to spare, so one AO22 and one AND
+behind it leave a wide margin. ``@reset_n`` comes from the reset port's
+budget. The count's registers are on the top's ungated tree, 6.7 ps later than
+the result clock at SS, so their paths into the result bits take hold with
+the register's clock-to-output in hand. The shift link from ``res_data[13]``
+into bit 0 is the one hold path with no gate in it. If hold or slew fails,
+the repair takes the result group's free BUFx4f or the join_19 group's cells,
+and no other.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+Every cell is fixed, and the changed nets are routed by incremental global
+routing and detailed routing. The change touches 37 nets: 27 new ones (the
+table above), and 10 start nets that gain or lose a pin (``@drop_n``,
+``@reset_n``, ``@valid_n``, the scan enable net, bit 13's QN net, the group's
+tie net and the four tie nets of bits 15:12, which go). ``@drop_n`` and
+``@reset_n`` already run on layers up to M6 and M7, and the router may reroute
+a touched net in full.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change has its own sign-off configuration with the top's limits and
+bumps, the resynthesized netlist of the patched RTL for equivalence and a
+frozen table against release 1.3's final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept
+     - Reason
+   * - ports, pins, pin order, outline
+     - The change adds no port and moves no pin.
+   * - placement, base layers
+     - No cell is added, removed, moved or resized, and fill is untouched.
+   * - clock tree
+     - The spare registers are sinks of the ungated tree already.
+   * - layers
+     - Every layer and via layer that the change's routing leaves as it was,
+       read from the first run and set in the configuration with the reason.
+
+The used spare registers keep their ``spare_result_SDFHx1_*`` names. Renaming
+them would make them new cells to the frozen check's placement and base
+layers, and sign-off's equivalence matches renamed registers. Both are seen
+on the first run.
+
+Goals, set before the first layout run: ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` at 0, and ``nets_rerouted`` at most 50:
+the 37 touched nets and up to 13 neighbours that the detailed router moves
+where the new wires pass.
