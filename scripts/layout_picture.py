@@ -167,8 +167,7 @@ def read_def(path, masters):
             connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header)
             nets.append((header.split()[1], clock, [(cell.replace("\\", ""), pin.replace("\\", ""))
                                                    for cell, pin in connections]))
-            if clock:
-                routes[header.split()[1]] = " ".join(lines)
+            routes[header.split()[1]] = " ".join(lines)
             header = None
     read = len(nets)
     if read != count:
@@ -176,42 +175,50 @@ def read_def(path, masters):
     return design.group(1), die_box, cells, nets, routes, scale
 
 
-# Wire segments of one net's regular routing, as (x0, y0, x1, y1). Patches (RECT) and vias add no length.
-def route_segments(name, statement):
+# Elements of one net's regular routing, each as its layer, its text and its wire segments (x0, y0, x1, y1).
+# Patches (RECT) and vias add no length.
+def route_elements(name, statement):
     match = re.search(r"\+\s*ROUTED\b(.*)", statement)
     if not match:
-        fail(f"clock net {name} is not routed")
+        fail(f"net {name} is not routed")
     routing = re.split(r"\+\s*(?:SOURCE|USE|WEIGHT|PROPERTY|SHIELDNET|NONDEFAULTRULE|FIXED|COVER|SHIELD)\b",
                        match.group(1))[0]
     tokens = re.findall(r"\(|\)|[^\s()]+", routing.rstrip(" ;"))
-    segments = []
-    last = None
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token == "NEW":
-            last = None
-            index += 2
-            continue
-        if token == "RECT":
-            index += 7
-            continue
-        if token != "(":
-            index += 1
-            continue
-        close = tokens.index(")", index)
-        values = tokens[index + 1:close]
-        if len(values) not in (2, 3):
-            fail(f"unparsed point in {name}: {' '.join(tokens[index:close + 1])}")
-        if last is None and "*" in values[:2]:
-            fail(f"point with no point before it in {name}")
-        x = last[0] if values[0] == "*" else int(values[0])
-        y = last[1] if values[1] == "*" else int(values[1])
-        if last is not None and (x, y) != last:
-            segments.append((*last, x, y))
-        last = (x, y)
-        index = close + 1
-    return segments
+    starts = [0] + [index + 1 for index, token in enumerate(tokens) if token == "NEW"]
+    ends = [index for index, token in enumerate(tokens) if token == "NEW"] + [len(tokens)]
+    elements = []
+    for start, end in zip(starts, ends):
+        if start >= end:
+            fail(f"empty routing element in {name}")
+        segments = []
+        last = None
+        index = start + 1
+        while index < end:
+            token = tokens[index]
+            if token == "RECT":
+                index += 7
+                continue
+            if token != "(":
+                index += 1
+                continue
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            if len(values) not in (2, 3):
+                fail(f"unparsed point in {name}: {' '.join(tokens[index:close + 1])}")
+            if last is None and "*" in values[:2]:
+                fail(f"point with no point before it in {name}")
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            if last is not None and (x, y) != last:
+                segments.append((*last, x, y))
+            last = (x, y)
+            index = close + 1
+        elements.append((tokens[start], " ".join(tokens[start:end]), segments))
+    return elements
+
+
+def route_segments(name, statement):
+    return [segment for _, _, segments in route_elements(name, statement) for segment in segments]
 
 
 # PARTITION CLOCK FEED
@@ -255,6 +262,17 @@ def clock_feed(cells, nets, masters, kind):
     return sorted(feed_nets), sorted(buffers), sorted(delays)
 
 
+# Fill, tap and end cells, partitions and memories, or None for a standard cell
+def macro_kind(masters, master):
+    macro_class = masters[master]["class"] or ""
+    if macro_class.startswith("CORE SPACER") or macro_class.startswith("CORE WELLTAP") \
+            or macro_class.startswith("ENDCAP"):
+        return "physical"
+    if macro_class.startswith("BLOCK"):
+        return "block" if master in BLOCKS else "memory"
+    return None
+
+
 # UNIT OF EVERY CELL
 def assign_units(level, cells, nets, masters):
     rules = [(unit, re.compile("^(" + "|".join(prefixes) + ")")) for unit, _, prefixes in UNITS[level]]
@@ -263,12 +281,8 @@ def assign_units(level, cells, nets, masters):
     named = Counter()
     kind = {}
     for name, (master, _) in cells.items():
-        macro_class = masters[master]["class"] or ""
-        if macro_class.startswith("CORE SPACER") or macro_class.startswith("CORE WELLTAP") \
-                or macro_class.startswith("ENDCAP"):
-            kind[name] = "physical"
-        elif macro_class.startswith("BLOCK"):
-            kind[name] = "block" if master in BLOCKS else "memory"
+        if macro_kind(masters, master):
+            kind[name] = macro_kind(masters, master)
         else:
             kind[name] = "repair" if REPAIR.match(name) else "logic"
             for unit, rule in rules:
@@ -530,19 +544,8 @@ def write_png(path, image, notes):
         stream.write(chunk(b"IEND", b""))
 
 
-def main():
-    def_path = os.environ["PICTURE_DEF"]
-    lef_paths = os.environ["PICTURE_LEFS"].split()
-    picture = os.environ["PICTURE"]
-    width = int(os.environ.get("PICTURE_WIDTH", "800"))
-    font = Font(os.environ["PICTURE_FONT"])
-    if not lef_paths:
-        fail("no LEFs given")
-
-    masters = {}
-    for path in lef_paths:
-        read_lef(path, masters)
-    level, die, cells, nets, routes, scale = read_def(def_path, masters)
+# WHOLE LEVEL
+def level_picture(def_path, picture, width, font, masters, level, die, cells, nets, routes, scale):
     if level not in UNITS:
         fail(f"no unit table for design {level}")
     kind, shown, named = assign_units(level, cells, nets, masters)
@@ -559,7 +562,8 @@ def main():
         print(f"  {unit:<24} {counts[unit]:>6}{note}")
 
     feed_nets, feed_buffers, delay_cells = clock_feed(cells, nets, masters, kind)
-    missing = [name for name in feed_nets if name not in routes]
+    clock_nets = {name for name, clock, _ in nets if clock}
+    missing = [name for name in feed_nets if name not in clock_nets]
     if missing:
         fail(f"feed nets not marked as clock nets: {' '.join(missing)}")
     feed_segments = [segment for name in feed_nets for segment in route_segments(name, routes[name])]
@@ -670,6 +674,356 @@ def main():
         "Title": title,
         "Source": f"drawn by scripts/layout_picture.py from {os.path.relpath(def_path)}",
     })
+
+
+# CHANGE WINDOW
+# A window of a changed layout: standard cells in grey, spare cells by use, chosen cells highlighted, and the
+# wires of the nets that the change routed, by layer.
+SPARE = re.compile(r"^spare_(.+)_(TIELOx1|[A-Za-z0-9]+_\d+)$")
+CELL_FILL = "#d0d0d0"
+USED_SPARE = "#cc3311"
+FREE_SPARE = "#333333"
+HIGHLIGHTS = ["#0077bb", "#ee7733", "#009988", "#ee3377"]
+LAYERS = {"M1": "#66ccee", "M2": "#4477aa", "M3": "#228833", "M4": "#ccbb44", "M5": "#aa3377", "M6": "#ee6677",
+          "M7": "#555555"}
+KEPT_WIRE = "#999999"
+ROUTED = re.compile(r"\+\s*ROUTED\b")
+WIRE_PIXELS = 2
+
+
+def micron_box(text, scale):
+    values = text.split()
+    if len(values) != 4:
+        fail(f"window '{text}' is not four numbers in microns")
+    try:
+        left, bottom, right, top = (round(float(value) * scale) for value in values)
+    except ValueError:
+        fail(f"window '{text}' is not four numbers in microns")
+    if right <= left or top <= bottom:
+        fail(f"window '{text}' is empty")
+    return db.Box(left, bottom, right, top)
+
+
+# Entries "label=pattern pattern ...", separated by semicolons; patterns are regular expressions on whole names.
+def highlight_entries(text):
+    entries = []
+    for entry in text.split(";"):
+        if not entry.strip():
+            continue
+        label, separator, patterns = entry.partition("=")
+        if not separator or not label.strip() or not patterns.split():
+            fail(f"unreadable highlight entry '{entry.strip()}'")
+        entries.append((label.strip(), re.compile("^(?:" + "|".join(patterns.split()) + ")$")))
+    return entries
+
+
+# A spare gate is used when its output has a load, a spare register when its D is off its group's tie.
+def spare_use(cells, nets, masters):
+    net_of, size = {}, {}
+    for name, _, connections in nets:
+        size[name] = len(connections)
+        for connection in connections:
+            net_of[connection] = name
+    use = {}
+    for name, (master, _) in cells.items():
+        match = SPARE.match(name)
+        if not match:
+            continue
+        group = match.group(1)
+        if master.startswith("TIELO"):
+            state = "tie"
+        elif master.startswith("SDF"):
+            state = "used" if net_of.get((name, "D")) not in (None, f"spare_{group}_tie") else "free"
+        else:
+            loaded = [pin for pin in masters[master]["outputs"] if size.get(net_of.get((name, pin)), 0) > 1]
+            state = "used" if loaded else "free"
+        use[name] = (group, state)
+    return use
+
+
+# Nets drawn: those named, and with a start layout those whose routing differs from it. Each element is new, or
+# kept when the start has the same element on the same net.
+def changed_wires(routes, patterns, start_routes):
+    drawn = {}
+    for name, statement in routes.items():
+        named = any(pattern.match(name) for pattern in patterns)
+        if start_routes is None:
+            if named:
+                drawn[name] = [(layer, segments, True) for layer, _, segments in route_elements(name, statement)]
+            continue
+        if not named and start_routes.get(name) == statement:
+            continue
+        elements = route_elements(name, statement) if ROUTED.search(statement) or named else []
+        before = {text for _, text, _ in route_elements(name, start_routes[name])} \
+            if ROUTED.search(start_routes.get(name, "")) else set()
+        if named or {text for _, text, _ in elements} != before:
+            drawn[name] = [(layer, segments, text not in before) for layer, text, segments in elements]
+    for pattern in patterns:
+        if not any(pattern.match(name) for name in routes):
+            fail(f"no net matches {pattern.pattern}")
+    return drawn
+
+
+def change_picture(def_path, picture, width, font, masters, level, die, cells, nets, routes, scale):
+    window = micron_box(os.environ["PICTURE_WINDOW"], scale) & die
+    if window.empty():
+        fail("the window is off the die")
+    inset = None
+    if os.environ.get("PICTURE_INSET"):
+        inset = micron_box(os.environ["PICTURE_INSET"], scale)
+        if not window.contains(inset.p1) or not window.contains(inset.p2):
+            fail("the inset is not inside the window")
+    highlights = highlight_entries(os.environ.get("PICTURE_HIGHLIGHT", ""))
+    patterns = [re.compile(f"^(?:{pattern})$") for pattern in os.environ.get("PICTURE_NETS", "").split()]
+    start_path = os.environ.get("PICTURE_START")
+    start_routes = None
+    if start_path:
+        start_level, _, _, _, start_routes, _ = read_def(start_path, masters)
+        if start_level != level:
+            fail(f"the start layout is {start_level}, not {level}")
+
+    # Cells in the window
+    inside = {name: (master, box) for name, (master, box) in cells.items() if box.overlaps(window)}
+    kinds = {name: macro_kind(masters, master) for name, (master, _) in inside.items()}
+    use = spare_use(cells, nets, masters)
+    marked = []
+    for label, pattern in highlights:
+        names = sorted(name for name in cells if pattern.match(name))
+        if not names:
+            fail(f"no cell matches the highlight {label}")
+        outside = [name for name in names if name not in inside]
+        if outside:
+            fail(f"highlight {label} has cells outside the window: {' '.join(outside)}")
+        marked.append((label, names))
+    groups = defaultdict(list)
+    for name in inside:
+        if name in use:
+            groups[use[name][0]].append(name)
+    states = Counter(use[name][1] for name in inside if name in use)
+    standard = sum(1 for name in inside if kinds[name] is None)
+    print(f"{level} window {window.left / scale:g}-{window.right / scale:g} um by "
+          f"{window.bottom / scale:g}-{window.top / scale:g} um: {standard} standard cells, "
+          f"{sum(states.values())} of them spare cells in {len(groups)} groups ({' '.join(sorted(groups))}), "
+          f"{states['used']} used, {states['free']} free, {states['tie']} ties")
+    for group in sorted(groups):
+        used = sorted(name for name in groups[group] if use[name][1] == "used")
+        print(f"  spare group {group}: {len(groups[group])} cells, {len(used)} used")
+    for label, names in marked:
+        print(f"  {label}: {' '.join(names)}")
+
+    # Wires
+    drawn = changed_wires(routes, patterns, start_routes)
+    if not drawn:
+        fail("no net to draw")
+    layers = {layer for elements in drawn.values() for layer, _, _ in elements}
+    unknown = sorted(layer for layer in layers if layer not in LAYERS)
+    if unknown:
+        fail(f"no colour for layers {' '.join(unknown)}")
+    new_layers = [layer for layer in LAYERS if any(layer == element[0] and element[2]
+                                                   for elements in drawn.values() for element in elements)]
+    kept = sum(1 for elements in drawn.values() for element in elements if not element[2])
+    new = sum(1 for elements in drawn.values() for element in elements if element[2])
+    by_name = sorted(name for name in drawn if any(pattern.match(name) for pattern in patterns))
+    rerouted = sorted(name for name in drawn if name not in by_name)
+    print(f"nets drawn: {len(drawn)}, {len(by_name)} by name and {len(rerouted)} rerouted since the start; "
+          f"{new} new routing elements on {' '.join(new_layers)}, {kept} kept")
+    if start_routes is not None:
+        print(f"  rerouted: {' '.join(rerouted) or 'none'}")
+        removed = sorted(name for name in start_routes if name not in routes)
+        print(f"  start nets no longer present, not drawn: {' '.join(removed) or 'none'}")
+
+    # Panels one above the other, each with its own pitch in DEF units to a pixel: the window, the inset if one
+    # is given, and the legend at the window's pitch
+    margin = 12
+    label_size = 13
+    legend_size = 14
+
+    def panel(view, caption, mark):
+        pitch = math.ceil(view.width() / (width - 2 * margin))
+        view_columns = math.ceil(view.width() / pitch)
+        view_rows = math.ceil(view.height() / pitch)
+        header = 2 * label_size
+        rows = header + view_rows
+        left = view.left - (margin + (width - 2 * margin - view_columns) // 2) * pitch
+        origin = db.Point(left, view.top + header * pitch - rows * pitch)
+        image = numpy.ones((rows, width, 3)) * colour(BACKGROUND)
+        clip = db.Region(view)
+        half = WIRE_PIXELS * pitch // 2
+
+        def shade(shapes, code, clipped=True):
+            region = db.Region()
+            for shape in shapes:
+                region.insert(shape)
+            if clipped:
+                region &= clip
+            paint(image, coverage(region.each(), origin, pitch, width, rows), code)
+
+        def outline(box, code):
+            shade(frame(box, pitch).each(), code)
+
+        # Cells and memories
+        seen = {name: box for name, (_, box) in inside.items() if box.overlaps(view)}
+        shade([box for name, box in seen.items() if kinds[name] is None], CELL_FILL)
+        for name, box in seen.items():
+            if kinds[name] in ("memory", "block"):
+                shade([box], MEMORY_FILL if kinds[name] == "memory" else BLOCK_FILL)
+                outline(box, OUTLINE)
+
+        # Wires, the unchanged ones first and the new ones by layer upwards
+        def wire_boxes(layer, new):
+            return [db.Box(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)).enlarged(half, half)
+                    for elements in drawn.values() for element_layer, segments, element_new in elements
+                    if element_new == new and (layer is None or element_layer == layer)
+                    for x0, y0, x1, y1 in segments]
+
+        shade(wire_boxes(None, False), KEPT_WIRE)
+        for layer in new_layers:
+            shade(wire_boxes(layer, True), LAYERS[layer])
+
+        # Spare cells and highlights go over the wires, which would hide them at this scale.
+        for name, box in seen.items():
+            if name in use and use[name][1] != "used":
+                shade([box.enlarged(-pitch // 2, -pitch // 2)], BACKGROUND)
+                outline(box.enlarged(-pitch // 2, -pitch // 2), FREE_SPARE)
+        shade([box for name, box in seen.items() if name in use and use[name][1] == "used"], USED_SPARE)
+        for index, (_, names) in enumerate(marked):
+            for name in names:
+                if name in seen:
+                    shade([seen[name]], HIGHLIGHTS[index % len(HIGHLIGHTS)])
+                    outline(seen[name], OUTLINE)
+
+        # Names of the spare groups and highlights, beside their cells
+        def name_tag(label, boxes):
+            area = db.Box()
+            for box in boxes:
+                area += box
+            area &= view
+            if area.empty():
+                return
+            glyphs = font.text(label, label_size * pitch)
+            gap = label_size * pitch // 2
+            glyphs.move(area.center().x - glyphs.bbox().center().x, area.top + gap - glyphs.bbox().bottom)
+            if glyphs.bbox().top > view.top:
+                glyphs.move(0, area.bottom - gap - glyphs.bbox().top)
+            shift = max(0, view.left + 2 * pitch - glyphs.bbox().left) \
+                - max(0, glyphs.bbox().right - view.right + 2 * pitch)
+            glyphs.move(shift, 0)
+            shade(glyphs.sized(2 * pitch).each(), BACKGROUND)
+            shade(glyphs.each(), TEXT)
+
+        for group in sorted(groups):
+            name_tag(f"{group} spares", [inside[name][1] for name in groups[group]])
+        for label, names in marked:
+            name_tag(label, [inside[name][1] for name in names])
+        for name, box in seen.items():
+            if kinds[name] in ("memory", "block"):
+                visible = box & view
+                glyphs = font.text(macro_label(name), label_size * pitch)
+                if visible.height() > 3 * glyphs.bbox().height() and visible.width() > glyphs.bbox().width():
+                    glyphs.move(visible.center().x - glyphs.bbox().center().x,
+                                visible.center().y - glyphs.bbox().center().y)
+                    shade(glyphs.each(), TEXT)
+        if mark is not None:
+            shade(frame(mark.enlarged(pitch, pitch), pitch).each(), TEXT)
+
+        shade(frame(view, pitch).each(), OUTLINE, clipped=False)
+
+        # Caption and scale bar above the view
+        baseline = view.top + label_size * pitch // 2
+        glyphs = font.text(caption, label_size * pitch)
+        glyphs.move(view.left - glyphs.bbox().left, baseline)
+        shade(glyphs.each(), TEXT, clipped=False)
+        bar = max(length for length in (0.1, 0.2, 0.5, 1, 2, 5, 10, 20, 50, 100, 200, 500)
+                  if length * scale <= view.width() / 5 or length == 0.1)
+        glyphs = font.text(f"{bar:g} um", label_size * pitch)
+        glyphs.move(view.right - glyphs.bbox().right, baseline)
+        right = glyphs.bbox().left - label_size * pitch // 2
+        middle = baseline + round(0.36 * label_size * pitch)
+        bar_box = db.Box(right - round(bar * scale), middle - pitch, right, middle + pitch)
+        shade(glyphs.each(), TEXT, clipped=False)
+        shade([bar_box], TEXT, clipped=False)
+        for end in (bar_box.left, bar_box.right - 2 * pitch):
+            shade([db.Box(end, middle - 4 * pitch, end + 2 * pitch, middle + 4 * pitch)], TEXT, clipped=False)
+        return image, pitch
+
+    def extent(box):
+        return f"x {box.left / scale:g} to {box.right / scale:g} um, y {box.bottom / scale:g} to {box.top / scale:g} um"
+
+    panels = [panel(window, f"{level}, {extent(window)}", inset)]
+    if inset is not None:
+        zoom = window.width() / inset.width()
+        panels.append(panel(inset, f"marked area enlarged {zoom:.1f} times, {extent(inset)}", None))
+
+    # Legend at the window's pitch
+    pitch = panels[0][1]
+    legend = [("standard cells", CELL_FILL, "fill")]
+    if any(kinds[name] in ("memory", "block") for name in inside):
+        legend.append(("memories", MEMORY_FILL, "macro"))
+    legend += [("used spare cells", USED_SPARE, "fill"), ("free spare cells and ties", FREE_SPARE, "outline")]
+    legend += [(label, HIGHLIGHTS[index % len(HIGHLIGHTS)], "macro") for index, (label, _) in enumerate(marked)]
+    legend += [(f"{layer} wires", LAYERS[layer], "wire") for layer in new_layers]
+    if kept:
+        legend.append(("unchanged wires", KEPT_WIRE, "wire"))
+    swatch = legend_size * pitch
+    label_width = max(font.text(label, legend_size * pitch).bbox().width() for label, _, _ in legend)
+    entry_width = swatch + legend_size * pitch // 2 + label_width + 3 * legend_size * pitch
+    per_row = max(1, (width - 2 * margin) * pitch // entry_width)
+    entry_width = (width - 2 * margin) * pitch // per_row
+    row_height = 2 * legend_size * pitch
+    rows = margin + math.ceil(len(legend) / per_row) * (row_height // pitch) + margin // 2
+    origin = db.Point(0, -rows * pitch)
+    key = numpy.ones((rows, width, 3)) * colour(BACKGROUND)
+
+    def shade(shapes, code):
+        paint(key, coverage(shapes, origin, pitch, width, rows), code)
+
+    half = WIRE_PIXELS * pitch // 2
+    for index, (label, code, style) in enumerate(legend):
+        x = margin * pitch + (index % per_row) * entry_width
+        y = -margin * pitch - (index // per_row) * row_height - swatch
+        box = db.Box(x, y, x + swatch, y + swatch)
+        if style == "fill":
+            shade([box], code)
+        elif style == "macro":
+            shade([box], code)
+            shade(frame(box, pitch).each(), OUTLINE)
+        elif style == "outline":
+            shade(frame(box.enlarged(-swatch // 6, -swatch // 6), pitch).each(), code)
+        elif style == "wire":
+            shade([db.Box(box.left, box.center().y - half, box.right, box.center().y + half)], code)
+        glyphs = font.text(label, legend_size * pitch)
+        glyphs.move(x + swatch + legend_size * pitch // 2, y + swatch // 2 - round(0.36 * legend_size * pitch))
+        shade(glyphs.each(), TEXT)
+    gap = numpy.ones((margin, width, 3)) * colour(BACKGROUND)
+    image = numpy.vstack([panel_image for panel_image, _ in panels] + [gap, key])
+
+    sources = os.path.relpath(def_path)
+    if start_path:
+        sources += f" against {os.path.relpath(start_path)}"
+    write_png(picture, image, {
+        "Title": f"{level}, window {window.left / scale:g}-{window.right / scale:g} um by "
+                 f"{window.bottom / scale:g}-{window.top / scale:g} um, with the wires of the change",
+        "Source": f"drawn by scripts/layout_picture.py from {sources}",
+    })
+
+
+def main():
+    def_path = os.environ["PICTURE_DEF"]
+    lef_paths = os.environ["PICTURE_LEFS"].split()
+    picture = os.environ["PICTURE"]
+    width = int(os.environ.get("PICTURE_WIDTH", "800"))
+    font = Font(os.environ["PICTURE_FONT"])
+    if not lef_paths:
+        fail("no LEFs given")
+
+    masters = {}
+    for path in lef_paths:
+        read_lef(path, masters)
+    layout = read_def(def_path, masters)
+    if os.environ.get("PICTURE_WINDOW"):
+        change_picture(def_path, picture, width, font, masters, *layout)
+    else:
+        level_picture(def_path, picture, width, font, masters, *layout)
 
 
 main()
