@@ -19,6 +19,12 @@ placement were reviewed against the requirements and the plan's new sections
 by a reviewer with no part in them, after the reference layout of the source
 with release 1.2's change and clock tree trials on its placement, and before
 any layout with spares or the new port cell step. That added R55 to R64.
+The release 1.4 change (the count of dropped headers in the result word, as a
+change in the metal layers on release 1.3's spare cells) was reviewed against
+the requirements, the interface's new field and the change's plan by a
+reviewer with no part in it. The review came after three trial runs of the
+change script (m1 to m3) and before the run that was signed off (m4), and
+added R65 to R73.
 Each row gives
 the failing case, its severity, the fix now in the plan and the interface
 specification, and the test or run that covers it.
@@ -723,3 +729,76 @@ Bench runs are named by their plusargs.
        gives the whole levels, spares included, against the bar of 25%.
      - The SLVT share check on run t33: 3.2% partition, 18.0% top, 8.9% whole
        block
+   * - R65
+     - The goal of no cell removed failed on the trial layout: sign-off read
+       ``cells_removed`` 4. The change script had destroyed the nets of the
+       four tie cells of result bits 15:12, and sign-off counts a cell with no
+       connection as removed, although placement and base layers were kept.
+     - Serious
+     - Each tie cell keeps its net, which loses its load and its wire. The
+       plan says so.
+     - The change's frozen check and goals, run m4 (``cells_removed`` 0)
+   * - R66
+     - The release 1.3 bench fails on the patched RTL (overrun run: bits 15:12
+       seen 1, expected 0), and the plan named no bench change. The make rule
+       takes the bench patch only where it exists, so its absence would pass
+       unnoticed.
+     - Serious
+     - The bench patch predicts the field in every result and the overrun run
+       covers the cases of the change. It is committed with the change, and
+       the plan's sign-off section names it.
+     - The change's bench, coverage and mutants checks; the patched bench
+       fails on release 1.3's RTL
+   * - R67
+     - With the intake as built, a result reports at most 13 drops (a parser
+       that sends in every cycle from the first cycle after reset; every
+       opening of 14 cycles and 60,000 random patterns gave no more), so the
+       hold at 15 can't be reached at the ports and no bench run shows it.
+     - Minor
+     - The interface and the plan give the bound of 13. The hold at 15 stays
+       as the field's rule, and the mutants that change it are proved
+       equivalent at the ports. The bench keeps the flood from the first cycle
+       after reset, the only case that reaches 13.
+     - The change's hand mutants with their proofs; the overrun run
+   * - R68
+     - The plan gave chain 19 as 606 flops growing to 610. It holds 607 in
+       release 1.3 and 611 after the change, and still inverts.
+     - Minor
+     - Figures corrected in the plan.
+     - Scan shift on the changed top, run m4
+   * - R69
+     - The plan set ``nets_rerouted`` at most 50, the configuration 60, and the
+       frozen table had no written reason.
+     - Minor
+     - The configuration takes 50 and a reason.
+     - The change's goals, run m4
+   * - R70
+     - The plan's timing text was wrong twice: a rising drop passes an
+       inverter, an AO22 and an AND, not two cells, and five shift links have
+       no gate in them, not one.
+     - Note
+     - Both sentences corrected. Only the first link, from ``res_data[13]``,
+       has the later capture clock.
+     - Sign-off timing of run m4 in both modes
+   * - R71
+     - The interface's Reset section listed what reset clears without the
+       count.
+     - Note
+     - The count is in the list.
+     - The bench's reset case in the overrun run
+   * - R72
+     - The plan claimed that the flag equals "count not zero" in every cycle.
+       It holds only from reset: a scan load can set them apart until the
+       next reset.
+     - Note
+     - The plan says "from reset". The integration notes already require a
+       reset after scan test.
+     - Four-state after reset
+   * - R73
+     - The plan said that the router may reroute a touched net in full and
+       that the kept layers come from the first run, while the script routes
+       the change on M2 to M4.
+     - Note
+     - The plan gives the M2 to M4 limit, the trial runs behind it and the
+       kept layers as following from it.
+     - The change's frozen check, run m4

@@ -168,9 +168,10 @@ Result word
      - Header's tag
      - Header's tag
    * - 15:12
-     -
-     - 0
-     - 0
+     - ``overrun_count``
+     - Dropped headers that ``overrun`` reports, at most 15 (from release 1.4,
+       see Credits and intake). Release 1.3 returns 0.
+     - Same
    * - 11:8
      - ``table_error``
      - Join tables whose word had an error (from release 1.2)
@@ -240,6 +241,16 @@ result that leaves the block at least two cycles after the cycle in which the
 dropped header was on ``hdr_data``, and only in that result. With the credit
 rule above a drop happens only when the parser sends without a credit.
 
+From release 1.4 the result's ``overrun_count`` gives the number of dropped
+headers whose drop the result reports, that is every drop that sets its
+``overrun`` bit by the rule above. It holds at 15 when there are more, and
+``overrun`` is set exactly when the count is not 0. Reset clears the count
+with the overrun flag, so drops that no result has reported when reset begins
+are counted in no result. The intake issues at most one header in three
+cycles, and each result leaves the block 20 cycles after its header issued.
+At most 13 drops therefore fall to one result, and this intake does not bring
+the count to 15.
+
 Two credits sustain one header every three cycles when the parser sends each
 new header within four cycles of the credit pulse that pays for it: with
 ``hdr_credit`` high in cycle *c*, the header is on ``hdr_data`` in one of the
@@ -263,8 +274,8 @@ the first edge at which it is sampled low, and for as long as it stays low:
 
 * ``hdr_valid`` is ignored, and a header sent then is neither held nor
   counted as dropped.
-* The input register, the FIFO, the slot counter, the overrun flag and every
-  pipeline valid bit are cleared. Headers in flight are lost and give no
+* The input register, the FIFO, the slot counter, the overrun flag, the
+  overrun count (from release 1.4) and every pipeline valid bit are cleared. Headers in flight are lost and give no
   result.
 * ``hdr_credit`` and ``res_valid`` are low. In the first cycle of reset
   they still show the values registered before it, and the parser's own

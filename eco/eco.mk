@@ -3,7 +3,7 @@
 # change is synthesized, simulated and signed off.
 ECO_DIR        = $(BUILD)/eco
 ECO_SOURCE     = $(ECO_DIR)/source
-ECO_PATCHES    = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES    = eco/rtl.patch eco/tb.patch
 ECO_DESIGN_DIR = designs/eco
 
 $(eval $(call content_rule,eco-source,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)))
@@ -136,3 +136,11 @@ eco-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
 eco-handoff-check:
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_VARS)
+
+# CLOCK INSERTION OF THE CHANGED TOP
+# The changed top's own registers, spare registers in use included, on its sign-off extraction
+.PHONY: eco-clock-insertion
+eco-clock-insertion: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory clock-insertion CLOCK_LEVELS=mashhad_pcl CLOCK_DIR=$(ECO_CHECKS_DIR)/clock \
+	  CLOCK_DB_mashhad_pcl=$(ECO_RESULTS)/6_final.odb CLOCK_FALLBACK_SPEF_mashhad_pcl=$(ECO_RESULTS)/6_final.spef \
+	  CLOCK_SIGNOFF_mashhad_pcl=$(BUILD)/signoff/mashhad_pcl_eco

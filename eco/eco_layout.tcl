@@ -184,7 +184,7 @@ foreach inst $registers {
 $link_next disconnect
 $link_next connect $previous
 
-# Result bits: each tie cell's net goes with its wire, and the cell stays, unconnected.
+# Result bits: each tie cell keeps its net, which loses its load and its wire.
 foreach { bit net } $result_bits {
   set d [[start_inst "u_join.res_data\[$bit\]\$_DFF_P_"] findITerm D]
   set old [$d getNet]
@@ -193,7 +193,9 @@ foreach { bit net } $result_bits {
   if { $tie_cell eq "" || ![string match TIELO* [[$tie_cell getMaster] getName]] || [llength [$old getITerms]] != 2 } {
     error "change: result bit $bit is not on a tie cell of its own"
   }
-  odb::dbNet_destroy $old
+  $d disconnect
+  set wire [$old getWire]
+  if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
   $d connect [change_net $net]
 }
 puts "change: [dict size $new_nets] new nets, [expr { [llength $spare_gates] / 3 }] gates and [llength $registers] registers of spare_$spare_group used"

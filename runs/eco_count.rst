@@ -23,9 +23,16 @@ adds a 4-bit register beside the overrun flag:
   that result.
 - The count clears on reset and in each cycle in which a result loads
   (``stage_valid[19]``), and otherwise takes ``overrun_total``.
-- The overrun flag stays as it is. It equals "count not zero" in every cycle,
-  because both clear under the same conditions, both take every drop, and the
-  count stops at 15 instead of wrapping.
+- The overrun flag stays as it is. From reset it equals "count not zero" in
+  every cycle, because both clear under the same conditions, both take every
+  drop, and the count stops at 15 instead of wrapping. A scan load can leave
+  them apart until the next reset, which the integration notes require after
+  scan test.
+- With the intake as built, one result reports at most 13 drops: a parser
+  that sends in every cycle from the first cycle after reset gives 13, and
+  then 2 for each result. The hold at 15 is the field's rule and is kept, but
+  no traffic at the ports reaches it, so the bench can't show it and the
+  mutants that change it are equivalent at the ports.
 
 The result register's bits 15:12 already exist as scan registers on the
 result clock, each with its D on a tie cell, and bit 3's logic already holds
@@ -42,8 +49,8 @@ Every cell is one of the result group's spares (``spare_result_*``, beside
 the result register at about (164, 8) um). The registers hold the count, so
 each SDFHx1 gives its complement on QN (``count_n``), and the gates work from
 that. The step value ``step`` is the count plus one, held at 15, from the
-count alone, and ``drop`` picks it in an AO22, so the late drop passes one
-AO22 and one AND to a register.
+count alone, and ``drop`` picks it in an AO22, so the late drop passes at
+most an inverter, an AO22 and an AND on its way to a register.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +147,9 @@ Count against the groups:
      - all 40, kept for a hold or slew repair of this change
 
 The result bits' four tie cells (``u_join.res_data[12..15]$_DFF_P__5`` to
-``_8``) lose their only load. They stay in place, unconnected, since the
-change removes no cell.
+``_8``) lose their only load. They stay in place, each on its own net without
+a load or a wire, since the change removes no cell and sign-off counts a cell
+with no connection as removed.
 
 Scan
 ~~~~
@@ -149,7 +157,7 @@ Scan
 The four count registers join scan chain 19, which holds result bit 13: after
 ``res_data[13]`` and ahead of ``res_data[1]``, in bit order, and on bit 13's
 scan enable net. Four more inversions keep the chain's inversion as it was.
-Chain 19 grows from 606 to 610 flops (the top's bound is 632, 5% over the mean
+Chain 19 grows from 607 to 611 flops (the top's bound is 632, 5% over the mean
 of its chains). Scan shift and the floorplan check count the used spare
 registers on their chain and the unused ones apart.
 
@@ -159,10 +167,11 @@ Timing
 On release 1.3's sign-off extraction, ``@drop_n`` arrives at 697 ps at SS and
 bit 3's register meets setup with 333 ps to spare, so one AO22 and one AND
 behind it leave a wide margin. ``@reset_n`` comes from the reset port's
-budget. The count's registers are on the top's ungated tree, 6.7 ps later than
+budget. The count's registers are on the top's ungated tree, 5 to 7 ps later than
 the result clock at SS, so their paths into the result bits take hold with
-the register's clock-to-output in hand. The shift link from ``res_data[13]``
-into bit 0 is the one hold path with no gate in it. If hold or slew fails,
+the register's clock-to-output in hand. Five shift links have no gate in them:
+``res_data[13]`` into bit 0, bit 0 into bit 1 and so on, and bit 3 into
+``res_data[1]``. Only the first has the later capture clock. If hold or slew fails,
 the repair takes the result group's free BUFx4f or the join_19 group's cells,
 and no other.
 
@@ -173,9 +182,14 @@ Every cell is fixed, and the changed nets are routed by incremental global
 routing and detailed routing. The change touches 37 nets: 27 new ones (the
 table above), and 10 start nets that gain or lose a pin (``@drop_n``,
 ``@reset_n``, ``@valid_n``, the scan enable net, bit 13's QN net, the group's
-tie net and the four tie nets of bits 15:12, which go). ``@drop_n`` and
-``@reset_n`` already run on layers up to M6 and M7, and the router may reroute
-a touched net in full.
+tie net and the four tie nets of bits 15:12, which lose their load and
+wire). ``@drop_n`` and ``@reset_n`` already run on layers up to M6 and M7.
+The change routes on M2 to M4 alone (pin access on M1), and the router keeps
+the sound wires of a touched start net and adds the new branches, so M5 and
+up keep their masks. Three trial runs of the script before this plan's review
+(m1 to m3, in What the change did) showed it: with every layer open the
+router moved M5 and M6 wires of the tapped nets, and with M3 as the top the
+tie nets of bit 14 and of the group still lost M4 wire.
 
 Sign-off of the change
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -195,9 +209,8 @@ frozen table against release 1.3's final DEF:
      - No cell is added, removed, moved or resized, and fill is untouched.
    * - clock tree
      - The spare registers are sinks of the ungated tree already.
-   * - layers
-     - Every layer and via layer that the change's routing leaves as it was,
-       read from the first run and set in the configuration with the reason.
+   * - layers M5 to M9, V4 to V9
+     - The change routes on M2 to M4, with pin access on M1.
 
 The used spare registers keep their ``spare_result_SDFHx1_*`` names. Renaming
 them would make them new cells to the frozen check's placement and base

@@ -55,6 +55,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 start = "build/mashhad_pcl/final.def"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "a change in the metal layers only, on release 1.3's spare cells, routed on M2 to M4"
 
 # SIZE OF THE CHANGE
 # Set before the first layout: no cell added, removed, moved or resized, and the 37 nets that the change's
@@ -77,4 +78,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 50
