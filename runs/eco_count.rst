@@ -212,6 +212,10 @@ frozen table against release 1.3's final DEF:
    * - layers M5 to M9, V4 to V9
      - The change routes on M2 to M4, with pin access on M1.
 
+The bench patch predicts the field in every result, and its overrun run
+covers the cases of the change (Function, below). Sign-off's function checks
+run on the patched copy of the RTL and bench.
+
 The used spare registers keep their ``spare_result_SDFHx1_*`` names. Renaming
 them would make them new cells to the frozen check's placement and base
 layers, and sign-off's equivalence matches renamed registers. Both are seen
@@ -221,3 +225,176 @@ Goals, set before the first layout run: ``cells_added``, ``cells_removed``,
 ``cells_moved`` and ``cells_resized`` at 0, and ``nets_rerouted`` at most 50:
 the 37 touched nets and up to 13 neighbours that the detailed router moves
 where the new wires pass.
+
+What the change did
+-------------------
+
+``make eco`` builds the change from release 1.3's routed database in about
+three minutes on 8 threads: the change script (edits, incremental global and
+detailed routing of the touched nets, timing of the change's paths) and the
+flow's final report and stream. ``make eco-signoff`` then signs it off and
+runs the project's own checks on it. Run m4 is release 1.4's changed top.
+
+The script found the three start nets by query (``net7152`` from the drop's
+OR4 in the intake, ``net4708`` from ``rst_n`` and ``net1454`` from
+``stage_valid[19]``'s QN), took 27 cells of the result group, four of them
+registers, and linked the registers into chain 19 after ``res_data[13]``. The
+router left no violation and no overflow:
+
+::
+
+   change: 27 new nets, 23 gates and 4 registers of spare_result used
+   change routed: overflow 0.0 edges 0 violations 0
+   timing: change's worst setup slack at SS 106.7 ps at spare_result_SDFHx1_1/D
+   timing: change's worst hold slack at FF 14.2 ps at spare_result_SDFHx1_0/SI
+
+These are the layout program's figures on its own extraction. The change's
+worst setup path runs from ``rst_n`` through the keep AND and ``AO21x1_1``,
+and its worst hold path is the shift link from ``res_data[13]``. No repair
+was needed, so the join_19 group and the result group's free cells are
+untouched.
+
+Exactly 37 nets differ from release 1.3's final DEF, as the netlist gives:
+the 27 new nets and the 10 start nets. All of their changed wire lies on M1
+to M4 and vias V1 to V3. The wire length on M5 to M7 is the same to the
+micron in both sign-off runs.
+
+Spare cells after the change (``make spare-table-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used
+     - Free
+   * - result
+     - 4 registers, 23 gates
+     - 2 registers, 11 gates
+   * - the other nine groups
+     - none
+     - 6 registers and 34 gates each
+
+Before and after
+----------------
+
+Sign-off figures of release 1.3's top (run t33 on the partition's sign-off
+views) and of the changed top (run m4), functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t33
+     - m4
+   * - setup slack at SS, TT, FF (ps)
+     - +47.3, +188.2, +240.2
+     - +47.3, +188.2, +240.2
+   * - hold slack at FF, SS, TT (ps)
+     - +8.1, +23.2, +14.7
+     - +8.1, +23.2, +14.7
+   * - mean clock arrival at SS, skew, worst clock slew (ps)
+     - 250.3, 23.6, 28.8
+     - 250.3, 23.6, 28.8
+   * - power, typical workload (mW)
+     - 150.98
+     - 150.98
+   * - static IR drop, VDD and VSS
+     - 1.920%, 1.825%
+     - 1.920%, 1.825%
+   * - wire length (um)
+     - 216,200
+     - 216,518
+   * - placed cells, standard-cell area (um2)
+     - 19,945, 3,542.8
+     - 19,945, 3,542.8
+   * - synthesized cells (``synth_cells``)
+     - 11,715
+     - 11,786 (the patched RTL)
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0 (goals 0)
+   * - nets rerouted
+     -
+     - 37 (goal at most 50)
+   * - spare cells used
+     -
+     - 27 of the result group's 41
+
+The worst paths at every corner are release 1.3's own, so no figure of the
+table moves by a picosecond. Power rises by 2 uW. The synthesized netlist of
+the patched RTL, against which sign-off's equivalence proves the change,
+has 71 cells more than release 1.3's.
+
+The project's own checks on the changed top (``make eco-signoff``, run m4):
+
+- Floorplan check: pass. 27 spare cells used, all in the result group, 4 of
+  them registers; chain 19 holds 611 flops, the longest of the top's chains,
+  1.5% over the mean of 602.1 (bound 632.2); 5,758 of the top's own scan flops
+  on chains, 4 of them used spare registers, 56 spare registers apart.
+- Scan shift: pass. 12,042 flops on the 20 chains, 4 of them used spare
+  registers, 136 spare registers apart; chain 19 has 611 flops and inverts,
+  as in release 1.3.
+- Four-state after reset: pass on the patched RTL and on both synthesized
+  netlists.
+- Flat timing in both modes at SS and FF: pass, with sign-off's extraction of
+  m4. Setup +39.6 ps at SS and hold +8.1 ps at FF, as in t33, every port of the
+  four instances within revision 1 of the budgets, and the partitions' mean
+  clock arrival within the 5-ps bound.
+- SLVT share: 3.2% partition, 18.0% top, 8.9% whole block.
+- Clock insertion of the changed top (``make eco-clock-insertion``): within
+  1.0 ps of sign-off's mean and within the top's target of 255 ps at SS.
+
+Runs
+----
+
+Runs m1 to m3 were trials of the change script before the review of the plan
+(design review, R65 to R73). They were judged by the script's report, by a
+comparison of the routed nets with release 1.3's final DEF and, for one of
+them, by sign-off's equivalence, frozen and goals checks run alone. Run m4
+came after the review, and was signed off in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it tried
+     - What it showed
+   * - m1
+     - every routing layer open to the change
+     - 37 nets changed, but the router moved M5 and M6 wires of ``@drop_n``,
+       ``@reset_n`` and ``@valid_n`` and routed three new nets on M5 and M6.
+       Change setup +110.8 ps, hold +11.5 ps at FF.
+   * - m2
+     - the change routed on M2 to M4
+     - The router kept the sound wires of the start nets and added the new
+       branches: all changed wire on M1 to M4. Setup +106.7 ps, hold +14.2 ps.
+   * - m3
+     - the change routed on M2 and M3
+     - M4 still changed, on the tie net of result bit 14 and on the group's
+       tie net, whose old M4 wire the change takes out. So M4 is changed in
+       any case, and the change routes on M2 to M4.
+   * - m4
+     - the tie cells of result bits 15:12 keep their nets (R65), M2 to M4
+     - Sign-off passes, frozen check and goals included (below).
+
+The trials destroyed the four tie nets, and on that layout sign-off's goals
+read ``cells_removed`` 4, since a cell with no connection counts as removed.
+
+Sign-off
+--------
+
+Sign-off of m4 in the working checkout, with ``--record``:
+
+::
+
+   PASS  frozen       18 of 18 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF PASS mashhad_pcl_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Equivalence proves the changed top against the synthesis of the patched RTL,
+with the used spare registers under their spare names, and the frozen check
+accepts ports, placement, base layers, clock tree, pins, pin order, outline
+and layers M5 to M9 and V4 to V9, with no exception.

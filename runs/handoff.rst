@@ -108,6 +108,28 @@ no path into a gated register:
      - 5839.7 ps
      - 5839.8 ps
 
+Run h7, on layouts p17 and m4 (release 1.4)
+--------------------------------------------
+
+``make eco-handoff`` built both sets in build/handoff_eco from the partition
+of p17 and the changed top of m4 with its own sign-off run, and ``make
+eco-handoff-check`` read them back (10 min 24 s in all). The manifests name
+commit 700c526, with the README and the run records not yet committed. All
+24 worst slacks equal sign-off's to the picosecond's thousandth, and the top's
+chains hold its 5,758 own scan flops, the change's four spare registers among
+them:
+
+::
+
+   func   SS     setup       0.047282     0.047282          0.000
+   func   FF     hold        0.008057     0.008057          0.000
+   scan: 20 chains, 5758 own flops, netlist 5758 scan flops
+   HANDOFF CHECK trie_partition PASS
+   HANDOFF CHECK mashhad_pcl PASS
+
+The read-back counts a spare register as a scan flop once its D is off its
+group's tie, as the scan shift test and the floorplan check do.
+
 Run h6, on layouts p17 and t33 (release 1.3)
 ---------------------------------------------
 

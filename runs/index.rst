@@ -653,6 +653,28 @@ from the committed tree of the commit named.
      - 3,543
      - handoff
      - 4d67a32
+   * - m1 to m3
+     - mashhad_pcl, changed
+     - routed (trials of the change script)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 3,543
+     - eco_count
+     - 1f6a53d
+   * - m4
+     - mashhad_pcl, changed
+     - sign-off
+     - +47.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,543
+     - eco_count
+     - 700c526
 
 Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
 clocks, before the clock tree. From p4 and t8 on, ``PORT_BOUNDARIES`` is 63,
@@ -688,6 +710,12 @@ the same partition settings (its DEF equals that of the rebuild from 511a107).
 Runs p16, t31, f1, f2 and t32 were laid out from the working tree of
 4c7bb71 and f3, f4 and p18 from that of dc5b6db, each with the settings named
 in the record.
+
+Runs m1 to m4 are the release 1.4 change, each on the routed top of t33, in
+the metal layers only. m1 to m3 were trials of the change script from the
+working tree of 1f6a53d with the routing layers named in the record Release
+1.4 change, judged by the script's own report and a comparison of the routed
+nets; m4 is release 1.4's changed top, laid out from the tree of 700c526.
 
 Runs e1 to e11 are the release 1.2 change on the routed top of t29, each from
 t29's database. Only e7 and e11 were signed off in full; the others are

@@ -16,6 +16,23 @@ mashhad_pcl,setup_slack_ns,0.047279
 mashhad_pcl,synth_cells,11715
 mashhad_pcl,timed_endpoints,28850
 mashhad_pcl,wire_length_um,216200
+mashhad_pcl_eco,bench_cycles_per_header,3
+mashhad_pcl_eco,bench_latency_cycles,25
+mashhad_pcl_eco,bench_passthrough_cycles,2
+mashhad_pcl_eco,bench_workload_from_ns,4523
+mashhad_pcl_eco,bench_workload_to_ns,5873.7
+mashhad_pcl_eco,cell_area_um2,3542.79
+mashhad_pcl_eco,core_area_um2,66922.2
+mashhad_pcl_eco,die_area_um2,67512.1
+mashhad_pcl_eco,excepted_endpoints,0
+mashhad_pcl_eco,exceptions,2
+mashhad_pcl_eco,hold_slack_ns,0.008057
+mashhad_pcl_eco,period_ns,0.888889
+mashhad_pcl_eco,power_mw,150.98
+mashhad_pcl_eco,setup_slack_ns,0.047282
+mashhad_pcl_eco,synth_cells,11786
+mashhad_pcl_eco,timed_endpoints,28874
+mashhad_pcl_eco,wire_length_um,216518
 trie_partition,bench_cycles_per_header,3
 trie_partition,bench_latency_cycles,25
 trie_partition,bench_passthrough_cycles,2

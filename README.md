@@ -21,37 +21,38 @@ cells ahead of the top's own tree in teal.*
 ## Targets and results
 
 Figures come from the sign-off command's runs on the routed layouts of
-release 1.3: run p17 (the partition) and run t33 (the top), unless a row
-names another source. Sign-off timing is at the slow corner (SS, 0.63 V,
+release 1.4: run p17 (the partition, release 1.3's) and run m4 (the top with
+release 1.4's change in the metal layers, on release 1.3's top t33), unless a
+row names another source. Sign-off timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with extracted parasitics and
 5% OCV. Figures marked (est.) rest on the memories' typical-only timing views
 or on the partition's abstract at the top.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| clock | 1.125 GHz (888.9 ps) | partition setup +26.4 ps, hold +7.8 ps; top setup +47.3 ps, hold +8.1 ps, partitions by their sign-off views (est.) | met |
+| clock | 1.125 GHz (888.9 ps) | partition setup +26.4 ps, hold +7.8 ps; top setup +47.3 ps, hold +8.1 ps, partitions by their sign-off views (est.), the same in release 1.3's top (t33) and the changed top (m4) | met |
 | throughput | 1 header / 3 cycles | 3.000 cycles per header (bench workload run) | met |
 | latency | 30 cycles | 25 with the credit rule kept, 27 for a header sent without credit (bench, all runs) | met |
 | pass-through | exactly 2 cycles | 2 in every cycle of every run (bench) | met |
 | partition size | 21,000 cells estimated, 42,000 at most | 5,229 cells synthesized (`synth_cells`), 7,644 placed and 155 spares | estimate corrected, see below |
-| top's own size | 13,000 cells estimated, 26,000 at most | 11,715 cells synthesized (`synth_cells`), 19,535 placed and 410 spares | within the estimate |
-| all levels | about 97,000 cells, 20 SRAMs | 32,602 cells synthesized without tie cells (`all_levels_cells`), 50,111 placed and 1,030 spares, 20 SRAMs | estimate corrected, see below |
+| top's own size | 13,000 cells estimated, 26,000 at most | 11,786 cells synthesized for the changed top (`synth_cells`; 11,715 in release 1.3), 19,535 placed and 410 spares, 27 of them used by the change | within the estimate |
+| all levels | about 97,000 cells, 20 SRAMs | 32,674 cells synthesized without tie cells (`all_levels_cells`, changed top; 32,602 in release 1.3), 50,111 placed and 1,030 spares, 20 SRAMs | estimate corrected, see below |
 | partition outline | 53% utilization | 53.0% of 95.256 x 87.21 um for the synthesized netlist, the locked outline goal (sign-off goals); placed, 58.6% of the core with spares and 58.4% without (floorplan check) | met, frozen |
 | die | locked outline goal | 331.592 x 203.60 um (67,512 um2, sign-off goals) | met, frozen |
 | row channel | 12 um at most | 11.862 um (floorplan check) | met |
-| SLVT share | under 25% of cells | 3.2% partition, 18.0% top, 8.9% whole block, with the clock cells and spares (make vt-share) | met |
-| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.92% VDD and 1.83% VSS top | met |
-| DRC, LVS | clean | clean at both levels | met |
-| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 600 or 601 a top chain through a partition, 606 or 607 a top chain of the top's own flops, 12,038 flops in all, the 140 spare registers apart (make scan-shift) | met |
-| four-state after reset | no unknown control output | none (make checks, run t33) | met |
-| bench coverage | 90% of lines and branches | 100% and 100% | met |
+| SLVT share | under 25% of cells | 3.2% partition, 18.0% top, 8.9% whole block, with the clock cells and spares (make vt-share, changed top) | met |
+| static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.92% VDD and 1.83% VSS top (t33 and m4) | met |
+| DRC, LVS | clean | clean at both levels and on the changed top | met |
+| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 600 or 601 a top chain through a partition, 606, 607 or 611 a top chain of the top's own flops, 12,042 flops in all with the change's 4 spare registers on chain 19, the other 136 spare registers apart (make eco-checks, run m4) | met |
+| four-state after reset | no unknown control output | none (make checks on run t33, make eco-checks on the patched RTL and run m4) | met |
+| bench coverage | 90% of lines and branches | 100% and 100%, on the patched bench too | met |
 | mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
-| clock insertion | 130 ps in the partition, 255 ps at the top, at SS | partition 132.8 ps at SS, 99.8 at TT, 82.9 at FF; top 250.3, 191.2 and 159.9 ps; by segment in the clock insertion tables of runs p17 and t33 (make clock-insertion) | partition missed, pending; top met |
-| spare cells | groups beside the units, about 2% of the cells (plan) | partition 5 groups of 31, 155 cells with 20 registers (2.0% of its placed cells); top 10 groups of 41, 410 cells with 60 registers (2.1%); table of spare groups (make spare-table) | as planned |
+| clock insertion | 130 ps in the partition, 255 ps at the top, at SS | partition 132.8 ps at SS, 99.8 at TT, 82.9 at FF; top 250.3, 191.2 and 159.9 ps, the same on the changed top; by segment in the clock insertion tables of runs p17 and t33 (make clock-insertion, make eco-clock-insertion) | partition missed, pending; top met |
+| spare cells | groups beside the units, about 2% of the cells (plan) | partition 5 groups of 31, 155 cells with 20 registers (2.0% of its placed cells); top 10 groups of 41, 410 cells with 60 registers (2.1%); the change uses 27 of the result group's 41; tables of spare groups (make spare-table, make spare-table-eco) | as planned |
 | port cells | first cell of every top port but `clk` in its 8-um band | all in their band, placed there at placement, fixed, with their nets held; nothing moved after routing (floorplan check on the placed and final DEFs of run t33) | met |
 | hold cells | | partition 1,308 (1,482 in release 1.2), top 936 (1,787), from the hold breakdown table of runs p17 and t33 (make hold-breakdown) | |
-| power (typical, workload) | | partition 27.76 mW, whole block 150.98 mW (est.); each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
-| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +39.6 ps at SS, hold +8.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival +1.9 to +3.9 ps from the top's at SS, +2.9 to +4.6 ps at FF against a bound of 5 ps (make checks, in the layout program, on sign-off's extraction of run t33) | met |
+| power (typical, workload) | | partition 27.76 mW, whole block 150.98 mW (est.) in t33 and m4; each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
+| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +39.6 ps at SS, hold +8.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival +1.9 to +3.9 ps from the top's at SS, +2.9 to +4.6 ps at FF against a bound of 5 ps, +3.0 to +4.6 ps at FF on the changed top (make checks and make eco-checks, in the layout program, on sign-off's extraction of runs t33 and m4) | met |
 | partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +36 ps (flat timing, run t33) | met |
 
 Sizes. The estimate of 21,000 cells a partition assumed one evaluation unit
@@ -68,20 +69,26 @@ size check's counts (plan, Sizes and margins).
 
 ## Status
 
-**Release 1.3 passes sign-off at both levels (SIGNOFF PASS, runs p17 and
-t33) with one target open, the partition's clock insertion, which stands in
-signoff/pending.** Both levels are laid out anew from the RTL and bench that
-hold release 1.2's change, the error sources in the result word (bits 11:4,
-interface, Result word), which release 1.2 made as an engineering change on
-release 1.1's routed top ([Release 1.2 change](runs/eco.rst)). Release 1.3
-shortens both clock trees, adds groups of spare cells at both levels and
+**Release 1.4 passes sign-off for the partition (run p17), release 1.3's top
+(run t33) and the changed top (run m4), with one target open, the partition's
+clock insertion, which stands in signoff/pending.** Release 1.4 adds the count
+of dropped headers to the result word (bits 15:12, interface, Result word) as
+a change in the metal layers only on release 1.3's routed top: it connects 27
+of the result group's spare cells and routes 37 nets on M1 to M4, and adds,
+removes, moves or resizes no cell ([Release 1.4 change](runs/eco_count.rst)).
+The RTL and bench stay release 1.3's; the change's RTL and bench are patches
+in eco/.
+Release 1.3 laid both levels out anew from the RTL and bench that hold
+release 1.2's change, the error sources in the result word (bits 11:4),
+which release 1.2 made as an engineering change on release 1.1's routed top
+([Release 1.2 change](runs/eco.rst)). It shortens both clock trees, adds groups of spare cells at both levels and
 places the port cells in their band at placement ([Release 1.3: clock trees,
 spare cells and port cells](runs/trees_spares.rst)). The release's
 fresh-clone run, its release runs and CI are recorded in
 [Releases](runs/release.rst).
-The top is signed off on the partition's timing views written from the
-partition's sign-off extraction, and both hand-off sets read back with every
-worst slack equal to sign-off's (run h6, [Hand-off views](runs/handoff.rst)).
+Both tops are signed off on the partition's timing views written from the
+partition's sign-off extraction, and the hand-off sets read back with every
+worst slack equal to sign-off's ([Hand-off views](runs/handoff.rst)).
 
 The RTL is frozen (commit 1c2dcfc, with release 1.2's change folded in at 98a4a1c), and
 the outlines are locked as sign-off goals. An RTL change needs a reason from
@@ -107,10 +114,8 @@ Open items:
   no gain at sign-off (run t32). Release 1.3 routes none.
 - Sign-off's mutant draws fell in none of release 1.2's new logic, so it was
   mutated by hand as well (record Release 1.2 change).
-- The generated flat timing tables of runs t12, t14 and t22 keep unescaped
-  underscores, so the partition budgets document, which includes them, gives
-  reference errors when it is rendered. Only the tables of t29, e11 and t33
-  were written by the present generator.
+- With the intake as built, one result reports at most 13 drops, so the
+  count's hold at 15 can't be reached from the ports (design review, R67).
 
 ## Releases
 
