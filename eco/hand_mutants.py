@@ -75,15 +75,22 @@ MUTANTS.update({
 })
 
 # Mutants that no run can catch, each with its reason. A proof must show each equal to the patched RTL.
-UNREACHABLE = "the intake drops at most 13 headers between two result loads, and the register holds at most 12"
 EQUIVALENT = {
-    "saturate_at_14": UNREACHABLE,
-    "saturate_at_13": UNREACHABLE,
-    "saturate_never": UNREACHABLE,
-    "field_unsaturated": UNREACHABLE,
     "reset_after_load": "reset and result load both clear the count, so their order changes nothing",
     "flag_from_count": "the flag is set exactly when the count is not zero",
 }
+
+# The flag equals the OR of the count only in states reached from reset, so that proof carries the invariant.
+INVARIANT = {
+    "flag_from_count": "u_join.overrun u_join.overrun_count",
+}
+
+
+# JOIN CHAIN BENCH
+# The count's hold at 15 is out of reach from the top's ports, so this bench drives the join chain's drop input.
+# It runs second, after the top bench's overrun run.
+UNIT_BENCH = "tb/join_chain_tb.sv"
+UNIT_RUN = ("join_chain_tb", "+test=join_drops +seed=1")
 
 
 # MAKE'S SIMULATOR AND FILE LISTS
@@ -96,10 +103,11 @@ def make_value(expression, design_dir):
     return done.stdout.strip().splitlines()[-1]
 
 
-def simulate(files, plusargs, log, design_dir):
+def simulate(files, run, log, design_dir):
+    top, plusargs = run
     command = ["make", "-s", "--no-print-directory", f"DESIGN_DIR={design_dir}", f"HAND_FILES={files}",
-               f"HAND_ARGS={plusargs}",
-               "--eval=hand-mutant-run: ; $(call sim_run,$(HAND_FILES),mashhad_pcl_tb,$(HAND_ARGS))",
+               f"HAND_ARGS={plusargs}", f"HAND_TOP={top}",
+               "--eval=hand-mutant-run: ; $(call sim_run,$(HAND_FILES),$(HAND_TOP),$(HAND_ARGS))",
                "hand-mutant-run"]
     with open(log, "w") as out:
         status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
@@ -129,7 +137,13 @@ def main():
 
     design = json.load(open(os.path.join(arguments.design_dir, "mashhad_pcl.json")))
     runs = arguments.runs or sorted(design["bench"]["plusargs"], key=lambda run: not run.startswith("+test=overrun"))
+    runs = [(design["bench"]["top"], run) for run in runs]
+    runs.insert(1, UNIT_RUN)
     bench_files = make_value("$(bench_files)", arguments.design_dir).split()
+    unit_bench = os.path.join(os.path.dirname(os.path.dirname(arguments.source)), UNIT_BENCH)
+    if not os.path.isfile(unit_bench):
+        sys.exit(f"no join chain bench at {unit_bench}")
+    bench_files.append(unit_bench)
     rtl_files = make_value("$(call rtl_files,mashhad_pcl)", arguments.design_dir).split()
     if bench_files.count(arguments.source) != 1 or rtl_files.count(arguments.source) != 1:
         sys.exit(f"{arguments.source} is not in the bench's file list once")
@@ -146,7 +160,7 @@ def main():
         log = os.path.join(arguments.out, f"unchanged.{index}.log")
         started, passed = simulate(files, run, log, arguments.design_dir)
         if not (started and passed):
-            sys.exit(f"run '{run}' fails without a mutant (log in {log})")
+            sys.exit(f"run '{run[1]}' fails without a mutant (log in {log})")
 
     verdicts = {}
     for name in names:
@@ -164,10 +178,10 @@ def main():
             log = os.path.join(folder, f"run{index}.log")
             started, passed = simulate(files, run, log, arguments.design_dir)
             if not started:
-                verdict = f"error: run '{run}' did not start (log in {log})"
+                verdict = f"error: run '{run[1]}' did not start (log in {log})"
                 break
             if not passed:
-                verdict = f"killed by '{run}'"
+                verdict = f"killed by '{run[1]}'"
                 break
 
         # PROOF OF A LISTED EQUIVALENT
@@ -176,7 +190,7 @@ def main():
             os.makedirs(proof, exist_ok=True)
             environment = dict(os.environ, MUTANT_DIR=proof, MUTANT_REAL_FILES=" ".join(rtl_files),
                                MUTANT_FILES=" ".join(copy if path == arguments.source else path for path in rtl_files),
-                               MUTANT_BOXES=boxes)
+                               MUTANT_BOXES=boxes, MUTANT_INVARIANT=INVARIANT.get(name, ""))
             done = subprocess.run(["sh", "scripts/mutant_proof.sh"], env=environment, capture_output=True, text=True)
             open(os.path.join(proof, "proof.log"), "w").write(done.stdout + done.stderr)
             lines = done.stdout.strip().splitlines()

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import sys
 
@@ -66,19 +67,61 @@ def ungate(name, module, clock):
     print(f"{name}: {len(enables)} clock gates, {moved} flops given enables")
 
 
+# INVARIANT
+# The real copy gets an output that is high when FLAG differs from the OR of COUNT, and the mutant the same output
+# tied low, so the miter also fails on the invariant. The bounded check and the induction then prove invariant and
+# equivalence together from reset, and each induction step may assume both in the frames before it.
+def add_invariant(name, module, flag, count):
+    nets = module["netnames"]
+    if name == "mutant":
+        if "mutant_invariant" in module["ports"]:
+            sys.exit(f"{name}: port mutant_invariant exists")
+        module["ports"]["mutant_invariant"] = {"direction": "output", "bits": ["0"]}
+        return
+    for net in (flag, count):
+        if net not in nets or not all(isinstance(bit, int) for bit in nets[net]["bits"]):
+            sys.exit(f"{name}: no net {net}")
+    if len(nets[flag]["bits"]) != 1:
+        sys.exit(f"{name}: {flag} is not one bit")
+    any_bit, fail_bit = max(bit_numbers(module)) + 1, max(bit_numbers(module)) + 2
+    width = len(nets[count]["bits"])
+    module["cells"]["mutant_invariant.any"] = {
+        "hide_name": 1, "type": "$reduce_or", "attributes": {},
+        "parameters": {"A_SIGNED": 0, "A_WIDTH": width, "Y_WIDTH": 1},
+        "port_directions": {"A": "input", "Y": "output"},
+        "connections": {"A": nets[count]["bits"], "Y": [any_bit]}}
+    module["cells"]["mutant_invariant.fail"] = {
+        "hide_name": 1, "type": "$xor", "attributes": {},
+        "parameters": {"A_SIGNED": 0, "A_WIDTH": 1, "B_SIGNED": 0, "B_WIDTH": 1, "Y_WIDTH": 1},
+        "port_directions": {"A": "input", "B": "input", "Y": "output"},
+        "connections": {"A": nets[flag]["bits"], "B": [any_bit], "Y": [fail_bit]}}
+    module["ports"]["mutant_invariant"] = {"direction": "output", "bits": [fail_bit]}
+    module["netnames"]["mutant_invariant"] = {"hide_name": 0, "bits": [fail_bit], "attributes": {}}
+    print(f"{name}: output mutant_invariant is high when {flag} differs from the OR of {count}")
+
+
 # The proof has one global clock, so anything clocked otherwise than a flop on CLOCK or on a clock gate fed by it
 # stops the run.
 def main():
-    out, clock, sources = sys.argv[1], sys.argv[2], sys.argv[3:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("clock")
+    parser.add_argument("sources", nargs="+")
+    parser.add_argument("--invariant", nargs=2, metavar=("FLAG", "COUNT"))
+    arguments = parser.parse_args()
     merged = {"creator": "mutant_proof.py", "modules": {}}
-    for source in sources:
+    for source in arguments.sources:
         for name, module in json.load(open(source))["modules"].items():
             if name in merged["modules"]:
                 continue
             if module.get("cells"):
-                ungate(name, module, clock)
+                ungate(name, module, arguments.clock)
+            if arguments.invariant and name in ("real", "mutant"):
+                add_invariant(name, module, *arguments.invariant)
             merged["modules"][name] = module
-    json.dump(merged, open(out, "w"))
+    if arguments.invariant and not {"real", "mutant"} <= set(merged["modules"]):
+        sys.exit("no real and mutant copies for the invariant")
+    json.dump(merged, open(arguments.out, "w"))
 
 
 if __name__ == "__main__":

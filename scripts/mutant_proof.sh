@@ -24,8 +24,9 @@ for copy in real mutant; do
 done
 
 # CLOCK GATES AS ENABLES
+# MUTANT_INVARIANT="FLAG COUNT" names two nets of the real copy. See mutant_proof.py.
 python3 scripts/mutant_proof.py $dir/both.json clk $dir/real.json $dir/mutant.json \
-  || fail "clock gates not turned into enables"
+  ${MUTANT_INVARIANT:+--invariant $MUTANT_INVARIANT} || fail "clock gates not turned into enables"
 
 # MITER
 # RAM pins are compared like outputs, and the read data of each RAM is one input shared by both copies.
@@ -38,14 +39,35 @@ yosys -q -l $dir/miter.log -p "read_json $dir/both.json; \
   select -assert-none miter/t:\$_DFF_N*; write_aiger -zinit $dir/miter.aig" > /dev/null \
   || fail "no miter (log in $dir/miter.log)"
 
-# BOUNDED CHECK
+# MERGE
 # Flops that are equal in every state reached from zero are merged first, in a second pass with two frames of
-# induction as well, because the induction below did not close after the first pass alone. The check then
-# covers every frame that the induction may use as its base.
+# induction as well, because the induction below did not close after the first pass alone.
 timeout $seconds yosys-abc -c "read_aiger $dir/miter.aig; print_stats; strash; &get; &scorr; &scorr -F 2; &put; \
-  print_stats; write_aiger $dir/merged.aig; bmc3 -F $frames" > $dir/bounded.log 2>&1 \
+  print_stats; write_aiger $dir/merged.aig" > $dir/merge.log 2>&1 \
+  || fail "merge ended with status $? (log in $dir/merge.log)"
+grep "i/o =" $dir/merge.log | sed 's/^.*i\/o =/mutant proof: i\/o =/'
+[ $(grep -c "i/o =" $dir/merge.log) -eq 2 ] || fail "merge gave no statistics (log in $dir/merge.log)"
+latches=$(grep "i/o =" $dir/merge.log | tail -1 | sed -n 's/^.*lat = *\([0-9][0-9]*\) .*$/\1/p')
+[ -n "$latches" ] || fail "flop count of the merged miter not read (log in $dir/merge.log)"
+
+# MERGED INTO A COMBINATIONAL MITER
+# When every flop is merged, bmc3 and ind refuse the network. Its one output then has no state behind it, so
+# SAT on it decides every frame at once.
+if [ "$latches" -eq 0 ]; then
+  timeout $seconds yosys-abc -c "read_aiger $dir/merged.aig; print_stats; sat -v" > $dir/combinational.log 2>&1 \
+    || fail "SAT ended with status $? (log in $dir/combinational.log)"
+  grep -q "i/o = *[0-9]*/ *1  *lat = *0 " $dir/combinational.log \
+    || fail "merged miter is not one output without flops (log in $dir/combinational.log)"
+  grep -q "^UNSATISFIABLE" $dir/combinational.log || fail "combinational miter undecided or satisfiable (log in $dir/combinational.log)"
+  echo "mutant proof: every flop merged, the remaining output is never asserted (SAT)"
+  echo "MUTANT PROOF PASS"
+  exit 0
+fi
+
+# BOUNDED CHECK
+# It covers every frame that the induction may use as its base.
+timeout $seconds yosys-abc -c "read_aiger $dir/merged.aig; bmc3 -F $frames" > $dir/bounded.log 2>&1 \
   || fail "bounded check ended with status $? (log in $dir/bounded.log)"
-grep "i/o =" $dir/bounded.log | sed 's/^.*i\/o =/mutant proof: i\/o =/'
 if grep -q "asserted in frame" $dir/bounded.log; then
   fail "$(grep -o 'Output 0.*asserted in frame [0-9]*' $dir/bounded.log)"
 fi
