@@ -398,3 +398,74 @@ Equivalence proves the changed top against the synthesis of the patched RTL,
 with the used spare registers under their spare names, and the frozen check
 accepts ports, placement, base layers, clock tree, pins, pin order, outline
 and layers M5 to M9 and V4 to V9, with no exception.
+
+Function
+--------
+
+The bench patch was written from the interface specification. Its model
+predicts bits 15:12 and bit 3 of every result from the bench's own list of
+drops, by the rule of Credits and intake, and every result is compared in
+full. The overrun run goes on from its eight rounds to bursts of headers on
+consecutive cycles, and fails itself unless it saw every count from 1 to 13,
+a burst of 20 or more drops over several results (25 in the run), a drop in
+the load cycle, a result whose only drop came in its load cycle, an
+acknowledgement with a count, nine resets with drops not yet reported, a
+count of 0 after such a reset and a header in the first cycle after it. The
+bench keeps its twelve runs.
+
+The intake can't bring a result past 13 (R67), and a bench that forces the
+join chain's drop input was refused by sign-off's design check, which fails a
+bench that reaches inside the design. So the patch adds a second bench that
+holds the join chain alone and drives its drop input and the result load as
+ports: every count from 0 to 15, 14 to 20 drops exactly, 15 and 24 drops with
+the last in the load cycle, loads back to back, resets that clear counted
+drops and 4,000 random cycles, with the same model. It fails itself unless it
+saw each of these.
+
+- On the patched copy all twelve runs pass: 3.000 cycles per header on the
+  workload run, latency 25 cycles there and 27 at worst, pass-through exactly
+  2 cycles. Sign-off's design, bench and coverage checks pass with 426 of 426
+  lines and 121 of 121 branches. The join chain bench passes.
+- With release 1.3's RTL the patched bench fails its overrun run, first at
+  cycle 5129, where the result of header 1691 shows ``overrun_count`` 0 and
+  the model 1. The other eleven runs pass.
+- The released bench still passes on the released RTL.
+- Sign-off's mutants check on the patched copy passes: 30 of 30 general and 19
+  of 20 control mutants, the survivor being release 1.1's mutant 97, which
+  ``make mutant-proof`` proves equivalent. None of its draws fell in the new
+  lines, so they were mutated by hand (``eco/hand_mutants.py``): each bit of
+  the field stuck at 0, stuck at 1 and inverted, each register bit stuck, the
+  saturation at 12, 13, 14, inverted and never, the field unsaturated, the
+  step without the drop and by two, no clear on load, the load-cycle drop lost
+  or counted twice, clears on lookups or writes only or a stage early, no
+  reset clear, reset to 1, the order of reset and load, and the flag taken
+  from the count or from the register alone (39 mutants). The overrun run
+  kills 33 and the join chain bench the four that change the hold at 15. Two
+  are proved equivalent by the project's mutant proof: the swapped order of
+  reset and load, whose miter merging empties (the proof then requires an
+  unsatisfiable SAT answer), and the flag taken from the count, proved from
+  reset together with the invariant that the flag equals "count not zero"
+  (induction closed at depth 2). The script fails when a mutant survives
+  unproved, and the proof still fails on killed mutants and on a false
+  invariant.
+- Four-state after reset passes on the patched RTL and both synthesized
+  netlists, and scan shift flushes all 20 chains of the changed top (run m4).
+
+What failed or went unchecked
+-----------------------------
+
+- The plan's review came after three trial runs of the change script (m1 to
+  m3), not before the first layout run. The run that was signed off (m4)
+  came after it and took its fixes.
+- Run m4's sign-off in the working checkout read the bench patch of 700c526,
+  before the join chain bench was added; the fresh clone's run in the record
+  Releases signs the change off with the final patch.
+- The join chain bench runs in the hand mutant script, which runs it once
+  unmutated first, and not in sign-off's bench check or ``make bench``.
+- The proof script's branch for a merged miter that SAT finds satisfiable was
+  not exercised, since no mutant that merging empties differs.
+- The own checks take a used spare register's scan enable pin off the tie but
+  do not trace it to the scan enable port, and accept a used gate whose inputs
+  all stay on the tie.
+- Antenna rules: the kit has none, so sign-off gives antennas as not
+  applicable.
