@@ -456,3 +456,66 @@ seconds.
 The pending list still holds the partition's clock insertion target alone.
 Release 1.3 is commit 4382e7f, which carries these records; the repository
 holds no tag for it.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the count of dropped headers to the result word as a change
+in the metal layers only on release 1.3's routed top (record Release 1.4
+change). The partition and release 1.3's top are rebuilt as they were, and
+the change is applied to the rebuilt top. Its changed top is run m4.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff THREADS=8`` from a fresh clone of commit 319e7cc beside the
+specification's lock, with an empty build folder, took 64 minutes 50 seconds
+and ended with status 0::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: trie_partition
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS
+   VT SHARE PASS: SLVT 3.2% (partition), 18.0% (top), 8.9% (whole block), limit under 25%
+   SIGNOFF PASS mashhad_pcl_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS
+   VT SHARE PASS: SLVT 3.2% (partition), 18.0% (top), 8.9% (whole block), limit under 25%
+
+The first group is release 1.3's two levels, the second the changed top with
+its own checks on the patched RTL and the changed layout. The changed top's
+sign-off compared its figures with those recorded from run m4 and passed.
+The clone's final DEFs and GDS equal the working checkout's (sha256), and
+release 1.3's equal those of its own release::
+
+   94122d259393727f0f33a2468ca2a25759f20b9950e52dd5c38dd231c0bc8f12  trie_partition final.def
+   c6e848a6913d940cce554b1caaf7f30fc495acf03413be265fb627ea118a4ef5  mashhad_pcl final.def
+   f230bf1ab132129af9ed5706d3250c03b6a3e2be3a959a176825f2df835f6932  mashhad_pcl_eco final.def
+   ab2dd8eb55889410c971dd5137faacbc67e75fa5ac981eea4cc1dc41675a85c4  trie_partition final.gds
+   538c4341b598ec417fc824c5c1f8daabdcec672b3180792ab0066b1fcf432aab  mashhad_pcl final.gds
+   904c1eb9f79debce2da845cec158891d822ce4419d15f7ffca520feb645b3485  mashhad_pcl_eco final.gds
+
+The commits after 319e7cc change run records and the README, none of them an
+input of ``make signoff``.
+
+Release runs, hand-off and CI
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the working checkout's layouts, each into a
+folder of its own::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The hand-off sets of the partition and the changed top read back equal to
+sign-off in all 24 comparisons (run h7 in the hand-off record). The project's
+CI (``.ci/run`` from a fresh clone of 319e7cc, with an empty environment),
+which now also runs sign-off's function checks on the patched copy of the RTL
+and bench, ended with CI PASS in 8 minutes 48 seconds.
+
+The pending list holds the partition's clock insertion target alone.

@@ -127,7 +127,8 @@ Open items:
 | 1.3 | 4382e7f | SIGNOFF PASS at both levels, also with `--release` (runs p17 and t33, the top on the partition's sign-off views); a fresh clone's `make signoff` passes sign-off and every own check in it, flat timing and the floorplan check of the final layouts included; the hand-off sets read back equal to sign-off (run h6); CI passes; pending: the partition's clock insertion (132.8 ps against 130) (record Release 1.3) | release 1.2's change folded into the RTL and bench; SLVT clock gates and tree buffers at both levels, the feed on new targets; spare cell groups at both levels; port cells placed in their band at placement; floorplan check by stage; the top signed off on the partition's sign-off views; hand-off constraints resolved as sign-off resolves them; review rows R55 to R64 |
 
 No tag is set; each release is named by its commit. The integration notes
-give release 1.3's figures, from runs p17 and t33. Each release's fresh-clone
+give release 1.3's figures, from runs p17 and t33, and release 1.4's change
+(run m4). Each release's fresh-clone
 run and release runs are recorded in [Releases](runs/release.rst).
 
 Each release is rebuilt from its own commit: check it out beside the
