@@ -519,3 +519,5 @@ which now also runs sign-off's function checks on the patched copy of the RTL
 and bench, ended with CI PASS in 8 minutes 48 seconds.
 
 The pending list holds the partition's clock insertion target alone.
+Release 1.4 is commit eeb8958, which carries these records; the repository
+holds no tag for it.
