@@ -304,10 +304,10 @@ clean-flow:
 # PROJECT CHECKS
 include scripts/checks.mk
 include tb/bench.mk
+include scripts/units.mk
 include ci.mk
 include scripts/handoff.mk
 include scripts/hold.mk
 include scripts/clock.mk
 include scripts/pictures.mk
 include scripts/mutants.mk
-include eco/eco.mk

@@ -10,11 +10,9 @@ CI_TOP_NETLIST = $(CI_DIR)/mashhad_pcl/mashhad_pcl.v
 ci: ci-function ci-layout ci-early padding
 	@echo "CI PASS"
 
-# The release 1.4 change's function checks run on the patched copy of the RTL and bench.
-ci-function: eco-source
+ci-function: join-chain-bench
 	signoff run signoff/trie_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/trie_partition
 	signoff run signoff/mashhad_pcl.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mashhad_pcl
-	signoff run signoff/mashhad_pcl_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mashhad_pcl_eco
 
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory place-trie_partition
@@ -36,8 +34,7 @@ ci-early: $(CI_TOP_NETLIST)
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each level, the top after the partition's run and
 # on the partition's views from that run's extraction, the floorplan check of both final layouts and the
-# project's own checks, and then the release 1.4 change on the routed top with its sign-off and own checks. All
-# of them run, the own checks past a failing one too; the target fails if any did. A top run that started while
+# project's own checks. All of them run, the own checks past a failing one too; the target fails if any did. A top run that started while
 # the partition's rewrote its folder would read no power for the partitions, so every run holds a lock on the
 # sign-off folder and the two never run side by side. SIGNOFF_ARGS=--record renews the recorded figures after a
 # change that moves them.
@@ -53,7 +50,6 @@ signoff: layout
 	$(call signoff_run,mashhad_pcl) || status=1; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 signoff-trie_partition: gds-trie_partition
 	$(call signoff_run,trie_partition)

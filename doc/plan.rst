@@ -101,11 +101,15 @@ counts (4 x 5,223 + 11,710).
      - Standard cells less the tie cells (the check leaves out buffers too,
        and the netlists hold none)
 
-Freeze. The RTL is frozen at the commit that set ``PORT_BOUNDARIES`` to 63
-(1c2dcfc), from which both levels were laid out and signed off with budget
-revision 1 (runs p9 and t15, again p12 and t22 for release 1.0, and p15 and t29 for release 1.1). The outlines above are fixed with it. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, and is recorded with that reason.
+Freeze. The RTL was first frozen at the commit that set
+``PORT_BOUNDARIES`` to 63 (1c2dcfc), from which both levels were laid out
+and signed off with budget revision 1 (runs p9 and t15, again p12 and t22
+for release 1.0, and p15 and t29 for release 1.1). The outlines above are
+fixed with it. The freeze moved to the commit that folds release 1.4's
+change into the RTL and bench, with that change as its reason: the count of
+dropped headers in result bits 15:12 (interface, Result word; record
+Release 1.4 change). From here on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded with that reason.
 
 Level loop. At the slow corner with 5% derate and 27 ps of setup
 uncertainty, a cycle leaves about 820 ps of logic. A single cycle of bank read

@@ -43,7 +43,7 @@ package pcl_pkg;
     logic [19:0] rule_id;
     logic [11:0] action;
     logic [15:0] tag;
-    logic [3:0]  reserved;
+    logic [3:0]  overrun_count;     // dropped headers, saturating
     logic [3:0]  table_error;       // by join table
     logic [3:0]  partition_error;   // by partition index
     logic        overrun;

@@ -43,16 +43,16 @@ or on the partition's abstract at the top.
 | SLVT share | under 25% of cells | 3.2% partition, 18.0% top, 8.9% whole block, with the clock cells and spares (make vt-share, changed top) | met |
 | static IR drop | 0.5% partition, 2.5% top | 0.34% partition; 1.92% VDD and 1.83% VSS top (t33 and m4) | met |
 | DRC, LVS | clean | clean at both levels and on the changed top | met |
-| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 600 or 601 a top chain through a partition, 606, 607 or 611 a top chain of the top's own flops, 12,042 flops in all with the change's 4 spare registers on chain 19, the other 136 spare registers apart (make eco-checks, run m4) | met |
-| four-state after reset | no unknown control output | none (make checks on run t33, make eco-checks on the patched RTL and run m4) | met |
+| scan | 20 chains, full scan | 20 chains flushed on the final netlists, 392 or 393 flops a partition chain; 600 or 601 a top chain through a partition, 606, 607 or 611 a top chain of the top's own flops, 12,042 flops in all with the change's 4 spare registers on chain 19, the other 136 spare registers apart (run m4, at release 1.4's commit) | met |
+| four-state after reset | no unknown control output | none (make checks on run t33; on the patched RTL and run m4 at release 1.4's commit) | met |
 | bench coverage | 90% of lines and branches | 100% and 100%, on the patched bench too | met |
 | mutants | 85% all, 70% control | top 100% and 95% (the survivor is proved equivalent, make mutant-proof), partition 100% and 100% | met |
-| clock insertion | 130 ps in the partition, 255 ps at the top, at SS | partition 132.8 ps at SS, 99.8 at TT, 82.9 at FF; top 250.3, 191.2 and 159.9 ps, the same on the changed top; by segment in the clock insertion tables of runs p17 and t33 (make clock-insertion, make eco-clock-insertion) | partition missed, pending; top met |
-| spare cells | groups beside the units, about 2% of the cells (plan) | partition 5 groups of 31, 155 cells with 20 registers (2.0% of its placed cells); top 10 groups of 41, 410 cells with 60 registers (2.1%); the change uses 27 of the result group's 41; tables of spare groups (make spare-table, make spare-table-eco) | as planned |
+| clock insertion | 130 ps in the partition, 255 ps at the top, at SS | partition 132.8 ps at SS, 99.8 at TT, 82.9 at FF; top 250.3, 191.2 and 159.9 ps, the same on the changed top; by segment in the clock insertion tables of runs p17 and t33 (make clock-insertion; run m4 at release 1.4's commit) | partition missed, pending; top met |
+| spare cells | groups beside the units, about 2% of the cells (plan) | partition 5 groups of 31, 155 cells with 20 registers (2.0% of its placed cells); top 10 groups of 41, 410 cells with 60 registers (2.1%); the change uses 27 of the result group's 41; tables of spare groups (make spare-table; the changed top's at release 1.4's commit) | as planned |
 | port cells | first cell of every top port but `clk` in its 8-um band | all in their band, placed there at placement, fixed, with their nets held; nothing moved after routing (floorplan check on the placed and final DEFs of run t33) | met |
 | hold cells | | partition 1,308 (1,482 in release 1.2), top 936 (1,787), from the hold breakdown table of runs p17 and t33 (make hold-breakdown) | |
 | power (typical, workload) | | partition 27.76 mW, whole block 150.98 mW (est.) in t33 and m4; each memory is counted with its Liberty power plus the plan's per-macro figure, which sign-off adds for the drop analysis: 63.4 mW Liberty and 68 mW plan of the block's total, 12.7 and 12 mW of a partition's, so the memories are counted twice as a bound | |
-| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +39.6 ps at SS, hold +8.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival +1.9 to +3.9 ps from the top's at SS, +2.9 to +4.6 ps at FF against a bound of 5 ps, +3.0 to +4.6 ps at FF on the changed top (make checks and make eco-checks, in the layout program, on sign-off's extraction of runs t33 and m4) | met |
+| flat timing | met at SS and FF, every register timed | every register timed in both modes; functional: setup +39.6 ps at SS, hold +8.1 ps at FF; every port of the four instances within its budget; partitions' mean clock arrival +1.9 to +3.9 ps from the top's at SS, +2.9 to +4.6 ps at FF against a bound of 5 ps, +3.0 to +4.6 ps at FF on the changed top (make checks, and run m4's at release 1.4's commit, in the layout program, on sign-off's extraction of runs t33 and m4) | met |
 | partition budgets | one set, revised once from flat timing | revision 1, met in place by all four instances, least margin +36 ps (flat timing, run t33) | met |
 
 Sizes. The estimate of 21,000 cells a partition assumed one evaluation unit
@@ -76,8 +76,9 @@ of dropped headers to the result word (bits 15:12, interface, Result word) as
 a change in the metal layers only on release 1.3's routed top: it connects 27
 of the result group's spare cells and routes 37 nets on M1 to M4, and adds,
 removes, moves or resizes no cell ([Release 1.4 change](runs/eco_count.rst)).
-The RTL and bench stay release 1.3's; the change's RTL and bench are patches
-in eco/.
+Main now holds that change in the RTL and bench, which the specification's
+bench follows; release 1.4's change flow left main, and release 1.4 rebuilds
+from its own commit (eeb8958), whose `make signoff` applies the change.
 Release 1.3 laid both levels out anew from the RTL and bench that hold
 release 1.2's change, the error sources in the result word (bits 11:4),
 which release 1.2 made as an engineering change on release 1.1's routed top
