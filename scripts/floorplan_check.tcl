@@ -227,8 +227,30 @@ if { $cell_area + $spare_area > 0.7 * ($core_area - $macro_area) } {
 # SPARE CELLS
 # Every group of the configuration holds its cells and one tie cell, fixed and outside the edge bands, and each
 # register is clocked. An unused cell has every input on the group's tie and its output open. A change uses a
-# gate by giving its output a load, and a register by taking its D, SE and SI off the tie and its QN to a load,
-# and the register then joins a chain. A cell with an input off the tie and no load is half connected.
+# gate by giving its output a load and at least one input a net off the tie, and a register by taking its D and
+# SI off the tie, its SE to the scan enable and its QN to a load, and the register then joins a chain. A cell
+# with an input off the tie and no load is half connected.
+# The scan enable of a used register is the port's net or a net of its tree of buffers and inverters that
+# carries it uninverted, as the level's own scan flops take it.
+set enable_nets [dict create]
+set enable [$block findBTerm scan_enable]
+set stages [expr { $enable eq "NULL" ? {} : [list [list [$enable getNet] 0]] }]
+while { [llength $stages] } {
+  set stages [lassign $stages stage]
+  lassign $stage net inverted
+  if { $net eq "NULL" || [dict exists $enable_nets [$net getName]] } { continue }
+  dict set enable_nets [$net getName] $inverted
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} $master] } { continue }
+    foreach output [[$iterm getInst] getITerms] {
+      if { [$output isOutputSignal] } {
+        lappend stages [list [$output getNet] [expr { $inverted ^ [string match INV* $master] }]]
+      }
+    }
+  }
+}
+
 set spare_groups [setting SPARE_GROUPS]
 set spare_contents 1
 foreach { cell count } [setting SPARE_CELLS] { incr spare_contents $count }
@@ -290,8 +312,19 @@ foreach group $spare_groups {
     if { $used && $register } {
       dict set used_registers $cell $name
       foreach pin { SE SI } {
-        if { $pin ni $off_tie } { fault "used spare register $cell has $pin on spare_${name}_tie" }
+        if { [[$inst findITerm $pin] getNet] eq $tie } { fault "used spare register $cell has $pin on spare_${name}_tie" }
       }
+      if { "SE" in $off_tie } {
+        set net [[$inst findITerm SE] getNet]
+        if { ![dict exists $enable_nets [$net getName]] } {
+          fault "used spare register $cell has SE on [$net getName], which carries no scan_enable"
+        } elseif { [dict get $enable_nets [$net getName]] } {
+          fault "used spare register $cell has SE on [$net getName], which carries scan_enable inverted"
+        }
+      }
+    }
+    if { !$register && $load ne "" && ![llength $off_tie] } {
+      fault "spare gate $cell drives $load with no input off spare_${name}_tie"
     }
     if { $register && !$used && $load ne "" } {
       fault "spare register $cell has D on spare_${name}_tie but drives $load"

@@ -82,13 +82,32 @@ def parse(path):
     return top, ports, instances
 
 
-def spare_registers(top, instances):
-    """Used and unused spare registers. One is used when its D is off its group's tie, and then takes SE and SI
-    off the tie too. An unused one keeps all three on the tie and its QN open."""
+def enable_nets(ports, instances):
+    """Nets of the scan_enable port and its tree of buffers and inverters, each with whether it is inverted."""
+    loads = {}
+    for cell, name, pins in instances:
+        if cell.startswith(BUFFERS + INVERTERS) and "A" in pins:
+            loads.setdefault(pins["A"], []).append((cell, pins.get("Y")))
+    found = {}
+    stages = [("scan_enable", False)] if ports.get("scan_enable") == "input" else []
+    while stages:
+        net, inverted = stages.pop()
+        if net is None or net in found:
+            continue
+        found[net] = inverted
+        stages += [(output, inverted != cell.startswith(INVERTERS)) for cell, output in loads.get(net, [])]
+    return found
+
+
+def spare_registers(top, ports, instances):
+    """Used and unused spare registers. One is used when its D is off its group's tie, and then takes SI off the
+    tie and SE to the scan_enable port, directly or through the port's buffers and inverter pairs. An unused one
+    keeps all three on the tie and its QN open."""
     loads = {}
     for cell, name, pins in instances:
         for pin, net in pins.items():
             loads[net] = loads.get(net, 0) + 1
+    enable = enable_nets(ports, instances)
     used, unused, faults = [], [], []
     for cell, name, pins in instances:
         if not cell.startswith(SCAN_FLOPS) or not name.startswith(SPARE):
@@ -106,6 +125,9 @@ def spare_registers(top, instances):
             used.append(name)
             if on_tie:
                 faults.append(f"{top}: used spare register {name} has {' and '.join(on_tie)} on {tie}")
+            if "SE" in pins and "SE" not in on_tie and enable.get(pins["SE"]) is not False:
+                carries = "scan_enable inverted" if pins["SE"] in enable else "no scan_enable"
+                faults.append(f"{top}: used spare register {name} has SE on {pins['SE']}, which carries {carries}")
         else:
             unused.append(name)
             off_tie = [pin for pin in ("SE", "SI") if pin not in on_tie]
@@ -122,8 +144,8 @@ def counts(paths):
     total = [0, 0, 0]
     top_instances = None
     for path in paths:
-        design, _, instances = parse(path)
-        used, unused, faults = spare_registers(design, instances)
+        design, ports, instances = parse(path)
+        used, unused, faults = spare_registers(design, ports, instances)
         if faults:
             raise SystemExit("\n".join(faults))
         flops = sum(1 for cell, name, _ in instances if cell.startswith(SCAN_FLOPS) and not name.startswith(SPARE))
@@ -140,7 +162,7 @@ def counts(paths):
 
 def trace(path, blocks):
     top, ports, instances = parse(path)
-    used, unused, faults = spare_registers(top, instances)
+    used, unused, faults = spare_registers(top, ports, instances)
     loads = {}
     outputs = {}
     for cell, name, pins in instances:
