@@ -2,7 +2,11 @@ include tools/tools.mk
 
 LEVELS  := trie_partition mashhad_pcl
 BUILD   := build
-CLOCK_PERIOD_PS := 888.889
+# Both levels are laid out once, at the 1.25 GHz grade's period, and signed off at both grades (plan, Speed
+# grades). A grade is named by its clock in MHz, 1125 or 1250.
+GRADES          := 1125 1250
+LAYOUT_GRADE    := 1250
+CLOCK_PERIOD_PS := 800
 THREADS ?= 8
 
 .PHONY: all synth floorplan place route gds layout views ci-flow equivalence floorplan-check early clean-flow pictures
@@ -212,15 +216,16 @@ layout: gds-trie_partition views gds-mashhad_pcl
 
 # PARTITION VIEWS
 $(eval $(call content_rule,views,constraints/trie_partition.flow.sdc flow/scripts/partition_views.tcl))
-$(eval $(call content_rule,budget-view,signoff/trie_partition.toml scripts/budget_view.py))
+$(eval $(call content_rule,budget-view,signoff/trie_partition_1250.toml scripts/budget_view.py))
 # From the routed partition with its extracted wires, one session for each corner, so that each view keeps its
-# own clock-to-output. Arguments: targets, corner, libraries, folder, extracted wires and further prerequisites.
+# own clock-to-output. Arguments: targets, corner, libraries, folder, extracted wires, further prerequisites and
+# the speed grade, by default the layout's.
 # The slow session also writes the abstract and the mean insertion delay.
 define view_rule
 $(1): $(PARTITION_RESULTS)/6_final.odb $(call content,views) $(6)
 	mkdir -p $(4)
 	VIEW_CORNER=$(2) VIEW_LIBS="$(3) $(call memory_libs,trie_partition)" VIEW_DB=$$< VIEW_SDC=constraints/trie_partition.flow.sdc \
-	VIEW_SPEF=$(5) \
+	VIEW_SPEF=$(5) PCL_GRADE=$(or $(7),$(LAYOUT_GRADE)) \
 	VIEW_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) $(FLOW_EXE) -exit -no_init flow/scripts/partition_views.tcl \
 	  > $(4)/$(2).log 2>&1 || (tail -20 $(4)/$(2).log; false)
 endef
@@ -228,25 +233,35 @@ endef
 $(eval $(call view_rule,$(PARTITION_VIEW_SLOW) $(PARTITION_VIEW_LEF) $(PARTITION_LATENCY) &,slow,$(SLOW_LIBS),$(PARTITION_VIEW_DIR),$(PARTITION_RESULTS)/6_final.spef))
 $(eval $(call view_rule,$(PARTITION_VIEW_FAST),fast,$(FAST_LIBS),$(PARTITION_VIEW_DIR),$(PARTITION_RESULTS)/6_final.spef))
 $(eval $(call view_rule,$(PARTITION_VIEW_TYPICAL),typical,$(TYPICAL_LIBS),$(PARTITION_VIEW_DIR),$(PARTITION_RESULTS)/6_final.spef))
-# Sign-off's views, from the partition's sign-off extraction, which the top's sign-off reads, so that the top is
-# signed off on the wires that the partition was signed off on. They exist only after the partition's sign-off
-# run, and only for the layout that it read. On the flow's extraction the top's worst setup at a partition input
-# read up to 2.9 ps from what these views give (run h6).
-SIGNOFF_VIEW_DIR  = $(BUILD)/trie_partition/signoff_views
-SIGNOFF_VIEW_SPEF = $(BUILD)/signoff/trie_partition/parasitics
-$(eval $(call view_rule,$(SIGNOFF_VIEW_DIR)/trie_partition_slow.lib $(SIGNOFF_VIEW_DIR)/trie_partition.lef $(SIGNOFF_VIEW_DIR)/trie_partition_slow.latency &,slow,$(SLOW_LIBS),$(SIGNOFF_VIEW_DIR),$(SIGNOFF_VIEW_SPEF)/SS.spef,$(SIGNOFF_VIEW_SPEF)/SS.spef | signed-trie_partition))
-$(eval $(call view_rule,$(SIGNOFF_VIEW_DIR)/trie_partition_typical.lib,typical,$(TYPICAL_LIBS),$(SIGNOFF_VIEW_DIR),$(SIGNOFF_VIEW_SPEF)/TT.spef,$(SIGNOFF_VIEW_SPEF)/TT.spef | signed-trie_partition))
-$(eval $(call view_rule,$(SIGNOFF_VIEW_DIR)/trie_partition_fast.lib,fast,$(FAST_LIBS),$(SIGNOFF_VIEW_DIR),$(SIGNOFF_VIEW_SPEF)/FF.spef,$(SIGNOFF_VIEW_SPEF)/FF.spef | signed-trie_partition))
+# Sign-off's views of each grade, from the extraction of the partition's sign-off run of that grade, which the
+# top's sign-off of the grade reads, so that the top is signed off on the wires that the partition was signed
+# off on. They exist only after that run, and only for the layout that it read. On the flow's extraction the
+# top's worst setup at a partition input read up to 2.9 ps from what these views give (run h6).
+SIGNOFF_VIEW_DIR_1125 = $(BUILD)/trie_partition/signoff_views
+SIGNOFF_VIEW_DIR_1250 = $(BUILD)/trie_partition/signoff_views_1250
+SIGNOFF_RUN_1125      = trie_partition
+SIGNOFF_RUN_1250      = trie_partition_1250
+define signoff_view_rules
+$$(eval $$(call view_rule,$(SIGNOFF_VIEW_DIR_$(1))/trie_partition_slow.lib $(SIGNOFF_VIEW_DIR_$(1))/trie_partition.lef $(SIGNOFF_VIEW_DIR_$(1))/trie_partition_slow.latency &,slow,$$(SLOW_LIBS),$(SIGNOFF_VIEW_DIR_$(1)),$(BUILD)/signoff/$(SIGNOFF_RUN_$(1))/parasitics/SS.spef,$(BUILD)/signoff/$(SIGNOFF_RUN_$(1))/parasitics/SS.spef | signed-$(SIGNOFF_RUN_$(1)),$(1)))
+$$(eval $$(call view_rule,$(SIGNOFF_VIEW_DIR_$(1))/trie_partition_typical.lib,typical,$$(TYPICAL_LIBS),$(SIGNOFF_VIEW_DIR_$(1)),$(BUILD)/signoff/$(SIGNOFF_RUN_$(1))/parasitics/TT.spef,$(BUILD)/signoff/$(SIGNOFF_RUN_$(1))/parasitics/TT.spef | signed-$(SIGNOFF_RUN_$(1)),$(1)))
+$$(eval $$(call view_rule,$(SIGNOFF_VIEW_DIR_$(1))/trie_partition_fast.lib,fast,$$(FAST_LIBS),$(SIGNOFF_VIEW_DIR_$(1)),$(BUILD)/signoff/$(SIGNOFF_RUN_$(1))/parasitics/FF.spef,$(BUILD)/signoff/$(SIGNOFF_RUN_$(1))/parasitics/FF.spef | signed-$(SIGNOFF_RUN_$(1)),$(1)))
+.PHONY: signoff-views-$(1)
+signoff-views-$(1): $(addprefix $(SIGNOFF_VIEW_DIR_$(1))/trie_partition_,slow.lib typical.lib fast.lib)
+endef
+$(foreach grade,$(GRADES),$(eval $(call signoff_view_rules,$(grade))))
 .PHONY: signoff-views
-signoff-views: $(addprefix $(SIGNOFF_VIEW_DIR)/trie_partition_,slow.lib typical.lib fast.lib)
+signoff-views: $(addprefix signoff-views-,$(GRADES))
 views: $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) $(PARTITION_VIEW_TYPICAL) $(PARTITION_VIEW_FAST) \
 	$(PARTITION_BUDGET_VIEW)
 
 # The top's layout flow reads the slow view with each input's setup time raised to what its budget leaves, so
 # that its repair keeps every partition input within budget, not only within the partition's own paths.
+# A view equal to the last keeps its date, so that a change elsewhere in the configuration doesn't lay the top
+# out again.
 $(PARTITION_BUDGET_VIEW): $(PARTITION_VIEW_SLOW) $(PARTITION_LATENCY) $(call content,budget-view)
-	python3 scripts/budget_view.py $(PARTITION_VIEW_SLOW) signoff/trie_partition.toml $(PARTITION_LATENCY) \
-	  $(CLOCK_PERIOD_PS) $@
+	python3 scripts/budget_view.py $(PARTITION_VIEW_SLOW) signoff/trie_partition_1250.toml $(PARTITION_LATENCY) \
+	  $(CLOCK_PERIOD_PS) $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, with the flow's own checks, then equivalence of that netlist to the RTL.

@@ -32,27 +32,32 @@ ci-early: $(CI_TOP_NETLIST)
 	signoff run signoff/mashhad_pcl.toml --early $(CI_TOP_NETLIST) --out $(CI_DIR)/early_mashhad_pcl
 
 # SIGN-OFF
-# Every level from RTL to GDS, then the sign-off command on each level, the top after the partition's run and
-# on the partition's views from that run's extraction, the floorplan check of both final layouts and the
-# project's own checks. All of them run, the own checks past a failing one too; the target fails if any did. A top run that started while
-# the partition's rewrote its folder would read no power for the partitions, so every run holds a lock on the
-# sign-off folder and the two never run side by side. SIGNOFF_ARGS=--record renews the recorded figures after a
-# change that moves them.
+# Every level from RTL to GDS, then the sign-off command on each level at both grades, the partition first and
+# the top on the partition's views from the partition's run of the same grade, the floorplan check of both final
+# layouts and the project's own checks at both grades. All of them run, the own checks past a failing one too;
+# the target fails if any did. A top run that started while the partition's rewrote its folder would read no
+# power for the partitions, so every run holds a lock on the sign-off folder and no two run side by side.
+# SIGNOFF_ARGS=--record renews the recorded figures after a change that moves them.
 SIGNOFF_LOCK = $(BUILD)/signoff/.lock
 SIGNOFF_ARGS ?=
 signoff_run  = mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml $(SIGNOFF_ARGS)
+PARTITION_RUNS = trie_partition trie_partition_1250
+TOP_RUNS       = mashhad_pcl mashhad_pcl_1250
 
-.PHONY: signoff signoff-trie_partition signoff-mashhad_pcl
+.PHONY: signoff $(addprefix signoff-,$(PARTITION_RUNS) $(TOP_RUNS))
 signoff: layout
 	status=0; \
-	$(call signoff_run,trie_partition) || status=1; \
+	for run in $(PARTITION_RUNS); do $(call signoff_run,$$run) || status=1; done; \
 	$(MAKE) --no-print-directory signoff-views || status=1; \
-	$(call signoff_run,mashhad_pcl) || status=1; \
+	for run in $(TOP_RUNS); do $(call signoff_run,$$run) || status=1; done; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
-signoff-trie_partition: gds-trie_partition
-	$(call signoff_run,trie_partition)
+$(addprefix signoff-,$(PARTITION_RUNS)): signoff-%: gds-trie_partition
+	$(call signoff_run,$*)
 signoff-mashhad_pcl: layout signoff-trie_partition
-	$(MAKE) --no-print-directory signoff-views
+	$(MAKE) --no-print-directory signoff-views-1125
 	$(call signoff_run,mashhad_pcl)
+signoff-mashhad_pcl_1250: layout signoff-trie_partition_1250
+	$(MAKE) --no-print-directory signoff-views-1250
+	$(call signoff_run,mashhad_pcl_1250)

@@ -627,6 +627,146 @@ choice (Clock trees). The spare cells are LVT. SLVT stays below 25% of the
 cells by the project's own count, which takes in the clock cells and the
 spares.
 
+Speed grades
+------------
+
+The NIC's faster part runs the classifier at 1.25 GHz (800 ps). It is the
+same block, with the same function, memories, outline, pins and floorplan,
+so each level is laid out once, closed at 800 ps, and signed off twice on
+the same DEF and GDS: at 1.125 GHz against the limits that the block always
+had, and at 1.25 GHz against the grade's own. A layout that meets 800 ps
+meets 888.9 ps with the same port shares, so one GDS serves both parts. The
+constraints read the grade from ``PCL_GRADE`` (1125 or 1250), which each
+sign-off configuration sets for its modes. The layout flow takes the
+1.25 GHz grade.
+
+Gap at 800 ps. We first laid both levels out at 800 ps with the flow as it
+stood, the partition budgets of revision 1 scaled to the period, and the
+grade's top budgets (runs p19 and t34). Synthesis now builds for 800 ps. At
+888.9 ps the partition's worst path ran from ``u_node_b.syndrome`` to a bank
+address through the trie loop (bank read, correction, popcount and pointer
+add), about 62 ps short of 800. Built for 800 ps, synthesis makes the
+popcount and the pointer add wider, and the same loop came out with room to
+spare. Sign-off's figures of runs p19 and t34, on the same layouts at both
+grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, 800 ps
+     - Partition, 888.9 ps
+     - Top, 800 ps
+   * - Setup at SS
+     - +13.8 ps (``cfg_data`` into the write buffer)
+     - +37.7 ps
+     - +29.1 ps (the source port search's last stage)
+   * - Hold at FF
+     - +5.9 ps
+     - +5.9 ps
+     - +8.5 ps
+   * - Clock insertion at SS
+     - 130.3 ps
+     - 130.3 ps
+     -
+   * - SLVT share
+     - 4.7%
+     -
+     - 18.6% (whole block 10.0%)
+
+Cycle budget. Each register-to-register path has the period less 27 ps of
+setup uncertainty, less the 5% derate on the launch and capture clock paths
+past their common point, which is about 5 ps in the partition and up to
+12.5 ps where a path crosses the top's 250-ps tree. The paths that bind at
+800 ps, read on sign-off's extraction of runs p19 and t34 at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - What fills the cycle
+     - Slack at 800 ps
+   * - Trie loop, root memory to bank A address
+     - Memory read (240 ps with its 10% derate), correction and the level-1
+       address
+     - +24.6 ps
+   * - Trie loop, ``syndrome`` to bank B address
+     - Correction, popcount, pointer add and the bank mux
+     - +43.7 ps
+   * - Configuration into the write buffer
+     - ``cfg_*`` at its budget (585 ps) and one register
+     - +13.8 ps
+   * - Class word out
+     - Clock to output against 648 ps
+     - +10.2 ps
+   * - Join chain, table T1 to the offset registers
+     - Table read and the offset add
+     - +33.9 ps
+   * - Port search, last stage
+     - Compare and the index step
+     - +29.1 ps
+   * - Header intake, ``hdr_*`` in at 360 ps
+     - Input gate's enable and the FIFO's first register
+     - +197 ps
+   * - Result out at 320 ps, credit out at 360 ps
+     - Clock to output through the port's band cell
+     - +260 ps and +234 ps
+   * - Receive bus, in at 400 ps
+     - Port to a north-row partition's ``rx_in`` (540 ps from the mean)
+     - +166 ps
+   * - Receive bus, out at 400 ps
+     - A south-row partition's ``rx_out`` to the south edge
+     - +115 ps
+
+The slack of the last six rows was read in the layout program on sign-off's
+parasitics with the partition's sign-off views, not by sign-off itself.
+Flat timing gives the same paths across both levels, with each port of each
+instance against its budget (Partition budgets, 1.25 GHz grade).
+
+What pays for it:
+
+- Synthesis for 800 ps. It builds the sums and compares for the period, so
+  the trie loop's popcount and pointer add and the join chain's offset add
+  come out wider at about the same cell count (5,306 cells in the
+  partition against 5,310 before).
+- SLVT on the critical cones. Repair takes SLVT where LVT misses. The share
+  stays under 25% of cells at every level and for the whole block; the top
+  already stands at 18.6%, so SLVT cannot replace structure there.
+- Placement of the loop. The node units stand between the banks, and the
+  loop channel of 30 um holds the correction and add logic next to the
+  memories' pins.
+- Memory clock alignment and the 15-ps port register lead, as at 1.125 GHz
+  (Clocks and scan).
+- A shorter tree would save 5% of what it removes on every path that
+  crosses the top's tree. The present trees leave the margins above, so we
+  keep them and their targets.
+
+RTL. No report showed a path that needs an RTL change. The slot schedule
+(one key every three cycles), the latency of 25 cycles for a parser that
+keeps the credit rule (21 to 26 allowed) and the pass-through's two cycles
+stay, and the locked bench passes unchanged.
+
+Constraints. The 1.25 GHz grade's partition set starts from revision 1 with
+every budget scaled to 800 ps (0.9 of its value). It is revised once, from
+flat timing of both levels with extracted parasitics at 800 ps, and the
+1.125 GHz revisions stay as they are. The top's port budgets are the
+specification's for each grade: the receive bus keeps 50% of the period
+(400 ps in and out), the header bus, its credit and the reset 45% (360 ps),
+and the result 40% (320 ps). The memory power for the drop analysis scales
+by 1.25 / 1.125 (4.45, 2.23 and 5.56 mW).
+
+Clock targets at 1.25 GHz. The partition's mean insertion stays at 130 ps
+at SS at most and the top's at 255 ps, with flat timing's 5-ps bound
+between each partition's registers and the top's at SS and FF. The partition
+stands at 130.3 ps, so its pending item stays open with the new figure
+unless the last layout meets it.
+
+Figures at 1.125 GHz. The same layouts must keep every 1.125 GHz target:
+sign-off at 888.9 ps with the 1.125 GHz limits, every port of the four
+instances within the 1.125 GHz revision 1 at 888.9 ps in flat timing, the
+IR-drop shares and the SLVT bar. Power is reported at both clocks from the
+workload, run at each grade's period.
+
 Verification
 ------------
 

@@ -10,10 +10,12 @@ gds = "build/mashhad_pcl/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/mashhad_pcl.func.sdc"]
+vars = { PCL_GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mashhad_pcl.shift.sdc"]
+vars = { PCL_GRADE = "1125" }
 
 # MEMORIES AND PARTITIONS
 [[macro]]
@@ -36,7 +38,8 @@ model = ["models/fakeram7_256x32.sv"]
 name = "trie_partition"
 lef = "build/trie_partition/views/trie_partition.lef"
 gds = "build/trie_partition/final.gds"
-# The timing views come from the partition's sign-off extraction, written after its sign-off run.
+# The timing views come from the extraction of the partition's sign-off run of the same grade, written after it.
+report = "build/signoff/trie_partition/report.json"
 lib = { slow = "build/trie_partition/signoff_views/trie_partition_slow.lib", typical = "build/trie_partition/signoff_views/trie_partition_typical.lib", fast = "build/trie_partition/signoff_views/trie_partition_fast.lib" }
 
 # SCAN

@@ -10,10 +10,12 @@ gds = "build/trie_partition/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/trie_partition.func.sdc"]
+vars = { PCL_GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/trie_partition.shift.sdc"]
+vars = { PCL_GRADE = "1125" }
 
 # MEMORIES
 [[macro]]
