@@ -1,8 +1,9 @@
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks at both levels, the partition's flow through global placement with its own
-# checks and the equivalence proof, the floorplan check of the placed partition, sign-off's early check of
-# each level, and the padding run of the bench. The top is synthesized for its early check with the partition
-# as a black box, since its views come only from the routed partition.
+# Sign-off's function checks at both levels, the join chain's bench, the partition's flow through global
+# placement with its own checks and the equivalence proof, the floorplan check of the placed partition,
+# sign-off's early check of each level at both grades, and the padding run of the bench. The top is
+# synthesized for its early check with the partition as a black box, since its views come only from the routed
+# partition.
 CI_DIR       = $(BUILD)/ci
 CI_TOP_NETLIST = $(CI_DIR)/mashhad_pcl/mashhad_pcl.v
 
@@ -27,9 +28,14 @@ $(CI_TOP_NETLIST): $(SYNTH_SCRIPT) constraints/mashhad_pcl.flow.sdc $(DESIGN_DIR
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
 	SYNTH_THREADS=$(THREADS) $(call synth_cmd,$(@D)/run.json) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; false)
 
+# Both grades' configurations, on the same placed partition and synthesized top
 ci-early: $(CI_TOP_NETLIST)
-	signoff run signoff/trie_partition.toml --early $(BUILD)/trie_partition/placed.def --out $(CI_DIR)/early_trie_partition
-	signoff run signoff/mashhad_pcl.toml --early $(CI_TOP_NETLIST) --out $(CI_DIR)/early_mashhad_pcl
+	for run in trie_partition trie_partition_1250; do \
+	  signoff run signoff/$$run.toml --early $(BUILD)/trie_partition/placed.def --out $(CI_DIR)/early_$$run || exit 1; \
+	done
+	for run in mashhad_pcl mashhad_pcl_1250; do \
+	  signoff run signoff/$$run.toml --early $(CI_TOP_NETLIST) --out $(CI_DIR)/early_$$run || exit 1; \
+	done
 
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each level at both grades, the partition first and

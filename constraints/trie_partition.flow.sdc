@@ -3,8 +3,8 @@ source /opt/signoff/sdc.tcl
 # SPEED GRADE
 # One layout serves both speed grades (plan, Speed grades). It is laid out at the 1.25 GHz grade's period and
 # port budgets, the default here; each grade's sign-off configuration names its grade in PCL_GRADE. The 1.125 GHz
-# grade keeps revision 1 of the partition budgets; the 1.25 GHz grade's set is revision 1 scaled to its period
-# (partition budgets, 1.25 GHz grade).
+# grade keeps revision 1 of the partition budgets. The 1.25 GHz grade's revision 0 is that set scaled to 800 ps,
+# and its revision 1 revises it once from flat timing at 800 ps (partition budgets, 1.25 GHz grade).
 if {[info exists ::PCL_GRADE]} {
   set pcl_grade $::PCL_GRADE
 } elseif {[info exists ::env(PCL_GRADE)]} {
@@ -15,8 +15,8 @@ if {[info exists ::PCL_GRADE]} {
 if {$pcl_grade ni {1125 1250}} { error "PCL_GRADE is '$pcl_grade', not 1125 or 1250" }
 set pcl_period [dict get {1125 888.889 1250 800} $pcl_grade]
 set pcl_budget [dict get {
-  1125 {key 650 cfg_valid 600 class 720 rx_in 600 rx_out 560 control 580 scan_in 660 scan_out 690}
-  1250 {key 585 cfg_valid 540 class 648 rx_in 540 rx_out 504 control 522 scan_in 594 scan_out 621}
+  1125 {key 650 cfg 650 cfg_valid 600 class 720 rx_in 600 rx_out 560 control 580 scan_in 660 scan_out 690}
+  1250 {key 585 cfg 565 cfg_valid 540 class 640 rx_in 550 rx_out 512 control 522 scan_in 594 scan_out 621}
 } $pcl_grade]
 
 # CLOCK
@@ -43,8 +43,10 @@ set outside [at_mean_arrival clk]
 
 # KEY AND CONFIGURATION, FROM THE SPINE'S ISSUE MUX
 # The configuration's valid bit takes less, since it enables the write buffer's clock gates.
-set issue [get_ports {key_* cfg_addr* cfg_data* cfg_target*}]
-set_input_delay {*}$outside -max [dict get $pcl_budget key] $issue
+set_input_delay {*}$outside -max [dict get $pcl_budget key] [get_ports {key_*}]
+set_input_delay {*}$outside -min 0 [get_ports {key_*}]
+set issue [get_ports {cfg_addr* cfg_data* cfg_target*}]
+set_input_delay {*}$outside -max [dict get $pcl_budget cfg] $issue
 set_input_delay {*}$outside -min 0 $issue
 set_input_delay {*}$outside -max [dict get $pcl_budget cfg_valid] [get_ports cfg_valid]
 set_input_delay {*}$outside -min 0 [get_ports cfg_valid]

@@ -25,6 +25,11 @@ the requirements, the interface's new field and the change's plan by a
 reviewer with no part in it. The review came after three trial runs of the
 change script (m1 to m3) and before the run that was signed off (m4), and
 added R65 to R73.
+The plan of the 1.25 GHz speed grade, with its constraints and sign-off
+configurations, was reviewed against the requirements, the interface
+specification and the plan's Speed grades section by a reviewer with no part
+in it, after the first layouts at 800 ps (runs p19 and t34) and before the
+grade's next layout, and added R74 to R86.
 Each row gives
 the failing case, its severity, the fix now in the plan and the interface
 specification, and the test or run that covers it.
@@ -802,3 +807,211 @@ Bench runs are named by their plusargs.
      - The plan gives the M2 to M4 limit, the trial runs behind it and the
        kept layers as following from it.
      - The change's frozen check, run m4
+   * - R74
+     - At SS with the 5% derate and 27 ps of uncertainty, the root step into
+       bank A's address has +24.6 ps at 800 ps (+113.5 at 888.9 ps). The root
+       memory's clock pin is at 126.4 ps and bank A's at 114.1 ps (12.3 ps
+       against the path, 5.4 back as reconvergence), the read takes 239.8 ps,
+       correction, entry select and the address mux 446.5 ps, and the memory's
+       setup 55.0 ps, both memory figures from a typical-only view with its
+       10% derate. ``u_node_a.syndrome`` to bank B has +43.7 ps (+132.6),
+       launched at 147.7 ps behind the node unit's gate into bank B's clock
+       at 110.3 ps. The margin is a tenth of the read, the plan's table gives
+       both slacks without calling them estimates, and Sizes and margins
+       derives the level loop for 888.9 ps only.
+     - Minor
+     - The plan marks the loop's figures as estimates that rest on the
+       derate and derives the level loop at 800 ps too. The memory clocks
+       keep their alignment to the launching registers' mean. Placing them
+       for the least of their address and read paths (bank A to
+       ``u_node_a`` +51.0 ps, bank B to ``u_node_b`` +62.4 ps) was not
+       tried, since the loop meets at 800 ps; it stays the next step if the
+       loop's margin falls.
+     - Sign-off of ``trie_partition_1250`` and ``trie_partition`` (setup at
+       SS); flat timing at each grade (worst path +24.6 ps at 800 ps, in
+       ``u_dst_low``)
+   * - R75
+     - Flat timing at 800 ps on runs p19 and t34 gives a north-row ``rx_in``
+       492 ps of its 540 (+48), the port's 400 ps and the path through the
+       band cell to the pin, where the partition allows 618. Across the row
+       channel a south-row ``rx_in`` needs 270 to 274 ps. A south-row
+       ``rx_out`` needs 479 ps of its 504 (+25, the least margin of any port
+       at either grade, and 524 of 560 at 888.9 ps on the same wires), where
+       the partition allows 586. The plan's table gives +166 and +115 ps,
+       which are the whole paths read on the partition's views, as if they
+       were margins against the 540-ps budget.
+     - Minor
+     - The plan quotes flat timing's budget margins for both ports at both
+       grades. A repair of ``rx_out`` stays within the cycle, in the south
+       band's cells and the partition's output path, since a register
+       between a partition and the edge would make the pass-through three
+       cycles.
+     - Flat timing at each grade (its budget table); the bench's pass-through
+       figures (2 cycles at least and at most) in sign-off of every
+       configuration
+   * - R76
+     - The result register drives ``res_*`` through its band cell with
+       +260.3 ps against the 320-ps budget at 800 ps (+314.2 ps against 355
+       at 888.9 ps), and the credit register drives ``hdr_credit`` with
+       +234.4 ps against 360 (+283.3 ps against 400). Hold at these outputs
+       is met at FF, where the top's worst is +8.5 ps.
+     - Note
+     - None needed. The plan gives both figures, and each grade's
+       configuration holds its own output budgets.
+     - Sign-off of ``mashhad_pcl_1250`` and ``mashhad_pcl`` (setup at SS, hold
+       at FF)
+   * - R77
+     - No hold case fails, and no hold check uses the period, so both grades
+       see the same figures. The partition's least hold is +5.9 ps at FF,
+       ``rx_in[90]`` into its pass-through register at 0 ps from the mean
+       through LVT cells (BUFx2 and HB1xp67) between SLVT tree branches. The
+       top's is +8.5 ps. Flat timing at FF gives +8.5 ps at worst and at
+       least +15.4 ps at every partition boundary in both modes, with the
+       four instances 0.4 to 1.8 ps after the top's mean.
+     - Note
+     - The plan's repair margins (6 ps on global routes, 5 ps on routed
+       wires) cover the 2.4 ps and 5.4 ps that sign-off's extraction took in
+       earlier runs, and the repair on routed wires mends the hold misses that
+       an SLVT swap for setup makes.
+     - Sign-off of every configuration (hold at FF); flat timing fast func
+       and fast shift at each grade
+   * - R78
+     - The partition's two tightest paths at 800 ps carry hold padding that
+       FF does not use. ``cfg_data[108]`` into write buffer entry 2 (+13.8 ps
+       at SS, the partition's worst) passes HB1xp67, BUFx2 and HB1xp67 for
+       83.5 ps at SS and keeps +35.7 ps of hold at FF. The root step of R74
+       ends in ``hold2603`` (BUFx2, 39.4 ps at SS) after bank A's address mux,
+       which pads the write buffer's short path to ``addr_in[1]`` (+28.9 ps
+       of hold at FF) for every source of that pin. Both stand in the final
+       layout.
+     - Minor
+     - The grade's revision 1 gives the configuration data 20 ps more inside
+       the partition (budget 565 ps against the key's 585), which the top's
+       side leaves with 50 ps to spare. Hold repair keeps its margins, since
+       a setup margin on it would also raise the setup repair's aim and the
+       SLVT count at the top (R79); padding a short path on its own branch
+       ahead of a shared mux is not done. The run record of the grade's last
+       layout gives the partition's setup on these paths.
+     - Sign-off of ``trie_partition_1250`` (setup at SS, hold at FF);
+       ``make hold-breakdown`` and ``make hold-margins`` at the grade
+   * - R79
+     - The plan keeps SLVT to critical paths and says that the top has no
+       room to replace structure with it. Of the top's 3,666 SLVT cells at
+       t34, 542 are clock cells (359 tree and delay buffers, 183 ICGx4).
+       1,791 of the other 3,124 lie on paths with at least 100 ps of setup
+       slack at 800 ps, read with the budgeted partition view, 520 of them on
+       no timed functional path. Every repair step may take SLVT, so electrical
+       repair's 965 slew buffers and 890 rebuffering cells are SLVT. The share
+       is 18.6% at the top (18.0% at release 1.3), 4.7% in the partition and
+       10.0% for the block, which leaves the next layout 1,263 cells at the
+       top under the bar.
+     - Minor
+     - Not changed for this grade: the share passes at every level with 6.4
+       points to spare at the top, and a swap back to LVT by slack after the
+       repair on routed wires, or LVT-only electrical repair, would need new
+       layouts of both levels and their sign-off. It stays an open item, and
+       the run record gives the share of each level.
+     - ``make vt-share`` on the final DEFs (4.7%, 18.6% and 10.0% on runs p19
+       and t34)
+   * - R80
+     - No case fails. At 800 ps the partition draws 30.90 mW and the top
+       167.74 mW (27.76 and 150.98 mW at 888.9 ps), with the memories at
+       4.45, 2.23 and 5.56 mW. The drop is 0.38% on VDD and 0.37% on VSS in
+       the partition against 0.5%, and 2.14% and 2.03% at the top against
+       2.5%, so 2.52% of the 3% per rail in all. Sign-off adds the stated
+       figure to each memory's own Liberty power, so a join table counts
+       9.06 mW and the partition's four memories 27.38 mW against 13.36
+       stated, and the drops are pessimistic estimates. Each grade's workload
+       runs at that grade's period.
+     - Note
+     - None needed. The plan scales the memory figures and reports power at
+       both clocks. On the same grid the 1.125 GHz drop stays below the
+       1.25 GHz one (1.92% at the top on run t33).
+     - Sign-off of every configuration (power and IR drop)
+   * - R81
+     - The locked bench expects every result exactly 20 cycles after its
+       issue and every credited header within 21 to 26 cycles. A cycle added
+       anywhere from issue to result, such as a register between a
+       partition's class output and T0 or T1 or a second root cycle, fails
+       every run, and with it the interface's latency and the bound of 13
+       drops per result that rests on those 20 cycles (R67). Runs under the
+       credit rule give 25 cycles and the overrun run 27, the worst over all
+       runs against 30, so the plan's four cycles for wires are three. The
+       plan's fallback for loop cycle 1, prefix counts in the node word's
+       reserved bits, changes the node format that the interface fixes.
+     - Minor
+     - The grade's section says that 800 ps is closed within the present
+       stages and node format, by structure inside a cycle, placement, SLVT
+       and the memory clocks. The latency text gives three cycles to the
+       bound over every run.
+     - The bench runs of every configuration (``test=workload`` 25 cycles,
+       ``test=overrun`` 27); the lock check
+   * - R82
+     - The plan revises the grade's partition set once from flat timing at
+       800 ps, but sets no bound that keeps the same layout within the
+       1.125 GHz revision 1. A 1.25 GHz budget holds at both grades only from
+       *b* less 88.9 ps up to *b* less *d*, where *b* is the 1.125 GHz
+       budget and *d* the cut in the top port budget on its path (45 ps on
+       the receive bus, 40 ps on ``rst_n``, ``scan_enable`` and ``scan_in``,
+       else 0). Splitting
+       t34's margins as revision 0 did gives ``rx_out`` 532 ps (the top needs
+       479, the partition allows 586). A top laid out against it may take
+       105 ps from a south-row pin to the port, which needs 577 ps at
+       888.9 ps against 560, so flat timing at 1.125 GHz fails while every
+       path meets. The same split gives ``scan_out`` 406 ps, and the
+       partition may then take 394 ps to its pin where the 1.125 GHz set
+       allows 199, so the partition's 1.125 GHz sign-off fails.
+     - Serious
+     - The plan gives each group's band, and the revision takes every budget
+       inside it: ``key_*`` and the other ``cfg_*`` 561 to 650 ps,
+       ``cfg_valid`` 511 to 600, ``class_*`` 631 to 720, ``rx_in`` 511 to
+       555, ``rx_out`` 471 to 515, ``rst_n`` and ``scan_enable`` 491 to 540,
+       ``scan_in`` 571 to 620, ``scan_out`` 601 to 690. The scaled set lies
+       inside, and t34's flat figures leave room inside every band.
+     - Flat timing at each grade against its own set; sign-off of
+       ``trie_partition`` and ``trie_partition_1250`` (port budgets)
+   * - R83
+     - The plan, the flow constraints and the partition's 1.25 GHz
+       configuration cite a 1.25 GHz section of the partition budgets
+       document that does not exist, and the configuration calls the scaled
+       set revision 1 of the grade, set from flat timing. It is the 1.125 GHz
+       revision 1 scaled by 0.9. Read as a revision, the planned one from
+       flat timing at 800 ps would be a second, and no per-port figures stand
+       behind the present set.
+     - Minor
+     - The budgets document gets a section for the grade with the scaled
+       set as its starting set, the bands of R82, and after the one revision
+       the flat figures at 800 ps that the flat timing check writes for each
+       grade. The configuration's heading follows it.
+     - Review of the partition budgets document; the budget table of flat
+       timing at 1.25 GHz
+   * - R84
+     - The partition's mean insertion at SS is 130.3 ps on run p19 against
+       130 ps, the same at both grades, so the clock insertion check fails at
+       each grade, while the pending row still gives 132.8 ps of run p17. The
+       top's mean of 248.9 ps meets its 255 ps, and flat timing puts the four
+       instances 0.5 to 2.5 ps after the top's mean at SS and 0.4 to 1.8 ps at
+       FF, within the 5-ps bound.
+     - Minor
+     - The pending row gives 130.3 ps (run p19) at both grades with its three
+       attempts, as the plan says, and follows the grade's next layout.
+     - ``make clock-insertion`` at each grade; flat timing at each grade
+   * - R85
+     - A chip that timed the faster part with the 1.125 GHz constraints or
+       views would miss 88.9 ps on every path unseen, and the plan's Speed
+       grades section does not say how the two parts are handed off.
+     - Note
+     - The integration notes give one set for each grade, with the same GDS,
+       abstract, netlist and scan file, and Liberty, parasitics and
+       constraints from that grade's sign-off run. The manifest names the
+       grade, and the read-back judges each set against its grade's report.
+       The plan's section points to them.
+     - ``make handoff-check`` at both grades
+   * - R86
+     - The interface gives ``clk`` as 1.125 GHz only, and the plan's Main
+       figures give 888.9 ps, so the specification of the faster part names
+       no clock of its own outside the Speed grades section.
+     - Note
+     - Both name the two grades, 888.9 ps and 800 ps. Every port rule stays
+       in cycles, so the bench is unchanged.
+     - Review of the documents; the bench runs of every configuration

@@ -25,7 +25,8 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - Clock, 1.125 GHz in functional mode, 100 MHz in scan shift
+     - Clock, 1.125 GHz (or 1.25 GHz in the faster grade) in functional
+       mode, 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1

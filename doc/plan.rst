@@ -32,7 +32,8 @@ Main figures
    * - Item
      - Figure
    * - Clock
-     - 888.9 ps (1.125 GHz), one domain
+     - 888.9 ps (1.125 GHz) or, in the faster grade, 800 ps (1.25 GHz), one
+       domain; one layout serves both (Speed grades)
    * - Throughput
      - one header every 3 cycles
    * - Latency, hdr_valid to res_valid
@@ -117,10 +118,13 @@ uncertainty, a cycle leaves about 820 ps of logic. A single cycle of bank read
 32-bit popcount, 8-bit add and address mux comes to about 1.09 ns, so the
 level takes two cycles. A three-cycle loop would put all five levels on one
 phase of the slot counter, and a four-cycle loop would add ten cycles of
-latency.
+latency. At 800 ps a cycle leaves about 735 ps, and the two-cycle level still
+holds (Speed grades).
 
 Latency. The minimum of 21 cycles is made up as follows. The bound of 30
-leaves four cycles for wires that placement shows cannot cross in one cycle.
+leaves four cycles for wires that placement shows cannot cross in one cycle
+over runs that keep the credit rule, and three over every run, since a
+header sent without credit takes 27.
 
 .. list-table::
    :header-rows: 1
@@ -689,10 +693,10 @@ past their common point, which is about 5 ps in the partition and up to
    * - Trie loop, root memory to bank A address
      - Memory read (240 ps with its 10% derate), correction and the level-1
        address
-     - +24.6 ps
+     - +24.6 ps (est.)
    * - Trie loop, ``syndrome`` to bank B address
      - Correction, popcount, pointer add and the bank mux
-     - +43.7 ps
+     - +43.7 ps (est.)
    * - Configuration into the write buffer
      - ``cfg_*`` at its budget (585 ps) and one register
      - +13.8 ps
@@ -701,7 +705,7 @@ past their common point, which is about 5 ps in the partition and up to
      - +10.2 ps
    * - Join chain, table T1 to the offset registers
      - Table read and the offset add
-     - +33.9 ps
+     - +33.9 ps (est.)
    * - Port search, last stage
      - Compare and the index step
      - +29.1 ps
@@ -718,10 +722,15 @@ past their common point, which is about 5 ps in the partition and up to
      - A south-row partition's ``rx_out`` to the south edge
      - +115 ps
 
-The slack of the last six rows was read in the layout program on sign-off's
-parasitics with the partition's sign-off views, not by sign-off itself.
-Flat timing gives the same paths across both levels, with each port of each
-instance against its budget (Partition budgets, 1.25 GHz grade).
+Figures marked (est.) rest on a memory's typical-only view with its 10%
+derate. The slack of the last six rows was read in the layout program on
+sign-off's parasitics with the partition's sign-off views, not by sign-off
+itself, and is that of the whole path. Against the partition budgets, flat
+timing at 800 ps gave a north-row ``rx_in`` 492 ps of its 540 (+48) and a
+south-row ``rx_out`` 479 ps of its 504 (+25), the least margin of any port
+(Partition budgets, 1.25 GHz grade). A repair of ``rx_out`` stays inside the
+cycle, since a register between a partition and the edge would make the
+pass-through three cycles.
 
 What pays for it:
 
@@ -741,15 +750,23 @@ What pays for it:
   crosses the top's tree. The present trees leave the margins above, so we
   keep them and their targets.
 
-RTL. No report showed a path that needs an RTL change. The slot schedule
-(one key every three cycles), the latency of 25 cycles for a parser that
-keeps the credit rule (21 to 26 allowed) and the pass-through's two cycles
-stay, and the locked bench passes unchanged.
+RTL. No report showed a path that needs an RTL change, so the grade closes
+within the present stages and node format. The slot schedule (one key every
+three cycles), the latency of 25 cycles for a parser that keeps the credit
+rule (21 to 26 allowed, 27 without credit) and the pass-through's two cycles
+stay, and the locked bench passes unchanged. The bench expects each result
+exactly 20 cycles after its issue, so any added stage fails it, and the
+reserved-bit fallback for loop cycle 1 (Pipeline) would change the node
+format that the interface fixes; neither is open to this grade.
 
 Constraints. The 1.25 GHz grade's partition set starts from revision 1 with
-every budget scaled to 800 ps (0.9 of its value). It is revised once, from
-flat timing of both levels with extracted parasitics at 800 ps, and the
-1.125 GHz revisions stay as they are. The top's port budgets are the
+every budget scaled to 800 ps (0.9 of its value), as the grade's revision 0.
+It is revised once, from flat timing of both levels with extracted
+parasitics at 800 ps, as the grade's revision 1, and the 1.125 GHz revisions
+stay as they are. The one layout must meet both sets, so each budget of the
+grade stays in a band: at most 88.9 ps below its 1.125 GHz value, and at
+most that value less what the top's own port budget loses between the
+grades on the port's path (Partition budgets, 1.25 GHz grade). The top's port budgets are the
 specification's for each grade: the receive bus keeps 50% of the period
 (400 ps in and out), the header bus, its credit and the reset 45% (360 ps),
 and the result 40% (320 ps). The memory power for the drop analysis scales
@@ -760,6 +777,10 @@ at SS at most and the top's at 255 ps, with flat timing's 5-ps bound
 between each partition's registers and the top's at SS and FF. The partition
 stands at 130.3 ps, so its pending item stays open with the new figure
 unless the last layout meets it.
+
+Hand-off. Each grade has a set of its own, with the same GDS, abstract,
+netlist and scan file, and Liberty, parasitics and constraints from that
+grade's sign-off run (integration notes, Hand-off views).
 
 Figures at 1.125 GHz. The same layouts must keep every 1.125 GHz target:
 sign-off at 888.9 ps with the 1.125 GHz limits, every port of the four

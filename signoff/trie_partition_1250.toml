@@ -40,8 +40,9 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeram7_2048x39"
 model = ["models/fakeram7_2048x39.sv"]
 
-# PORT BUDGETS, REVISION 1 OF THE 1.25 GHz GRADE
-# Set from flat timing of both routed levels; the partition budgets document derives them.
+# PORT BUDGETS OF THE 1.25 GHz GRADE, REVISION 1
+# Revision 0 is the 1.125 GHz grade's revision 1 scaled to 800 ps; this set revises it from flat timing of both
+# routed levels at 800 ps, and the partition budgets document derives it.
 [[timing.port]]
 name = ["key_*"]
 modes = ["func"]
@@ -55,12 +56,12 @@ input_ns = [0.0, 0.540]
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.585]
+input_ns = [0.0, 0.565]
 
 [[timing.port]]
 name = ["class_*"]
 modes = ["func"]
-output_ns = [0.0, 0.648]
+output_ns = [0.0, 0.640]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -70,12 +71,12 @@ output_ns = [0.0, 0.621]
 [[timing.port]]
 name = ["rx_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["rx_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.504]
+output_ns = [0.0, 0.512]
 
 [[timing.port]]
 name = ["scan_in*"]
