@@ -6,7 +6,9 @@ the pass-through from the block edge, the south row from its northern
 neighbour across the row channel, and every instance takes its key and
 configuration from the spine's issue mux and returns its class word to the
 first join step. Budgets are counted from the mean clock arrival at the
-registers, in ps of the 888.9-ps period, with 27 ps of setup uncertainty.
+registers, in ps, with 27 ps of setup uncertainty. Revisions 0 and 1 below
+are the 1.125 GHz grade's, of the 888.9-ps period. The 1.25 GHz grade has a
+set of its own (1.25 GHz grade).
 
 Revision 0
 ----------
@@ -149,6 +151,116 @@ since the budgeted view then held only the inputs. The view now raises each
 output's delay from the clock pin too, to the period less the uncertainty and
 the budget, plus the insertion delay, so the top's layout holds every output
 to its budget as well.
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade uses the same layout as the 1.125 GHz part, so its set
+must keep both grades in reach. Revision 0 of the grade is the 1.125 GHz
+revision 1 scaled to 800 ps (0.9 of each budget), which keeps every share
+of the period. It was laid out as runs p19 and t34 and then revised once,
+from slow functional flat timing of both routed levels at 800 ps on
+sign-off's extraction.
+
+A grade's budget can move only within a band. The partition is laid out to
+the 1.25 GHz set and signed off with the 1.125 GHz one, so an input budget
+may fall at most 88.9 ps below its 1.125 GHz value, and an output budget
+likewise. The top's side of a port keeps the same path at both grades, so a
+budget may not exceed its 1.125 GHz value less what the top's own port
+budget loses between the grades: 45 ps on the receive bus, 40 ps on the
+reset, scan enable and scan ports, and nothing on ports that the top's own
+registers drive or take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 1.125 GHz
+     - Band
+     - Revision 0
+     - Top needs (t34)
+     - Partition allows (p19)
+     - Revision 1
+   * - ``key_*`` in
+     - 650
+     - 561 to 650
+     - 585
+     - 497 (``u_dst_low``)
+     - 627
+     - 585
+   * - ``cfg_valid`` in
+     - 600
+     - 511 to 600
+     - 540
+     - 461 (``u_dst_low``)
+     - 567
+     - 540
+   * - ``cfg_addr``, ``cfg_data``, ``cfg_target`` in
+     - 650
+     - 561 to 650
+     - 585
+     - 515 (``u_dst_high``, ``u_dst_low``)
+     - 599
+     - 565
+   * - ``rx_in`` in
+     - 600
+     - 511 to 555
+     - 540
+     - 492 (north row, from the block edge)
+     - 618
+     - 550
+   * - ``rst_n``, ``scan_enable`` in
+     - 580
+     - 491 to 540
+     - 522
+     - 487 (``u_dst_low``)
+     - 538
+     - 522
+   * - ``scan_in`` in
+     - 660
+     - 571 to 620
+     - 594
+     - 551 (``u_dst_low``)
+     - 625
+     - 594
+   * - ``class_*`` out
+     - 720
+     - 631 to 720
+     - 648
+     - 622 (``u_dst_low``)
+     - 658
+     - 640
+   * - ``scan_out`` out
+     - 690
+     - 601 to 650
+     - 621
+     - 165 (``u_dst_high``)
+     - 648
+     - 621
+   * - ``rx_out`` out
+     - 560
+     - 471 to 515
+     - 504
+     - 479 (south row, to the top's output ports)
+     - 585
+     - 512
+
+The partition's allowance is read at the first cell inside it, about 20 ps
+above what its own sign-off allows with the port driver. The configuration
+data was the partition's tightest input at revision 0 (its sign-off setup
++13.8 ps, into the write buffer), with 70 ps to spare on the top's side, so
+it takes a budget of its own, 20 ps lower than the key's. The class word had
++10 ps inside the partition and 26 ps on the top's side, so it moves 8 ps
+towards the partition. The south row's ``rx_out`` had the least margin on
+the top's side (+25 ps) and 100 ps inside the partition, so it moves 8 ps
+to the top, and ``rx_in``, with 126 ps inside the partition, moves 10 ps to
+the top. The other ports keep revision 0. Every budget of revision 1 lies
+in its band. Flat timing checks every port of every instance against
+revision 1 at 800 ps and against the 1.125 GHz revision 1 at 888.9 ps.
+
+Run p19 and t34's flat table at 800 ps, against revision 0:
+
+.. include:: budgets/flat_t34_1250.rst
 
 Flat figures behind revision 1
 ------------------------------

@@ -82,45 +82,67 @@ $(addprefix scan-shift-,$(SCAN_RUNS)): scan-shift-%: $(CELL_MODELS)
 	@grep -E '^(chain|scan-shift:|SCAN-SHIFT|FAULT)' $(CHECKS_DIR)/scan_shift/$*.log | sed 's/^/$*: /' || true
 
 # FLAT TIMING
-# One session for each corner and mode, as sign-off times them. Parasitics come from sign-off's extraction and
-# are read only when both levels are routed; with either level placed the figures are estimates.
+# One session for each grade, corner and mode, as sign-off times them, with the grade in PCL_GRADE and a folder of
+# logs for each grade. Parasitics come from the grade's sign-off extraction and are read only when both levels
+# are routed; with either level placed the figures are estimates. The port budgets are those of the partition's
+# sign-off configuration of the same grade.
+FLAT_GRADES ?= $(GRADES)
 FLAT_NETLIST_trie_partition ?= $(firstword $(wildcard $(BUILD)/trie_partition/final.v) $(BUILD)/trie_partition/placed.v)
 FLAT_NETLIST_mashhad_pcl    ?= $(firstword $(wildcard $(BUILD)/mashhad_pcl/final.v) $(BUILD)/mashhad_pcl/placed.v)
 FLAT_PARASITICS ?= $(if $(filter-out %/final.v,$(FLAT_NETLIST_trie_partition) $(FLAT_NETLIST_mashhad_pcl)),no,yes)
-FLAT_SPEF_DIR_trie_partition ?= $(BUILD)/signoff/trie_partition/parasitics
-FLAT_SPEF_DIR_mashhad_pcl    ?= $(BUILD)/signoff/mashhad_pcl/parasitics
 FLAT_SDC_func  ?= constraints/mashhad_pcl.func.sdc
 FLAT_SDC_shift ?= constraints/mashhad_pcl.shift.sdc
 FLAT_LIBS_slow  = $(SLOW_LIBS) $(call memory_libs,mashhad_pcl)
 FLAT_LIBS_fast  = $(FAST_LIBS) $(call memory_libs,mashhad_pcl)
 FLAT_THREADS ?= 4
 FLAT_SCRIPT ?= scripts/flat_timing.tcl
-FLAT_RUNS = slow-func slow-shift fast-func fast-shift
+FLAT_CASES = slow-func slow-shift fast-func fast-shift
+FLAT_RUNS     = $(foreach grade,$(FLAT_GRADES),$(addprefix $(grade)-,$(FLAT_CASES)))
+FLAT_ALL_RUNS = $(foreach grade,$(GRADES),$(addprefix $(grade)-,$(FLAT_CASES)))
 FLAT_ESTIMATE = flat timing: no parasitics, so its figures are estimates and not sign-off's
-# Sign-off names its parasitics after the kit's corners.
+
+# The 1.125 GHz grade's sign-off runs keep the level's bare name, and the others add the grade.
+grade_run   = $(1)$(if $(filter-out 1125,$(2)),_$(2))
+signoff_dir = $(BUILD)/signoff/$(call grade_run,$(1),$(2))
+
+# FLAT_SPEF_DIR_LEVEL_GRADE and FLAT_PARTITION_CONFIG_GRADE stand in for the sign-off run's own. Sign-off names
+# its parasitics after the kit's corners.
 FLAT_SPEF_slow = SS
 FLAT_SPEF_fast = FF
-flat_spef   = $(if $(filter yes,$(FLAT_PARASITICS)),$(FLAT_SPEF_DIR_$(1))/$(FLAT_SPEF_$(2)).spef)
-flat_corner = $(word 1,$(subst -, ,$(1)))
-flat_mode   = $(word 2,$(subst -, ,$(1)))
+flat_dir    = $(CHECKS_DIR)/flat_timing_$(1)
+flat_logs   = $(addprefix $(call flat_dir,$(1))/,$(addsuffix .log,$(FLAT_CASES)))
+flat_config = $(or $(FLAT_PARTITION_CONFIG_$(1)),signoff/$(call grade_run,trie_partition,$(1)).toml)
+flat_grade  = $(word 1,$(subst -, ,$(1)))
+flat_corner = $(word 2,$(subst -, ,$(1)))
+flat_mode   = $(word 3,$(subst -, ,$(1)))
+flat_log    = $(call flat_dir,$(call flat_grade,$(1)))/$(call flat_corner,$(1))-$(call flat_mode,$(1)).log
+flat_spef_dir = $(or $(FLAT_SPEF_DIR_$(1)_$(2)),$(call signoff_dir,$(1),$(2))/parasitics)
+# Arguments: level and run
+flat_spef   = $(if $(filter yes,$(FLAT_PARASITICS)),$(call flat_spef_dir,$(1),$(call flat_grade,$(2)))/$(FLAT_SPEF_$(call flat_corner,$(2))).spef)
 
-.PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
+.PHONY: $(addprefix flat-timing-,$(GRADES) $(FLAT_ALL_RUNS))
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 	@$(if $(filter no,$(FLAT_PARASITICS)),echo "$(FLAT_ESTIMATE)")
-	@$(call check_verdict,FLAT TIMING,$(FLAT_RUNS:%=$(CHECKS_DIR)/flat_timing/%.log),FLAT TIMING PASS)
+	@missed=""; \
+	$(foreach grade,$(FLAT_GRADES),{ $(call check_verdict,FLAT TIMING $(grade),$(call flat_logs,$(grade)),FLAT TIMING PASS); } \
+	  || missed="$$missed $(grade)";) \
+	if [ -z "$$missed" ]; then echo "FLAT TIMING PASS at grades $(FLAT_GRADES)"; else echo "FLAT TIMING FAIL at grades$$missed"; false; fi
 
-$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
-	@mkdir -p $(CHECKS_DIR)/flat_timing
-	@FLAT_CORNER=$(call flat_corner,$*) FLAT_MODE=$(call flat_mode,$*) FLAT_SDC=$(FLAT_SDC_$(call flat_mode,$*)) \
-	FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
+$(foreach grade,$(GRADES),$(eval flat-timing-$(grade): $(addprefix flat-timing-$(grade)-,$(FLAT_CASES))))
+$(addprefix flat-timing-,$(GRADES)):
+	@$(if $(filter no,$(FLAT_PARASITICS)),echo "$(FLAT_ESTIMATE)")
+	@$(call check_verdict,FLAT TIMING $(@:flat-timing-%=%),$(call flat_logs,$(@:flat-timing-%=%)),FLAT TIMING PASS)
+
+$(addprefix flat-timing-,$(FLAT_ALL_RUNS)): flat-timing-%:
+	@mkdir -p $(call flat_dir,$(call flat_grade,$*))
+	@PCL_GRADE=$(call flat_grade,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_MODE=$(call flat_mode,$*) \
+	FLAT_SDC=$(FLAT_SDC_$(call flat_mode,$*)) FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
 	FLAT_TOP_NETLIST=$(FLAT_NETLIST_mashhad_pcl) FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_trie_partition) \
-	FLAT_PARTITION_CONFIG=signoff/trie_partition.toml FLAT_LIB_DIR=$(CHECKS_DIR)/flat_timing/liberty \
-	FLAT_BUDGET_TABLE=$(CHECKS_DIR)/flat_timing/budgets.rst \
-	FLAT_TOP_SPEF="$(call flat_spef,mashhad_pcl,$(call flat_corner,$*))" \
-	FLAT_PARTITION_SPEF="$(call flat_spef,trie_partition,$(call flat_corner,$*))" \
-	$(call flat_timing_run,$(FLAT_SCRIPT),$(FLAT_THREADS)) \
-	  > $(CHECKS_DIR)/flat_timing/$*.log 2>&1; echo "exit status $$?" >> $(CHECKS_DIR)/flat_timing/$*.log
-	@grep -E '^(flat timing|no parasitics|parasitics|worst|boundary|FLAT TIMING)' $(CHECKS_DIR)/flat_timing/$*.log || true
+	FLAT_PARTITION_CONFIG=$(call flat_config,$(call flat_grade,$*)) FLAT_LIB_DIR=$(call flat_dir,$(call flat_grade,$*))/liberty \
+	FLAT_BUDGET_TABLE=$(call flat_dir,$(call flat_grade,$*))/budgets.rst \
+	FLAT_TOP_SPEF="$(call flat_spef,mashhad_pcl,$*)" FLAT_PARTITION_SPEF="$(call flat_spef,trie_partition,$*)" \
+	$(call flat_timing_run,$(FLAT_SCRIPT),$(FLAT_THREADS)) > $(call flat_log,$*) 2>&1; echo "exit status $$?" >> $(call flat_log,$*)
+	@grep -E '^(flat timing|no parasitics|parasitics|worst|boundary|clock|budget [0-9]|FLAT TIMING)' $(call flat_log,$*) || true
 
 # SLVT SHARE
 VT_LAYOUT_trie_partition ?= $(firstword $(wildcard $(BUILD)/trie_partition/final.def) $(BUILD)/trie_partition/placed.def)

@@ -1,12 +1,13 @@
 set step [expr { [info exists ::env(CLOCK_STEP)] ? $::env(CLOCK_STEP) : "measure" }]
 set label "clock insertion"
+set grade ""
 
 # A run of one level and corner reports its fault in its log, and the verdict comes from the tables alone.
 proc fail { reason } {
   if { $::step eq "measure" } {
     puts "clock insertion $::label: run failed: $reason"
   } else {
-    puts "CLOCK INSERTION FAIL: $reason"
+    puts "CLOCK INSERTION $::grade FAIL: $reason"
   }
   exit 1
 }
@@ -26,14 +27,16 @@ proc spread { values } {
 if { $step eq "measure" } {
 
   # INPUTS
+  # The constraints fall back to the layout's grade when PCL_GRADE is unset, so every run names its grade.
   set missing {}
-  foreach name { CLOCK_LEVEL CLOCK_CORNER CLOCK_DB CLOCK_SDC CLOCK_LIBS CLOCK_RESULT } {
+  foreach name { PCL_GRADE CLOCK_LEVEL CLOCK_CORNER CLOCK_DB CLOCK_SDC CLOCK_LIBS CLOCK_RESULT } {
     if { ![info exists ::env($name)] || $::env($name) eq "" } { lappend missing $name }
   }
   if { [llength $missing] } { fail "missing [join $missing {, }]" }
+  set grade $::env(PCL_GRADE)
   set level $::env(CLOCK_LEVEL)
   set corner $::env(CLOCK_CORNER)
-  set label "$level $corner"
+  set label "$grade $level $corner"
   foreach file [list $::env(CLOCK_DB) $::env(CLOCK_SDC) {*}$::env(CLOCK_LIBS)] {
     if { ![file readable $file] } { lappend missing $file }
   }
@@ -484,7 +487,7 @@ if { $step eq "measure" } {
   if { ![llength $flops] } { fail "no register with a clock arrival" }
 
   proc column { rows key } { lmap row $rows { dict get $row $key } }
-  set result [dict create level $level corner $corner db $::env(CLOCK_DB) spef $spef spef_note $spef_note \
+  set result [dict create grade $grade level $level corner $corner db $::env(CLOCK_DB) spef $spef spef_note $spef_note \
     sdc $::env(CLOCK_SDC) clock $clock_name port $port]
   dict set result flops [llength $flops]
   dict set result arrival [spread [column $flops arrival]]
@@ -568,9 +571,11 @@ if { $step eq "measure" } {
 # Both levels at every corner, against sign-off's figures and its power per instance.
 if { $step ne "tables" } { fail "unknown step $step" }
 package require json
-foreach name { CLOCK_LEVELS CLOCK_CORNERS CLOCK_PARTITION CLOCK_TOLERANCE_PS CLOCK_DIR } {
+foreach name { CLOCK_GRADE CLOCK_LEVELS CLOCK_CORNERS CLOCK_PARTITION CLOCK_TOLERANCE_PS CLOCK_DIR } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } { fail "missing $name" }
 }
+set grade $::env(CLOCK_GRADE)
+set grade_name "[expr { $grade / 1000.0 }] GHz grade"
 set problems {}
 set levels $::env(CLOCK_LEVELS)
 set corners $::env(CLOCK_CORNERS)
@@ -579,11 +584,14 @@ set tolerance $::env(CLOCK_TOLERANCE_PS)
 set directory $::env(CLOCK_DIR)
 foreach level $levels {
   if { ![info exists ::env(CLOCK_SIGNOFF_$level)] } { fail "no sign-off folder given for $level" }
+  if { ![info exists ::env(CLOCK_TARGET_$level)] || ![string is double -strict $::env(CLOCK_TARGET_$level)] } {
+    fail "no target of the $grade_name for $level"
+  }
 }
 
 proc problem { text } {
   lappend ::problems $text
-  puts "clock insertion: $text"
+  puts "clock insertion $::grade: $text"
 }
 
 proc read_text { path } {
@@ -619,6 +627,10 @@ foreach level $levels {
       problem "$level $corner: unparsed result in $path"
       continue
     }
+    if { ![dict exists $result grade] || [dict get $result grade] ne $grade } {
+      problem "$level $corner: $path was measured for another grade"
+      continue
+    }
     dict set results $level $corner $result
   }
 }
@@ -643,6 +655,10 @@ foreach level $levels {
     continue
   }
   set figures [dict get $parsed figures]
+  if { ![dict exists $figures period_ns] || abs([dict get $figures period_ns] * 1e3 - 1e6 / $grade) > 0.01 } {
+    problem "$level: $report is not of the $grade_name"
+    continue
+  }
   foreach corner $corners {
     set key clock_arrival_clk_func_${corner}_ns
     if { ![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]] } {
@@ -710,10 +726,11 @@ foreach level $levels {
     set sum [expr { [figure $level $corner to_branch] + [figure $level $corner trunk] + [figure $level $corner gates] + \
       [figure $level $corner leaves] }]
     if { abs($sum - $measured) > 0.01 } { problem [format "%s %s: segments add up to %.3f ps, not %.3f" $level $corner $sum $measured] }
-    if { [info exists ::env(CLOCK_TARGET_$level)] && $corner eq "SS" && $measured > $::env(CLOCK_TARGET_$level) } {
-      problem [format "%s SS: mean arrival %.2f ps, over the target of %s ps" $level $measured $::env(CLOCK_TARGET_$level)]
+    if { $corner eq "SS" && $measured > $::env(CLOCK_TARGET_$level) } {
+      problem [format "%s SS: mean arrival %.2f ps, over the %s's target of %s ps" $level $measured $grade_name \
+        $::env(CLOCK_TARGET_$level)]
     }
-    if { [figure $level $corner spef_note] ne "" } { puts "clock insertion $level $corner: [figure $level $corner spef_note]" }
+    if { [figure $level $corner spef_note] ne "" } { puts "clock insertion $grade $level $corner: [figure $level $corner spef_note]" }
     foreach { name instance } [figure $level $corner instances] {
       if { $instance eq "" } { problem "$level $corner: no clock path to $name" }
     }
@@ -723,7 +740,7 @@ foreach level $levels {
 # RST TABLES
 # Each level's tables are list-table fragments for a run record.
 proc list_table { title header rows } {
-  set text ".. list-table:: $title\n   :header-rows: 1\n\n"
+  set text ".. list-table:: $title, $::grade_name\n   :header-rows: 1\n\n"
   foreach row [linsert $rows 0 $header] {
     set first 1
     foreach cell $row {
@@ -751,8 +768,8 @@ foreach level $levels {
   if { !$complete } { continue }
   set first [lindex $corners 0]
   set header [list Figure {*}[lmap corner $corners { string cat $corner " (ps)" }]]
-  set text ".. Generated by scripts/clock_insertion.tcl from [file tail [figure $level $first db]] of $level and sign-off's\n"
-  append text ".. parasitics, report and power of each instance. Edit the script, not this file.\n\n"
+  set text ".. Generated by scripts/clock_insertion.tcl from [file tail [figure $level $first db]] of $level and the parasitics,\n"
+  append text ".. report and power of each instance of sign-off's run at the $grade_name. Edit the script, not this file.\n\n"
 
   # Insertion at the registers
   set rows {}
@@ -876,8 +893,8 @@ foreach level $levels {
 # VERDICT
 if { [llength $problems] } {
   set more [expr { [llength $problems] > 1 ? ", and [expr { [llength $problems] - 1 }] more above" : "" }]
-  puts "CLOCK INSERTION FAIL: [lindex $problems 0]$more"
+  puts "CLOCK INSERTION $grade FAIL: [lindex $problems 0]$more"
   exit 1
 }
-puts "CLOCK INSERTION PASS: [join $levels { and }] at [join $corners {, }], every mean within $tolerance ps of sign-off's\
+puts "CLOCK INSERTION $grade PASS: [join $levels { and }] at [join $corners {, }], every mean within $tolerance ps of sign-off's\
   and within its target at SS"

@@ -1,3 +1,8 @@
+# SPEED GRADE
+# Both comparisons time the one layout at the grade that it was laid out at, unless HOLD_GRADE names the other,
+# with that grade's constraints, sign-off run and partition views.
+HOLD_GRADE ?= $(LAYOUT_GRADE)
+
 # HOLD CELLS BY ENDPOINT CLASS
 # Each level's hold buffers and hold endpoints by the class of endpoint, in one session for each corner. The
 # final layout is timed on sign-off's extraction of that corner (HOLD_EXTRACTION=flow takes the flow's own),
@@ -22,10 +27,10 @@ hold_margin       = $(or $(HOLD_MARGIN),$(shell sed -n 's/^export HOLD_SLACK_MAR
 # $(HOLD_DIR)/inputs, and HOLD_INPUTS=$(HOLD_DIR)/inputs reads them there.
 HOLD_INPUTS      ?=
 hold_source_db    = $(call results,$(1))/$(HOLD_STAGE).odb
-hold_source_spef  = $(if $(hold_final),$(if $(filter flow,$(HOLD_EXTRACTION)),$(call results,$(1))/6_final.spef,$(BUILD)/signoff/$(1)/parasitics/$(call hold_code,$(2)).spef))
-hold_source_power = $(if $(hold_final),$(BUILD)/signoff/$(1)/power/instances.tsv)
+hold_source_spef  = $(if $(hold_final),$(if $(filter flow,$(HOLD_EXTRACTION)),$(call results,$(1))/6_final.spef,$(call signoff_dir,$(1),$(HOLD_GRADE))/parasitics/$(call hold_code,$(2)).spef))
+hold_source_power = $(if $(hold_final),$(call signoff_dir,$(1),$(HOLD_GRADE))/power/instances.tsv)
 # On sign-off's extraction the top reads the partition's views as its sign-off does, else the layout's.
-hold_source_view  = $(if $(filter mashhad_pcl,$(1)),$(if $(and $(hold_final),$(filter signoff,$(HOLD_EXTRACTION))),$(SIGNOFF_VIEW_DIR),$(PARTITION_VIEW_DIR))/trie_partition_$(2).lib)
+hold_source_view  = $(if $(filter mashhad_pcl,$(1)),$(if $(and $(hold_final),$(filter signoff,$(HOLD_EXTRACTION))),$(SIGNOFF_VIEW_DIR_$(HOLD_GRADE)),$(PARTITION_VIEW_DIR))/trie_partition_$(2).lib)
 hold_input        = $(if $(1),$(if $(HOLD_INPUTS),$(HOLD_INPUTS)/$(2)/$(notdir $(1)),$(1)))
 hold_db           = $(call hold_input,$(hold_source_db),$(1))
 hold_sdc          = $(call hold_input,constraints/$(1).flow.sdc,$(1))
@@ -52,7 +57,7 @@ hold-breakdown: $(addprefix hold-breakdown-,$(HOLD_RUNS))
 $(addprefix hold-breakdown-,$(HOLD_ALL_RUNS)): hold-breakdown-%:
 	@mkdir -p $(HOLD_DIR)
 	@rm -f $(call hold_run_name,$*).txt $(call hold_run_name,$*).tsv
-	@HOLD_DB=$(call hold_db,$(call hold_word,$*,1)) \
+	@PCL_GRADE=$(HOLD_GRADE) HOLD_DB=$(call hold_db,$(call hold_word,$*,1)) \
 	HOLD_SPEF="$(call hold_spef,$(call hold_word,$*,1),$(call hold_word,$*,2))" \
 	HOLD_SDC=$(call hold_sdc,$(call hold_word,$*,1)) \
 	HOLD_LIBS="$(call hold_libs,$(call hold_word,$*,1),$(call hold_word,$*,2))" \
@@ -69,7 +74,7 @@ hold-inputs:
 	@$(foreach level,$(HOLD_LEVELS),mkdir -p $(HOLD_DIR)/inputs/$(level) && \
 	  cp -p $(sort $(call hold_source_db,$(level)) constraints/$(level).flow.sdc \
 	    $(if $(hold_final),$(call results,$(level))/6_final.spef \
-	    $(foreach corner,slow fast,$(BUILD)/signoff/$(level)/parasitics/$(call hold_code,$(corner)).spef)) \
+	    $(foreach corner,slow fast,$(call signoff_dir,$(level),$(HOLD_GRADE))/parasitics/$(call hold_code,$(corner)).spef)) \
 	    $(call hold_source_power,$(level))) $(HOLD_DIR)/inputs/$(level) && \
 	  $(if $(call hold_source_view,$(level),slow),mkdir -p $(HOLD_DIR)/inputs/views && \
 	    cp -p $(foreach corner,slow fast,$(call hold_source_view,$(level),$(corner))) $(HOLD_DIR)/inputs/views &&) true;)
@@ -92,7 +97,7 @@ margin_db_final     = $(call results,$(1))/6_final.odb
 margin_db_signoff   = $(call results,$(1))/6_final.odb
 margin_spef_final   = $(call results,$(1))/6_final.spef
 # Sign-off names its parasitics after the kit's corners.
-margin_spef_signoff = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+margin_spef_signoff = $(call signoff_dir,$(1),$(HOLD_GRADE))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 margin_sdc_grt      = constraints/$(1).flow.sdc
 margin_sdc_final    = constraints/$(1).flow.sdc
 margin_sdc_signoff  = constraints/$(1).func.sdc
@@ -101,8 +106,8 @@ MARGIN_LIBS_fast    = $(FAST_LIBS)
 # The top reads the layout's partition views, and in the sign-off case those of the top's sign-off.
 MARGIN_VIEW_mashhad_pcl_slow = $(PARTITION_VIEW_SLOW)
 MARGIN_VIEW_mashhad_pcl_fast = $(PARTITION_VIEW_FAST)
-MARGIN_VIEW_mashhad_pcl_signoff_slow = $(SIGNOFF_VIEW_DIR)/trie_partition_slow.lib
-MARGIN_VIEW_mashhad_pcl_signoff_fast = $(SIGNOFF_VIEW_DIR)/trie_partition_fast.lib
+MARGIN_VIEW_mashhad_pcl_signoff_slow = $(SIGNOFF_VIEW_DIR_$(HOLD_GRADE))/trie_partition_slow.lib
+MARGIN_VIEW_mashhad_pcl_signoff_fast = $(SIGNOFF_VIEW_DIR_$(HOLD_GRADE))/trie_partition_fast.lib
 margin_libs = $(MARGIN_LIBS_$(2)) $(call memory_libs,$(1)) $(or $(MARGIN_VIEW_$(1)_$(3)_$(2)),$(MARGIN_VIEW_$(1)_$(2)))
 
 .PHONY: hold-margins $(addprefix hold-margins-,$(MARGIN_RUNS))
@@ -117,7 +122,7 @@ hold-margins: $(addprefix hold-margins-,$(MARGIN_RUNS))
 $(addprefix hold-margins-,$(MARGIN_RUNS)): hold-margins-%:
 	@mkdir -p $(MARGIN_DIR)
 	@rm -f $(MARGIN_DIR)/$*.tsv
-	@MARGIN_CASE=$(call margin_word,$*,2) MARGIN_CORNER=$(call margin_word,$*,3) \
+	@PCL_GRADE=$(HOLD_GRADE) MARGIN_CASE=$(call margin_word,$*,2) MARGIN_CORNER=$(call margin_word,$*,3) \
 	MARGIN_DB=$(call margin_db_$(call margin_word,$*,2),$(call margin_word,$*,1)) \
 	MARGIN_SPEF="$(call margin_spef_$(call margin_word,$*,2),$(call margin_word,$*,1),$(call margin_word,$*,3))" \
 	MARGIN_SDC=$(call margin_sdc_$(call margin_word,$*,2),$(call margin_word,$*,1)) \
