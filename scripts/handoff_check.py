@@ -6,23 +6,31 @@ import os
 import re
 import sys
 
-parser = argparse.ArgumentParser(description="Judges a level's hand-off set from the logs of its read-back.")
+parser = argparse.ArgumentParser(description="Judges a level's hand-off set of one speed grade from the logs of its read-back.")
 parser.add_argument("--level", required=True)
+parser.add_argument("--grade", required=True, help="speed grade of the set, by its clock in MHz")
 parser.add_argument("--set", required=True, help="folder of the level's set")
 parser.add_argument("--logs", required=True, help="folder of the read-back logs")
-parser.add_argument("--report", required=True, help="sign-off's report.json of the level")
+parser.add_argument("--report", required=True, help="report.json of the level's sign-off run at the grade")
 parser.add_argument("--tolerance", type=float, required=True, help="ns on each worst slack")
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--block", action="append", default=[], help="scan chains of a hardened block in the level")
 arguments = parser.parse_args()
 level = arguments.level
+grade = arguments.grade
 faults = []
 
 
 def fault(text):
     faults.append(text)
     print(f"FAIL {text}")
+
+
+if not os.path.isfile(arguments.report):
+    fault(f"{arguments.report}: no sign-off report")
+    print(f"HANDOFF CHECK {grade} {level} FAIL")
+    sys.exit(1)
 
 
 def read_log(name, closing):
@@ -56,7 +64,13 @@ for name in expected + ["MANIFEST.txt"]:
 listed = {}
 manifest = os.path.join(arguments.set, "MANIFEST.txt")
 if os.path.isfile(manifest):
+    set_grade, report_digest = None, None
     for line in open(manifest).read().splitlines():
+        words = line.split()
+        if words[:2] == ["#", "grade"] and len(words) == 3:
+            set_grade = words[2]
+        elif words[:3] == ["#", "sign-off", "report"] and len(words) == 5:
+            report_digest = words[3]
         if line.startswith("#"):
             continue
         digest, name = line.split(None, 1)
@@ -70,6 +84,12 @@ if os.path.isfile(manifest):
     for name in sorted(set(os.listdir(arguments.set)) - set(expected) - {"MANIFEST.txt"}):
         fault(f"{name}: in the set but not expected")
 
+    # A set answers to exactly one sign-off run, of its own grade.
+    if set_grade != grade:
+        fault(f"MANIFEST.txt: grade {set_grade}, not {grade}")
+    if report_digest != hashlib.sha256(open(arguments.report, "rb").read()).hexdigest():
+        fault(f"MANIFEST.txt: the set answers to sign-off report {report_digest}, not to {arguments.report}")
+
 # CONSTRAINTS STAND ALONE
 for corner in arguments.corners:
     for mode in arguments.modes:
@@ -80,9 +100,14 @@ for corner in arguments.corners:
                     fault(f"{os.path.basename(path)}:{number}: refers outside the set: {line.strip()}")
 
 # TIMING READ-BACK
+# The grades' periods lie 88.9 ps apart, so 1 ps on the functional period covers any rounding in the report.
 report = json.load(open(arguments.report))["figures"]
+period = report.get("period_clk_ns")
+if period is None:
+    fault("sign-off's report has no period_clk_ns")
 ports = None
 scan_flops = None
+func_periods = set()
 print(f"{'mode':6} {'corner':6} {'check':6} {'read-back ns':>13} {'sign-off ns':>12} {'difference ps':>14}")
 for mode in arguments.modes:
     for corner in arguments.corners:
@@ -90,13 +115,15 @@ for mode in arguments.modes:
         lines = read_log(name, "READ-BACK DONE")
         if lines is None:
             continue
-        session_ports, bare = {}, []
+        session_ports, bare, clocks = {}, [], {}
         for line in lines:
             words = line.split()
             if not words:
                 continue
             if words[0] == "port":
                 session_ports[words[1]] = words[2]
+            elif words[0] == "clock":
+                clocks[words[1]] = float(words[2])
             elif words[0] == "scan_flops":
                 scan_flops = int(words[1])
             elif words[0] == "unannotated":
@@ -115,6 +142,12 @@ for mode in arguments.modes:
                     fault(f"{name}: worst {check} slack {value:.6f} ns against sign-off's {report[key]:.6f} ns")
         if bare:
             fault(f"{name}: {len(bare)} nets with loads have no wires in the SPEF, driven by {', '.join(bare[:5])}")
+        if "clk" not in clocks:
+            fault(f"{name}: no clock clk read")
+        elif mode == "func":
+            func_periods.add(clocks["clk"])
+            if period is not None and abs(clocks["clk"] - period) > 0.001:
+                fault(f"{name}: clk period {clocks['clk']:.6f} ns against sign-off's {period:.6f} ns")
         if ports is None:
             ports = session_ports
         elif session_ports != ports:
@@ -231,7 +264,8 @@ if os.path.isfile(path):
         fault(f"{level}.scan.json: {own} flops on chains, the netlist has {scan_flops} scan flops")
     print(f"scan: {len(chains['chains'])} chains, {own} own flops, netlist {scan_flops} scan flops")
 
+print(f"func clk period: set {' '.join(f'{value:.6f}' for value in sorted(func_periods))} ns, sign-off {period} ns")
 print(f"ports: netlist {len(ports)}, abstract {len(lef_signals)} signal and {len(lef_supplies)} supply, "
       f"GDS labels {len(labels)}, size {size}, GDS boundary {boundary}")
-print(f"HANDOFF CHECK {level} {'FAIL' if faults else 'PASS'}")
+print(f"HANDOFF CHECK {grade} {level} {'FAIL' if faults else 'PASS'}")
 sys.exit(1 if faults else 0)

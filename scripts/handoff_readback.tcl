@@ -26,6 +26,13 @@ step constraints {
   sta::set_gated_clk_checks_enabled 1
 }
 
+# CLOCKS
+step clocks {
+  foreach clock [all_clocks] {
+    puts "clock [get_name $clock] [format %.6f [expr { [$clock period] * 1e9 }]]"
+  }
+}
+
 # PORTS AND SCAN FLOPS
 step ports {
   foreach port [get_ports *] {

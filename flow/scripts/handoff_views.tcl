@@ -1,6 +1,8 @@
-# HAND-OFF VIEWS OF ONE CORNER
-# The timing model takes the flow's constraints without the input driver, like the partition's views, and the
-# wires of sign-off's extraction. The slow session also writes the abstract and the netlist.
+# HAND-OFF VIEWS OF ONE GRADE AND CORNER
+# The timing model takes the flow's constraints of the grade without the input driver, like the partition's views,
+# and the wires of the grade's sign-off extraction. The slow session also writes the abstract and the netlist.
+# The constraints would fall back to the layout's grade without PCL_GRADE, so the session stops instead.
+if { ![info exists ::env(PCL_GRADE)] } { error "PCL_GRADE is not set" }
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set dir $::env(HANDOFF_DIR)
@@ -13,6 +15,7 @@ read_db $::env(HANDOFF_DB)
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
+puts "grade $::env(PCL_GRADE), clk period [get_property [get_clocks clk] period]"
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
