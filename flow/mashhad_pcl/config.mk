@@ -88,16 +88,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 
 # ROUTING
 # The partitions' clock feed is sized again on the extracted wires, against these offsets of the partitions'
-# mean from the top's at SS and FF, in ps. Flat timing with the flow's extraction read run t32's four instances 3.6
-# ps (SS) and 1.7 ps (FF) later on the mean than the flow's own session, from the partitions' real pin drive.
-# Sign-off's extraction adds coupling and puts them 6.8 and 4.2 ps later (run t33), so flat timing sits 1.9 to 4.6
-# ps late, within its 5 ps; aiming at the middle would clock the top's registers 3 ps later (Clock trees).
-export FEED_ROUTED_TARGETS = -3.6 -1.7
+# mean from the top's at SS and FF, in ps. Sign-off's extraction reads the partitions 7.7 ps (SS) and 4.7 ps (FF)
+# later on the mean than the flow's session (runs t35 and t37), so these targets put them on the top's mean at
+# both corners. With the partition laid out at 800 ps, three delay cells ahead of the top's tree left the corners
+# 9 to 12 ps apart whatever their sizes (runs t35 to t38); the balance now tries a fourth (Clock trees).
+export FEED_ROUTED_TARGETS = -7.7 -4.7
 # Each partition's own feed buffer is then sized for its instance alone, against the target less a trim of its
-# own (instance, SS and FF trims in ps). Release 1.1's trims took out coupling on the western legs that sign-off's
-# extraction showed on those wires. On release 1.3's wires flat timing read the four instances within 2 ps of each
-# other with no trims (runs f4 and t33), so the trims are zero.
-export FEED_ROUTED_TRIMS = u_src_high 0 0 u_dst_high 0 0 u_src_low 0 0 u_dst_low 0 0
+# own (instance, SS and FF trims in ps): how much later than the mean sign-off's extraction read the instance
+# against the flow's, the same within 0.3 ps in runs t35 and t37.
+export FEED_ROUTED_TRIMS = u_src_high 1.05 0.95 u_dst_high 0.15 0.25 u_src_low -0.75 -0.55 u_dst_low -0.45 -0.65
 # An instance's miss of its aim predicts its flat offset within about 2 ps on the flow's extraction (runs t29 and
 # f4), so the flow stops beyond 4 ps, short of flat timing's 5-ps bound.
 export FEED_AIM_GUARD = 4.0

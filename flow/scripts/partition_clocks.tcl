@@ -251,25 +251,61 @@ proc balance_partition_feed { targets parasitics } {
     puts [format "clock feed: %s, partitions %+.1f ps from the target at the slow corner" $change $offset]
   }
   size_feed_delay $targets $parasitics
+
+  # Where the sizes leave the corners apart, a chain one cell longer is tried and sized again. Its cells come out
+  # larger and faster, and such a chain scales between the corners more as the partitions' path does. The
+  # shorter chain stays where the longer one gains nothing.
+  if { [feed_miss $targets] > 2.0 && [llength [delay_chain top]] } {
+    set kept [feed_miss $targets]
+    set masters [dict create]
+    foreach name [delay_chain top] {
+      dict set masters $name [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    }
+    set iterm [delay_load_pin top]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [box_center [[[ord::get_db_block] findBTerm clk] getBBox]] x y
+    set name clkdelay_top_[llength [delay_chain top]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin -location [list $x [expr { $y - 4.0 }]] \
+      -buffer_name $name -net_name $name
+    [$iterm getNet] setSigType CLOCK
+    size_feed_delay $targets $parasitics
+    if { [feed_miss $targets] < $kept - 0.5 } {
+      puts [format "clock feed: a longer chain, %.1f ps from the targets at worst against %.1f" [feed_miss $targets] $kept]
+    } else {
+      remove_delay_cell top
+      dict for { name master } $masters { replace_cell [get_cells $name] $master }
+      estimate_parasitics $parasitics
+      puts [format "clock feed: the longer chain gained nothing (%.1f ps against %.1f) and is taken out" \
+        [feed_miss $targets] $kept]
+    }
+  }
   report_partition_offsets "balanced"
   hold_partition_feed 1
 }
 
 # Sizes each delay cell of both sides in turn among the delay cells, for the least miss at both corners. The
-# flavours scale differently between the corners, which lets the two corners be met together.
+# flavours scale differently between the corners, which lets the two corners be met together. One cell's best
+# size depends on the others', so the rounds repeat until one gains less than 0.1 ps, three at most.
 proc size_feed_delay { targets parasitics } {
   if { ![llength $::feed_delay_cells] } { error "clock feed: no delay cell found among the libraries read" }
-  foreach cell_name [concat [delay_chain top] [delay_chain feed]] {
-    set best ""
-    foreach cell $::feed_delay_cells {
-      replace_cell [get_cells $cell_name] $cell
+  feed_parasitics $parasitics
+  set last [feed_miss $targets]
+  for { set round 1 } { $round <= 3 } { incr round } {
+    foreach cell_name [concat [delay_chain top] [delay_chain feed]] {
+      set best ""
+      foreach cell $::feed_delay_cells {
+        replace_cell [get_cells $cell_name] $cell
+        feed_parasitics $parasitics
+        set miss [feed_miss $targets]
+        if { $best eq "" || $miss < [lindex $best 1] } { set best [list $cell $miss] }
+      }
+      replace_cell [get_cells $cell_name] [lindex $best 0]
       feed_parasitics $parasitics
-      set miss [feed_miss $targets]
-      if { $best eq "" || $miss < [lindex $best 1] } { set best [list $cell $miss] }
+      puts [format "clock feed: %s sized to %s, %.1f ps from the targets at worst" $cell_name {*}$best]
     }
-    replace_cell [get_cells $cell_name] [lindex $best 0]
-    feed_parasitics $parasitics
-    puts [format "clock feed: %s sized to %s, %.1f ps from the targets at worst" $cell_name {*}$best]
+    set miss [feed_miss $targets]
+    if { $last - $miss < 0.1 } { break }
+    set last $miss
   }
 }
 
