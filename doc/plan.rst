@@ -486,6 +486,22 @@ reads 454), so flat timing saw no gain. A delay cell 35 um down the spine, to
 give the top's path some wire of its own, moved the offsets the wrong way
 (run f3).
 
+At 800 ps the partition's tree came out shorter (122.9 ps at SS), so the
+top's registers wait less for the partitions, and the delay ahead of the
+top's tree falls to about 60 ps at SS. The partitions' path, with its feed
+wire, scales from SS to FF by 0.64 and the top's by 0.62, and three delay
+cells ahead of the top's tree, whatever their sizes, left the two corners 9
+to 12 ps apart, so flat timing's 5-ps bound failed at one corner or the
+other (runs t35 and t37). The balance therefore sizes the delay cells in
+rounds until a round gains nothing, and where the sizes still leave the
+corners more than 2 ps from their targets it tries a chain one cell longer,
+sized again, and keeps it if it gains. Four cells take larger SLVT buffers,
+whose chain scales as the partitions' path does. The routed feed now aims the
+partitions at the top's mean after what sign-off's extraction adds (7.7 ps
+at SS and 4.7 ps at FF), with a trim for each instance, and flat timing
+reads them -2.0 to +1.9 ps from the top's mean at SS and +0.4 to +1.4 ps at
+FF (run t40).
+
 A target missed after three different, well-founded attempts stays on the
 pending list with the best figure and what limits it.
 

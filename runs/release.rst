@@ -1,8 +1,47 @@
+Releases
+========
+
+Each release is named by its commit and rebuilds from it with ``make
+signoff`` beside the specification's lock and an empty build folder. A later
+release's lock may hold a later bench: from release 1.3 on the locked bench
+is release 1.2's, and from release 2.0 on release 1.4's, so an older
+commit's ``signoff lock`` reports its bench as changed, although that commit
+still builds and signs off as recorded. The records below give each
+release's fresh-clone run, release runs and CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Commit
+     - Verdicts
+     - Contents
+   * - 1.0
+     - 22a9bfb
+     - SIGNOFF PASS at both levels, also with ``--release`` (runs p12 and t22); own checks pass but flat timing's clock bound at FF (pending)
+     - frozen RTL, flow, constraints, sign-off configurations, own checks, hand-off rules, integration notes, run records
+   * - 1.1
+     - 23e3b3b
+     - SIGNOFF PASS at both levels, also with ``--release`` (runs p15 and t29, laid out from 05f400f); a fresh clone's ``make signoff`` passes sign-off and every own check, flat timing and the floorplan check included; CI passes; pending list empty (record Release 1.0 and 1.1)
+     - the partitions' planned clock feed with each instance's feed buffer trimmed on the routed wires, memory clock alignment and port register lead, fewer hold cells, port cells moved into the north band after routing, flat timing and floorplan check in the layout program, the bump grid fix, the testbench locked as released in 1.0
+   * - 1.2
+     - 4cb28ac
+     - SIGNOFF PASS for the partition (run p15), release 1.1's top (run t29) and the changed top (run e11), the partition and the changed top also with ``--release``; a fresh clone's ``make signoff`` rebuilds release 1.1 bit for bit, applies the change and passes sign-off and every own check on both tops; CI passes; pending list empty (record Release 1.2)
+     - the error sources in the result word (bits 11:4) as an engineering change on release 1.1's routed top: RTL and bench patches, the change's script, sign-off configuration with frozen table and goals, own checks and hand-off of the changed top; GDS without stream dates; review rows R45 to R54
+   * - 1.3
+     - 4382e7f
+     - SIGNOFF PASS at both levels, also with ``--release`` (runs p17 and t33, the top on the partition's sign-off views); a fresh clone's ``make signoff`` passes sign-off and every own check in it, flat timing and the floorplan check of the final layouts included; the hand-off sets read back equal to sign-off (run h6); CI passes; pending: the partition's clock insertion (132.8 ps against 130) (record Release 1.3)
+     - release 1.2's change folded into the RTL and bench; SLVT clock gates and tree buffers at both levels, the feed on new targets; spare cell groups at both levels; port cells placed in their band at placement; floorplan check by stage; the top signed off on the partition's sign-off views; hand-off constraints resolved as sign-off resolves them; review rows R55 to R64
+   * - 1.4
+     - eeb8958
+     - SIGNOFF PASS for the partition (run p17), release 1.3's top (run t33) and the changed top (run m4), the partition and the changed top also with ``--release``; a fresh clone's ``make signoff`` rebuilds release 1.3 bit for bit, applies the change and passes sign-off and every own check on both tops; the hand-off sets read back equal to sign-off (run h7); CI passes; pending: the partition's clock insertion (132.8 ps against 130) (record Release 1.4)
+     - the count of dropped headers in result bits 15:12 as a change in the metal layers only on release 1.3's spare cells: RTL and bench patches, a bench of the join chain alone, the change's script routed on M2 to M4, sign-off configuration with frozen table (layers M5 and up kept) and goals (no cell added, removed, moved or resized; 37 nets rerouted), own checks counting used spares, hand mutants all killed or proved, the change's picture; review rows R65 to R73
+
 Release 1.0
-===========
+-----------
 
 Fresh clone
------------
+~~~~~~~~~~~
 
 ``make signoff`` ran in a fresh clone of commit 2cd2a6e with no build
 folder, on 8 threads, and took 33 minutes 31 seconds. It synthesized and laid
@@ -34,7 +73,7 @@ of both sign-off reports equals the README's, except the bench's simulation
 time (3.5 s and 3.0 s against 2.9 s and 2.8 s).
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` at both levels, each into a folder of its own, on
 the layouts of runs p12 and t22:
@@ -45,7 +84,7 @@ the layouts of runs p12 and t22:
    SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The release
------------
+~~~~~~~~~~~
 
 Release 1.0 is commit 22a9bfb. It differs from the
 commit of the fresh clone only in documents, run records and the order of
