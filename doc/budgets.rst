@@ -281,8 +281,20 @@ Run t14:
 Final layouts
 -------------
 
+Runs p20 and t40 (release 2.0), slow functional flat timing with sign-off's
+extraction, every port group of every instance. Against the 1.25 GHz
+grade's revision 1 at 800 ps the least margin is +29 ps, at ``u_dst_high``'s
+``class_*`` outputs (611 ps of 640):
+
+.. include:: budgets/flat_t40_1250.rst
+
+Against the 1.125 GHz revision 1 at 888.9 ps on the same layouts, the least
+margin is +38 ps, at ``u_dst_high``'s ``rx_out*`` outputs (522 ps of 560):
+
+.. include:: budgets/flat_t40_1125.rst
+
 Runs p17 and t33 (release 1.3), slow functional flat timing, every port
-group of every instance against revision 1, which the new trees meet in
+group of every instance against the 1.125 GHz revision 1, which the new trees meet in
 place. The least margin is +36 ps, at the ``rx_out*`` outputs of ``u_dst_high`` and ``u_dst_low``:
 
 .. include:: budgets/flat_t33.rst

@@ -993,8 +993,9 @@ Bench runs are named by their plusargs.
        instances 0.5 to 2.5 ps after the top's mean at SS and 0.4 to 1.8 ps at
        FF, within the 5-ps bound.
      - Minor
-     - The pending row gives 130.3 ps (run p19) at both grades with its three
-       attempts, as the plan says, and follows the grade's next layout.
+     - The pending row follows the grade's next layout. Run p20's tree came
+       out at 122.9 ps at SS, within the target at both grades, so the row
+       left the pending list.
      - ``make clock-insertion`` at each grade; flat timing at each grade
    * - R85
      - A chip that timed the faster part with the 1.125 GHz constraints or

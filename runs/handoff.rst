@@ -108,6 +108,33 @@ no path into a gated register:
      - 5839.7 ps
      - 5839.8 ps
 
+Run h8, on layouts p20 and t40 (release 2.0)
+--------------------------------------------
+
+Release 2.0 hands off one set for each speed grade, built by ``make handoff``
+in build/handoff/1125 and build/handoff/1250 from the same layouts, each with
+its grade's resolved constraints, the partition's Liberty written under that
+grade's constraints and the extraction of that grade's sign-off run. ``make
+handoff-check`` read all four sets back against their own grade's report
+(48 worst slacks, all equal to sign-off's to the picosecond's thousandth).
+The functional figures:
+
+::
+
+   1125 trie_partition  func SS setup 0.039187   func FF hold 0.007026
+   1125 mashhad_pcl     func SS setup 0.111094   func FF hold 0.008982
+   1250 trie_partition  func SS setup 0.032157   func FF hold 0.007026
+   1250 mashhad_pcl     func SS setup 0.022205   func FF hold 0.008982
+   HANDOFF CHECK PASS, grades 1125 1250, levels trie_partition mashhad_pcl
+
+A set read back against the other grade's report fails on its setup slacks
+and on the clock's period (0.888889 ns against 0.8), and so does a 1.25 GHz
+set with the 1.125 GHz functional constraints. The two grades' GDS, abstract
+and netlists are the same files, their shift constraints and parasitics
+differ only in the files' dates, and the partition's Liberty only in its
+minimum period, by less than a femtosecond. The functional constraints are
+what sets the grades apart.
+
 Run h7, on layouts p17 and m4 (release 1.4)
 --------------------------------------------
 

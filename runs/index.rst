@@ -675,6 +675,146 @@ from the committed tree of the commit named.
      - 3,543
      - eco_count
      - 700c526
+   * - p19
+     - trie_partition
+     - sign-off at 1.25 GHz
+     - +13.8
+     - 0
+     - +5.9
+     - not kept
+     - 0
+     - 1,201
+     - grade_1250
+     - 5dd79f8
+   * - t34
+     - mashhad_pcl
+     - sign-off at 1.25 GHz
+     - +29.1
+     - 0
+     - +8.5
+     - not kept
+     - 0
+     - 3,539
+     - grade_1250
+     - 5dd79f8
+   * - t34
+     - mashhad_pcl
+     - sign-off at 1.125 GHz
+     - +108.8
+     - 0
+     - +8.5
+     - not kept
+     - 0
+     - 3,539
+     - grade_1250
+     - 5dd79f8
+   * - p20
+     - trie_partition
+     - sign-off at 1.25 GHz
+     - +32.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 1,198
+     - grade_1250
+     - 9c89f5d
+   * - p20
+     - trie_partition
+     - sign-off at 1.125 GHz
+     - +39.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 1,198
+     - grade_1250
+     - 9c89f5d
+   * - t35
+     - mashhad_pcl
+     - sign-off at 1.25 GHz
+     - +22.4
+     - 0
+     - +8.7
+     - not kept
+     - 0
+     - 3,553
+     - grade_1250
+     - 9c89f5d
+   * - t36
+     - mashhad_pcl
+     - routing (stopped at the feed's guard)
+     - -
+     - -
+     - -
+     - not kept
+     - -
+     - -
+     - grade_1250
+     - 12cc61d
+   * - t37
+     - mashhad_pcl
+     - GDS, flat timing on sign-off's extraction
+     - +22.3 (flat)
+     - 0
+     - +7.0 (flat)
+     - not kept
+     - not kept
+     - not kept
+     - grade_1250
+     - 12cc61d
+   * - t38
+     - mashhad_pcl
+     - routing (stopped at the feed's guard)
+     - -
+     - -
+     - -
+     - not kept
+     - -
+     - -
+     - grade_1250
+     - 12cc61d
+   * - t39
+     - mashhad_pcl
+     - clock tree (stopped by hand)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - grade_1250
+     - 12cc61d
+   * - t40
+     - mashhad_pcl
+     - sign-off at 1.25 GHz
+     - +22.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,574
+     - grade_1250
+     - 12cc61d
+   * - t40
+     - mashhad_pcl
+     - sign-off at 1.125 GHz
+     - +111.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,574
+     - grade_1250
+     - 12cc61d
+
+Runs p19 and t34 to t40 are release 2.0's layouts at 800 ps, recorded in the
+run record 1.25 GHz grade; p20 and t40 are release 2.0, each signed off at
+both grades on one DEF and GDS. p19 and t34 were laid out from the working
+tree that became 5dd79f8, p20 and t35 from that of 9c89f5d, and t36 to t40
+from working trees between 16d591b and 12cc61d with the settings named in the
+record; t40 is 12cc61d's layout. Hold at the top is sign-off's at FF on the
+partition's views; t37's figures are flat timing's at 800 ps.
 
 Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
 clocks, before the clock tree. From p4 and t8 on, ``PORT_BOUNDARIES`` is 63,
