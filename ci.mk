@@ -40,9 +40,10 @@ ci-early: $(CI_TOP_NETLIST)
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each level at both grades, the partition first and
 # the top on the partition's views from the partition's run of the same grade, the floorplan check of both final
-# layouts and the project's own checks at both grades. All of them run, the own checks past a failing one too;
-# the target fails if any did. A top run that started while the partition's rewrote its folder would read no
-# power for the partitions, so every run holds a lock on the sign-off folder and no two run side by side.
+# layouts, the project's own checks and the clock insertion tables at both grades, and both grades' hand-off sets
+# with their read-back. All of them run, the own checks past a failing one too; the target fails if any did. A
+# top run that started while the partition's rewrote its folder would read no power for the partitions, so
+# every run holds a lock on the sign-off folder and no two run side by side.
 # SIGNOFF_ARGS=--record renews the recorded figures after a change that moves them.
 SIGNOFF_LOCK = $(BUILD)/signoff/.lock
 SIGNOFF_ARGS ?=
@@ -58,6 +59,8 @@ signoff: layout
 	for run in $(TOP_RUNS); do $(call signoff_run,$$run) || status=1; done; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory clock-insertion || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
 	exit $$status
 $(addprefix signoff-,$(PARTITION_RUNS)): signoff-%: gds-trie_partition
 	$(call signoff_run,$*)

@@ -761,10 +761,13 @@ Bench runs are named by their plusargs.
        hold at 15 can't be reached at the ports and no bench run shows it.
      - Minor
      - The interface and the plan give the bound of 13. The hold at 15 stays
-       as the field's rule, and the mutants that change it are proved
-       equivalent at the ports. The bench keeps the flood from the first cycle
-       after reset, the only case that reaches 13.
-     - The change's hand mutants with their proofs; the overrun run
+       as the field's rule. A bench of the join chain alone drives its drop
+       input through 0 to 20 drops between two result loads, so the hold is
+       tested there, and it killed the four mutants that change it; they were
+       not proved equivalent at the ports. The top's bench keeps the flood
+       from the first cycle after reset, the only case that reaches 13.
+     - The join chain's bench (``test=join_drops``, in ``make bench`` and CI);
+       release 1.4's hand mutants; the overrun run
    * - R68
      - The plan gave chain 19 as 606 flops growing to 610. It holds 607 in
        release 1.3 and 611 after the change, and still inverts.

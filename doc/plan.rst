@@ -791,8 +791,8 @@ by 1.25 / 1.125 (4.45, 2.23 and 5.56 mW).
 Clock targets at 1.25 GHz. The partition's mean insertion stays at 130 ps
 at SS at most and the top's at 255 ps, with flat timing's 5-ps bound
 between each partition's registers and the top's at SS and FF. The partition
-stands at 130.3 ps, so its pending item stays open with the new figure
-unless the last layout meets it.
+stood at 130.3 ps on run p19; the final partition, p20, meets the target at
+122.9 ps, so its pending item is closed.
 
 Hand-off. Each grade has a set of its own, with the same GDS, abstract,
 netlist and scan file, and Liberty, parasitics and constraints from that
@@ -803,6 +803,11 @@ sign-off at 888.9 ps with the 1.125 GHz limits, every port of the four
 instances within the 1.125 GHz revision 1 at 888.9 ps in flat timing, the
 IR-drop shares and the SLVT bar. Power is reported at both clocks from the
 workload, run at each grade's period.
+
+Result. The final layouts, p20 and t40, pass sign-off at both grades: setup
++32.2 ps in the partition and +22.2 ps at the top at 800 ps (+39.2 and
++111.1 ps at 888.9 ps), hold +7.0 and +9.0 ps, with every own check passing
+at both grades (run record 1.25 GHz grade).
 
 Verification
 ------------

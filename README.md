@@ -102,7 +102,7 @@ levels at both grades, and the bench's padding run.
 | target | what it does |
 |---|---|
 | `make layout` | both levels from RTL to GDS at 800 ps |
-| `make signoff` | layout, sign-off of all four configurations, the floorplan check and every own check |
+| `make signoff` | layout, sign-off of all four configurations, the floorplan check, every own check and the hand-off sets with their read-back |
 | `make checks` | four-state, scan shift, flat timing and clock insertion at both grades, SLVT share |
 | `make handoff`, `make handoff-check` | each grade's hand-off views and their read-back against sign-off |
 | `make bench`, `make padding` | every bench run, the join chain's bench first; the port search with 40 boundaries |
