@@ -560,3 +560,74 @@ and bench, ended with CI PASS in 8 minutes 48 seconds.
 The pending list holds the partition's clock insertion target alone.
 Release 1.4 is commit eeb8958, which carries these records; the repository
 holds no tag for it.
+
+Release 2.0
+-----------
+
+Release 2.0 folds release 1.4's count of dropped headers into the RTL and
+bench and adds the 1.25 GHz speed grade. Both levels are laid out once at
+800 ps (runs p20 and t40, run record 1.25 GHz grade) and signed off at both
+grades on the same DEF and GDS.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone of commit cf371a3 beside the
+specification's lock, with an empty build folder, on 8 threads, and ended
+with exit status 0 after 48 minutes 22 seconds. It synthesized and laid out
+both levels, signed off the partition at both grades, wrote each grade's
+partition views, signed off the top at both grades, and ran the floorplan
+check, the own checks, the clock insertion tables and both grades' hand-off
+sets with their read-back:
+
+::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trie_partition_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mashhad_pcl_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: trie_partition
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS at grades 1125 1250
+   VT SHARE PASS: SLVT 12.1% (partition), 18.9% (top), 14.7% (whole block), limit under 25%
+   CLOCK INSERTION PASS at grades 1125 1250
+   HANDOFF CHECK PASS, grades 1125 1250, levels trie_partition mashhad_pcl
+
+The record check compared every run with the figures recorded from p20 and
+t40. The clone's layouts equal those of the working checkout bit for bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - trie_partition final.def
+     - a6f76d338e853b0e2fb931cefa46814c16112b833d43495d83c6d3169a943aab
+   * - trie_partition final.gds
+     - 80d81e0861eec29988050c1a7c03c72d3bb63da7b3d1db7116e50a2bff9e1c09
+   * - mashhad_pcl final.def
+     - 372d26a633430ab7f9fcba6144fd6df37cee8ac586675be378b86339dc85436c
+   * - mashhad_pcl final.gds
+     - eb9f0c7c0f0e41f47b0a36d12b4437028aa8246716a0ee780ef1c62dbc03bce2
+
+Release runs and CI
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the working checkout's layouts of p20 and t40,
+each into a folder of its own, the tops after the partition's runs of their
+grade:
+
+::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trie_partition_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's CI (``.ci/run`` from a fresh clone, with an empty
+environment), with the join chain's bench and sign-off's early checks of both
+grades, ended with CI PASS in 7 minutes 11 seconds on 12cc61d and in 4
+minutes 27 seconds on cf371a3. The pending list is empty. Release 2.0 is
+the commit that carries these records; the repository holds no tag for it.
