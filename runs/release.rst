@@ -36,6 +36,10 @@ release's fresh-clone run, release runs and CI.
      - eeb8958
      - SIGNOFF PASS for the partition (run p17), release 1.3's top (run t33) and the changed top (run m4), the partition and the changed top also with ``--release``; a fresh clone's ``make signoff`` rebuilds release 1.3 bit for bit, applies the change and passes sign-off and every own check on both tops; the hand-off sets read back equal to sign-off (run h7); CI passes; pending: the partition's clock insertion (132.8 ps against 130) (record Release 1.4)
      - the count of dropped headers in result bits 15:12 as a change in the metal layers only on release 1.3's spare cells: RTL and bench patches, a bench of the join chain alone, the change's script routed on M2 to M4, sign-off configuration with frozen table (layers M5 and up kept) and goals (no cell added, removed, moved or resized; 37 nets rerouted), own checks counting used spares, hand mutants all killed or proved, the change's picture; review rows R65 to R73
+   * - 2.0
+     - 109b564
+     - SIGNOFF PASS for trie_partition, trie_partition_1250, mashhad_pcl and mashhad_pcl_1250 on one layout of each level (runs p20 and t40), each also with ``--release``; a fresh clone's ``make signoff`` passes sign-off and every own check at both grades and rebuilds p20 and t40 bit for bit; hand-off sets of both grades read back equal to sign-off (run h8); CI passes; pending list empty (record Release 2.0)
+     - release 1.4's change folded into the RTL and bench; the 1.25 GHz grade: constraints by grade, the grade's partition budgets revised once, four sign-off configurations, own checks and hand-off at both grades, the top's clock balance with a four-cell delay chain; review rows R74 to R86
 
 Release 1.0
 -----------
@@ -630,4 +634,5 @@ The project's CI (``.ci/run`` from a fresh clone, with an empty
 environment), with the join chain's bench and sign-off's early checks of both
 grades, ended with CI PASS in 7 minutes 11 seconds on 12cc61d and in 4
 minutes 27 seconds on cf371a3. The pending list is empty. Release 2.0 is
-the commit that carries these records; the repository holds no tag for it.
+commit 109b564, which carries these records; the repository holds no tag for
+it.

@@ -85,7 +85,7 @@ connect the block and which constraints and views go with each grade.
 | 1.2 | 4cb28ac | error sources in the result word as a change on the routed top |
 | 1.3 | 4382e7f | change folded in, SLVT trees, spare cells; partition clock insertion pending |
 | 1.4 | eeb8958 | dropped-header count as a metal-only change on release 1.3's top |
-| 2.0 | RELEASECOMMIT | 1.25 GHz grade on one layout with 1.125 GHz; release 1.4 folded in |
+| 2.0 | 109b564 | 1.25 GHz grade on one layout with 1.125 GHz; release 1.4 folded in |
 
 Each release rebuilds from its own commit with `make signoff` beside the
 specification's lock and an empty build folder. Verdicts, fresh-clone runs
