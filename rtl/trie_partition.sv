@@ -95,12 +95,33 @@ module trie_partition
   logic [1:0] bank_a_entry;
   logic [1:0] bank_b_entry;
 
+  // One bank word can be written under any level name of its bank, and a deeper level lands later. A node write
+  // that would land after a younger write to the same word has landed is dropped, so the younger word stays. Items
+  // are a multiple of three cycles apart, so the younger write is one or two slots behind.
+  logic level_3_superseded;
+  logic level_4_superseded;
+  logic level_5_superseded;
+
+  always_ff @(posedge clk) begin
+    level_3_superseded <= write_target[4] == 3'd3
+                          && write_stage[1] && write_target[1] == 3'd1
+                          && entry_address[write_entry[1]] == entry_address[write_entry[4]];
+    level_4_superseded <= write_target[6] == 3'd4
+                          && write_stage[3] && write_target[3] == 3'd2
+                          && entry_address[write_entry[3]] == entry_address[write_entry[6]];
+    level_5_superseded <= write_target[8] == 3'd5
+                          && (write_stage[5] && (write_target[5] == 3'd1 || write_target[5] == 3'd3)
+                              && entry_address[write_entry[5]] == entry_address[write_entry[8]]
+                              || write_stage[2] && write_target[2] == 3'd1
+                              && entry_address[write_entry[2]] == entry_address[write_entry[8]]);
+  end
+
   assign root_write = write_stage[0] && write_target[0] == TARGET_ROOT;
   assign level_1_write = write_stage[1] && write_target[1] == 3'd1;
   assign level_2_write = write_stage[3] && write_target[3] == 3'd2;
-  assign level_3_write = write_stage[5] && write_target[5] == 3'd3;
-  assign level_4_write = write_stage[7] && write_target[7] == 3'd4;
-  assign level_5_write = write_stage[9] && write_target[9] == 3'd5;
+  assign level_3_write = write_stage[5] && write_target[5] == 3'd3 && !level_3_superseded;
+  assign level_4_write = write_stage[7] && write_target[7] == 3'd4 && !level_4_superseded;
+  assign level_5_write = write_stage[9] && write_target[9] == 3'd5 && !level_5_superseded;
   assign class_write = write_stage[11] && write_target[11] == TARGET_CLASS;
 
   assign bank_a_write = level_1_write || level_3_write || level_5_write;
