@@ -270,24 +270,29 @@ three cycles.
 Reset
 -----
 
-``rst_n`` is sampled at the rising edge of ``clk``. From the cycle after
-the first edge at which it is sampled low, and for as long as it stays low:
+``rst_n`` is sampled at the rising edge of ``clk``. With ``rst_n`` low in
+cycles *r* to *r* + *k* - 1, for a reset of *k* cycles:
 
-* ``hdr_valid`` is ignored, and a header sent then is neither held nor
+* A header sent in any of those cycles is ignored. It is neither held nor
   counted as dropped.
 * The input register, the FIFO, the slot counter, the overrun flag, the
-  overrun count (from release 1.4) and every pipeline valid bit are cleared. Headers in flight are lost and give no
-  result.
-* ``hdr_credit`` and ``res_valid`` are low. In the first cycle of reset
-  they still show the values registered before it, and the parser's own
-  reset discards them.
+  overrun count (from release 1.4) and every pipeline valid bit are cleared.
+  Headers in flight are lost and give no result.
+* ``hdr_credit`` and ``res_valid`` are low in cycles *r* + 1 to *r* + *k*.
+  In cycle *r* they still show the values registered before reset. A credit
+  shown then is the parser's to discard. A result shown then is complete,
+  so the action block may take it or, if it is reset with the block, drop
+  it.
+
+Cycle *r* + *k*, the first with ``rst_n`` high, is the first cycle after
+reset. The slot counter is 0 in it, the parser again holds two credits, and
+it may send a header in that cycle.
 
 Reset does not change the memories, the port boundaries and their offsets, or
 the protocol map, so a lookup after reset uses the configuration written
-before it. A write that was in flight when reset began may or may not have
-landed, so software repeats every write whose acknowledgement it did not
-receive. After reset the parser again holds two credits, and it may send a
-header in the first cycle in which ``rst_n`` is high.
+before it. A write held or in flight when reset begins may or may not land,
+so software repeats every write whose acknowledgement it did not receive,
+including one that the action block dropped in cycle *r*.
 
 The pass-through is not reset and keeps passing data while ``rst_n`` is low.
 
@@ -407,6 +412,9 @@ data bits as read, since no bit is flipped. The lookup therefore goes on to
 the next join table at the address that those bits give, and the word read
 there is judged on its own: its error, if any, sets its own source bit in the
 result (from release 1.2).
+
+The block ignores reserved data bits. The check bits cover them like any
+other data bit.
 
 Root word (64 bits): the IPv6 entry in bits 31:0 and the IPv4 entry in 63:32,
 each a (32,26) codeword whose data bits are:
@@ -535,6 +543,9 @@ holds the nodes of levels 1, 3 and 5 and bank B those of levels 2 and 4. So:
 
 * A lookup sees exactly the writes issued before it, and none issued after,
   on every word that it reads at the level that the write names.
+* A lookup that reads a node at another level than the one that the node's
+  last write named may see the node's earlier word until that write is
+  acknowledged.
 * A write and a lookup in the same cycle on one word cannot occur, since a
   write takes the slot of a lookup.
 * A node that moves to another level must not be rewritten before the
