@@ -15,7 +15,7 @@ if {[info exists ::PCL_GRADE]} {
 if {$pcl_grade ni {1125 1250}} { error "PCL_GRADE is '$pcl_grade', not 1125 or 1250" }
 set pcl_period [dict get {1125 888.889 1250 800} $pcl_grade]
 set pcl_budget [dict get {
-  1125 {key 650 cfg 650 cfg_valid 600 class 720 rx_in 600 rx_out 560 control 580 scan_in 660 scan_out 690}
+  1125 {key 650 cfg 600 cfg_valid 600 class 720 rx_in 600 rx_out 560 control 560 scan_in 660 scan_out 690}
   1250 {key 585 cfg 565 cfg_valid 540 class 640 rx_in 550 rx_out 512 control 522 scan_in 594 scan_out 621}
 } $pcl_grade]
 

@@ -50,7 +50,7 @@ input_ns = [0.0, 0.600]
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["class_*"]
@@ -80,7 +80,7 @@ input_ns = [0.0, 0.660]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.580]
+input_ns = [0.0, 0.560]
 output_ns = [0.0, 0.690]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
