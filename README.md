@@ -89,7 +89,10 @@ connect the block and which constraints and views go with each grade.
 
 Each release rebuilds from its own commit with `make signoff` beside the
 specification's lock and an empty build folder. Verdicts, fresh-clone runs
-and checksums are in [Releases](runs/release.rst).
+and checksums are in [Releases](runs/release.rst). The scripts and patches
+of release 1.4's metal-only change stay in `eco/`, outside the build and CI.
+They run at commit eeb8958, which also holds their design and sign-off
+configurations.
 
 ## Using the repository
 
