@@ -47,7 +47,6 @@
       "+test=workload +seed=1",
       "+test=trie +seed=2",
       "+test=order +seed=3",
-    "+test=levels +seed=13",
       "+test=ecc +seed=4",
       "+test=ports +seed=5",
       "+test=reset +seed=6",
