@@ -69,19 +69,17 @@ partition's own paths allow, counted from the instance's mean. The allowance
 is read at the first cell inside the partition, so it is about 20 ps larger
 than what the partition's own sign-off allows with its port driver.
 
-Each budget lies between the two. The first split (runs p7 and t12) left the
-top 40 to 60 ps on most inputs, but the top's layout repairs only against the
-partition's real view, which allows more than the budget, so in run t14 it
-took 631 ps on ``cfg_addr`` and 596 ps on ``rst_n`` against budgets of 600 and
-560, while the whole paths met. Two changes followed. The top's layout flow
-now reads a budgeted copy of the slow view, in which each input's setup time
-is raised to what its budget leaves (the period less the partition's mean
-insertion delay, the budget and the setup uncertainty). And ``cfg_valid``,
-which enables the write buffer's clock gates about 80 ps early, has a budget
-of its own, while the other configuration inputs share the key's.
-
-The table gives the final set and the flat figures of runs p9 and t15, the
-worst of the four instances.
+Each budget lies between the two, from the worst of the four instances in
+runs p7 and t12. The top's layout repairs against a budgeted copy of the
+partition's slow view. In it each input's setup time is raised to what its
+budget leaves (the period less the partition's mean insertion delay, the
+budget and the setup uncertainty), and each output's delay from the clock pin
+to the period less the uncertainty and the budget, plus the insertion delay.
+The top's repair then holds every port to its budget, not only to the
+partition's own paths, which allow more. ``cfg_valid`` enables the write
+buffer's clock gates about 80 ps early. It is listed apart because the 1.25
+GHz grade gives it less, and at this grade it shares the other configuration
+inputs' 600 ps.
 
 .. list-table::
    :header-rows: 1
@@ -89,76 +87,67 @@ worst of the four instances.
    * - Ports
      - Revision 0
      - Revision 1
-     - Top needs
-     - Partition allows
+     - Top needs (t12)
+     - Partition allows (p7)
    * - ``key_*`` in
      - 650
      - 650
-     - 541 (``u_dst_high``)
+     - 617 (``u_dst_low``)
      - 688
-   * - ``cfg_valid`` in
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``cfg_target`` in
      - 650
      - 600
-     - 467 (``u_dst_low``)
-     - 631
-   * - ``cfg_addr``, ``cfg_data``, ``cfg_target`` in
-     - 650
-     - 650
-     - 558 (``u_dst_high``)
-     - 683
+     - 592 (``u_dst_low``)
+     - 627
    * - ``rx_in`` in
      - 620
      - 600
-     - 541 (north row, from the block edge); 284 in the south row, from the
+     - 549 (north row, from the block edge); 210 in the south row, from the
        neighbour's ``rx_out``
-     - 690
+     - 694
    * - ``rst_n``, ``scan_enable`` in
      - 610
-     - 580
-     - 541 (``u_dst_high``)
-     - 613
+     - 560
+     - 548 (``u_dst_high``)
+     - 591
    * - ``scan_in`` in
      - 740
      - 660
-     - 586 (``u_dst_low``)
-     - 684
+     - 636 (``u_dst_low``)
+     - 707
    * - ``class_*`` out
      - 690
      - 720
-     - 716 (``u_dst_low``, to T1's address through the first add)
-     - 745
+     - 686 (``u_dst_low``)
+     - 744
    * - ``scan_out`` out
      - 690
      - 690
-     - 651 (``u_src_high``)
-     - 732
+     - 600 (``u_src_high``)
+     - 743
    * - ``rx_out`` out
      - 560
      - 560
-     - 506 (south row, to the top's output ports)
-     - 674
+     - 479 (``u_dst_high``, south row, to the top's output ports)
+     - 696
 
 Every port keeps a least budget of 0 ps at both levels, in both directions.
 An input may then change at the mean clock arrival, and an output need hold
 only until it, which covers any path that either side builds. Hold is checked
 at FF in both levels' sign-off and in flat timing.
 
-With these budgets the partition's own sign-off passes (run p9, setup +17.3
-ps on ``cfg_valid`` into the clock gates) and all four instances meet them in
-place. Flat timing checks every port of every instance against them in each
-run. In run t15 the class word had the least room on the top's side (4 ps),
-since the budgeted view then held only the inputs. The view now raises each
-output's delay from the clock pin too, to the period less the uncertainty and
-the budget, plus the insertion delay, so the top's layout holds every output
-to its budget as well.
+The partition's own sign-off holds it to these budgets with a port driver,
+and flat timing checks every port of every instance against them in each run
+(Final layouts).
 
 1.25 GHz grade
 --------------
 
 The 1.25 GHz grade uses the same layout as the 1.125 GHz part, so its set
-must keep both grades in reach. Revision 0 of the grade is the 1.125 GHz
-revision 1 scaled to 800 ps (0.9 of each budget), which keeps every share
-of the period. It was laid out as runs p19 and t34 and then revised once,
+must keep both grades in reach. Revision 0 of the grade is a 1.125 GHz set
+scaled to 800 ps (0.9 of each budget), which keeps every share of the
+period. That set is revision 1 but for 650 ps on ``cfg_addr``, ``cfg_data``
+and ``cfg_target`` and 580 ps on ``rst_n`` and ``scan_enable``. It was laid out as runs p19 and t34 and then revised once,
 from slow functional flat timing of both routed levels at 800 ps on
 sign-off's extraction.
 
@@ -196,8 +185,8 @@ registers drive or take.
      - 567
      - 540
    * - ``cfg_addr``, ``cfg_data``, ``cfg_target`` in
-     - 650
-     - 561 to 650
+     - 600
+     - 511 to 600
      - 585
      - 515 (``u_dst_high``, ``u_dst_low``)
      - 599
@@ -210,8 +199,8 @@ registers drive or take.
      - 618
      - 550
    * - ``rst_n``, ``scan_enable`` in
-     - 580
-     - 491 to 540
+     - 560
+     - 471 to 520
      - 522
      - 487 (``u_dst_low``)
      - 538
@@ -255,8 +244,12 @@ towards the partition. The south row's ``rx_out`` had the least margin on
 the top's side (+25 ps) and 100 ps inside the partition, so it moves 8 ps
 to the top, and ``rx_in``, with 126 ps inside the partition, moves 10 ps to
 the top. The other ports keep revision 0. Every budget of revision 1 lies
-in its band. Flat timing checks every port of every instance against
-revision 1 at 800 ps and against the 1.125 GHz revision 1 at 888.9 ps.
+in its band but one. The band of ``rst_n`` and ``scan_enable`` ends at
+520 ps, 2 ps below the grade's 522 ps, so a top path that meets 522 ps at
+800 ps could miss 560 ps at 888.9 ps by up to 2 ps. The grade's set is not
+revised again for it, since flat timing checks every port of every
+instance against revision 1 at 800 ps and against the 1.125 GHz revision 1
+at 888.9 ps on every layout.
 
 Run p19 and t34's flat table at 800 ps, against revision 0:
 
@@ -265,53 +258,23 @@ Run p19 and t34's flat table at 800 ps, against revision 0:
 Flat figures behind revision 1
 ------------------------------
 
-Revision 1 was set from the slow functional flat timing of runs t12 (on p7)
-and t14 (on p8). The tables give every port group of every instance as that
-run's log printed it. At t12 no budget was checked yet, and at t14 the
-configuration inputs still shared one budget of 600 ps.
-
-Run t12:
+Revision 1 was set from the slow functional flat timing of run t12 (on p7).
+The table gives every port group of every instance as that run's log printed
+it, before any budget was checked:
 
 .. include:: budgets/flat_t12.rst
-
-Run t14:
-
-.. include:: budgets/flat_t14.rst
 
 Final layouts
 -------------
 
-Runs p20 and t40 (release 2.0), slow functional flat timing with sign-off's
-extraction, every port group of every instance. Against the 1.25 GHz
-grade's revision 1 at 800 ps the least margin is +29 ps, at ``u_dst_high``'s
-``class_*`` outputs (611 ps of 640):
+Runs p21 and t41, slow functional flat timing with sign-off's extraction,
+every port group of every instance. Against the 1.125 GHz revision 1 at
+888.9 ps all four instances meet every budget, and the least margin is
++24 ps, at ``u_dst_high``'s ``rst_n`` (536 ps of 560):
 
-.. include:: budgets/flat_t40_1250.rst
+.. include:: budgets/flat_t41_1125.rst
 
-Against the 1.125 GHz revision 1 at 888.9 ps on the same layouts, the least
-margin is +38 ps, at ``u_dst_high``'s ``rx_out*`` outputs (522 ps of 560):
+Against the 1.25 GHz grade's revision 1 at 800 ps on the same layouts, the
+least margin is +26 ps, at ``u_dst_high``'s ``rst_n`` (496 ps of 522):
 
-.. include:: budgets/flat_t40_1125.rst
-
-Runs p17 and t33 (release 1.3), slow functional flat timing, every port
-group of every instance against the 1.125 GHz revision 1, which the new trees meet in
-place. The least margin is +36 ps, at the ``rx_out*`` outputs of ``u_dst_high`` and ``u_dst_low``:
-
-.. include:: budgets/flat_t33.rst
-
-Runs p15 and e11 (release 1.2, the change on release 1.1's top), slow
-functional flat timing, every port group of every instance against revision
-1. The least margin is +22 ps, at ``u_dst_low``'s ``class_*`` outputs, which
-now also feed the error-source logic:
-
-.. include:: budgets/flat_e11.rst
-
-Runs p15 and t29 (release 1.1). The least margin is +23 ps, at
-``u_dst_low``'s ``rx_out`` outputs:
-
-.. include:: budgets/flat_t29.rst
-
-Runs p12 and t22 (release 1.0), for comparison:
-
-.. include:: budgets/flat_t22.rst
-
+.. include:: budgets/flat_t41_1250.rst

@@ -970,7 +970,12 @@ Bench runs are named by their plusargs.
        ``cfg_valid`` 511 to 600, ``class_*`` 631 to 720, ``rx_in`` 511 to
        555, ``rx_out`` 471 to 515, ``rst_n`` and ``scan_enable`` 491 to 540,
        ``scan_in`` 571 to 620, ``scan_out`` 601 to 690. The scaled set lies
-       inside, and t34's flat figures leave room inside every band.
+       inside, and t34's flat figures leave room inside every band. With the
+       1.125 GHz revision 1 at 600 ps on ``cfg_addr``, ``cfg_data`` and
+       ``cfg_target`` and 560 ps on ``rst_n`` and ``scan_enable``, their
+       bands are 511 to 600 and 471 to 520, and the grade's 522 ps on
+       ``rst_n`` and ``scan_enable`` lies 2 ps above the latter (Partition
+       budgets, 1.25 GHz grade).
      - Flat timing at each grade against its own set; sign-off of
        ``trie_partition`` and ``trie_partition_1250`` (port budgets)
    * - R83
