@@ -486,7 +486,7 @@ reads 454), so flat timing saw no gain. A delay cell 35 um down the spine, to
 give the top's path some wire of its own, moved the offsets the wrong way
 (run f3).
 
-At 800 ps the partition's tree came out shorter (122.9 ps at SS), so the
+At 800 ps the partition's tree came out shorter (127.8 ps at SS on p21), so the
 top's registers wait less for the partitions, and the delay ahead of the
 top's tree falls to about 60 ps at SS. The partitions' path, with its feed
 wire, scales from SS to FF by 0.64 and the top's by 0.62, and three delay
@@ -499,8 +499,8 @@ sized again, and keeps it if it gains. Four cells take larger SLVT buffers,
 whose chain scales as the partitions' path does. The routed feed now aims the
 partitions at the top's mean after what sign-off's extraction adds (7.7 ps
 at SS and 4.7 ps at FF), with a trim for each instance, and flat timing
-reads them -2.0 to +1.9 ps from the top's mean at SS and +0.4 to +1.4 ps at
-FF (run t40).
+reads them -3.4 to -0.9 ps from the top's mean at SS and -1.6 to -1.0 ps at
+FF (run t41).
 
 A target missed after three different, well-founded attempts stays on the
 pending list with the best figure and what limits it.
@@ -775,11 +775,11 @@ exactly 20 cycles after its issue, so any added stage fails it, and the
 reserved-bit fallback for loop cycle 1 (Pipeline) would change the node
 format that the interface fixes; neither is open to this grade.
 
-Constraints. The 1.25 GHz grade's partition set starts from revision 1 with
-every budget scaled to 800 ps (0.9 of its value), as the grade's revision 0.
-It is revised once, from flat timing of both levels with extracted
-parasitics at 800 ps, as the grade's revision 1, and the 1.125 GHz revisions
-stay as they are. The one layout must meet both sets, so each budget of the
+Constraints. The 1.25 GHz grade's partition set starts from a 1.125 GHz set
+with every budget scaled to 800 ps (0.9 of its value), as the grade's
+revision 0. It is revised once, from flat timing of both levels with
+extracted parasitics at 800 ps, as the grade's revision 1, and the 1.125 GHz
+revision 1 stays as it is. The one layout must meet both sets, so each budget of the
 grade stays in a band: at most 88.9 ps below its 1.125 GHz value, and at
 most that value less what the top's own port budget loses between the
 grades on the port's path (Partition budgets, 1.25 GHz grade). The top's port budgets are the
@@ -791,8 +791,8 @@ by 1.25 / 1.125 (4.45, 2.23 and 5.56 mW).
 Clock targets at 1.25 GHz. The partition's mean insertion stays at 130 ps
 at SS at most and the top's at 255 ps, with flat timing's 5-ps bound
 between each partition's registers and the top's at SS and FF. The partition
-stood at 130.3 ps on run p19; the final partition, p20, meets the target at
-122.9 ps, so its pending item is closed.
+stood at 130.3 ps on run p19; the final partition, p21, meets the target at
+127.8 ps, so its pending item is closed.
 
 Hand-off. Each grade has a set of its own, with the same GDS, abstract,
 netlist and scan file, and Liberty, parasitics and constraints from that
@@ -804,10 +804,10 @@ instances within the 1.125 GHz revision 1 at 888.9 ps in flat timing, the
 IR-drop shares and the SLVT bar. Power is reported at both clocks from the
 workload, run at each grade's period.
 
-Result. The final layouts, p20 and t40, pass sign-off at both grades: setup
-+32.2 ps in the partition and +22.2 ps at the top at 800 ps (+39.2 and
-+111.1 ps at 888.9 ps), hold +7.0 and +9.0 ps, with every own check passing
-at both grades (run record 1.25 GHz grade).
+Result. The final layouts, p21 and t41, pass sign-off at both grades: setup
++32.2 ps in the partition and +26.3 ps at the top at 800 ps (+41.1 and
++115.2 ps at 888.9 ps), hold +4.2 and +8.3 ps, with every own check passing
+at both grades (run record Node write order).
 
 Verification
 ------------

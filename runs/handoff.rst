@@ -108,6 +108,25 @@ no path into a gated register:
      - 5839.7 ps
      - 5839.8 ps
 
+Run h9, on layouts p21 and t41
+------------------------------
+
+``make signoff`` built both grades' sets from p21 and t41 and ``make
+handoff-check`` read all four back against their own grade's report (48
+worst slacks, all equal to sign-off's to the picosecond's thousandth). The
+functional figures:
+
+::
+
+   1125 trie_partition  func SS setup 0.041127   func FF hold 0.004249
+   1125 mashhad_pcl     func SS setup 0.115150   func FF hold 0.008292
+   1250 trie_partition  func SS setup 0.032238   func FF hold 0.004249
+   1250 mashhad_pcl     func SS setup 0.026261   func FF hold 0.008292
+   HANDOFF CHECK PASS, grades 1125 1250, levels trie_partition mashhad_pcl
+
+The scan files give 4 chains of 1,574 flops in the partition and 20 chains
+with 5,758 of the top's own flops.
+
 Run h8, on layouts p20 and t40 (release 2.0)
 --------------------------------------------
 

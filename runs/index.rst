@@ -807,6 +807,50 @@ from the committed tree of the commit named.
      - 3,574
      - grade_1250
      - 12cc61d
+   * - p21
+     - trie_partition
+     - sign-off at 1.25 GHz
+     - +32.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 1,228
+     - write_order
+     - 49bcb11
+   * - p21
+     - trie_partition
+     - sign-off at 1.125 GHz
+     - +41.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 1,228
+     - write_order
+     - 49bcb11
+   * - t41
+     - mashhad_pcl
+     - sign-off at 1.25 GHz
+     - +26.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,560
+     - write_order
+     - 49bcb11
+   * - t41
+     - mashhad_pcl
+     - sign-off at 1.125 GHz
+     - +115.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,560
+     - write_order
+     - 49bcb11
 
 Runs p19 and t34 to t40 are release 2.0's layouts at 800 ps, recorded in the
 run record 1.25 GHz grade; p20 and t40 are release 2.0, each signed off at
@@ -815,6 +859,11 @@ tree that became 5dd79f8, p20 and t35 from that of 9c89f5d, and t36 to t40
 from working trees between 16d591b and 12cc61d with the settings named in the
 record; t40 is 12cc61d's layout. Hold at the top is sign-off's at FF on the
 partition's views; t37's figures are flat timing's at 800 ps.
+
+Runs p21 and t41 were laid out from 49bcb11 in an empty build folder, with
+the node write order mended and the 1.125 GHz partition budgets restored to
+revision 1 as first set, and each is signed off at both grades on one DEF
+and GDS (run record Node write order).
 
 Runs p1 to p3 and t0 to t7 were made with ``PORT_BOUNDARIES`` at 31 and ideal
 clocks, before the clock tree. From p4 and t8 on, ``PORT_BOUNDARIES`` is 63,

@@ -16,30 +16,30 @@ grades).
 
 ![Top level, routed, cells shaded by unit, with the partitions' clock feed](doc/images/mashhad_pcl.png)
 
-*The routed top of release 2.0 (run t40), drawn by `make pictures` from its
+*The routed top of release 2.1 (run t41), drawn by `make pictures` from its
 final DEF, with the partitions' clock feed in orange and the delay cells
 ahead of the top's tree in teal.*
 
 ## Targets and results
 
-Figures come from sign-off's runs on the final layouts of release 2.0, run
-p20 (partition) and run t40 (top), at each grade, and from the project's own
+Figures come from sign-off's runs on the final layouts of release 2.1, run
+p21 (partition) and run t41 (top), at each grade, and from the project's own
 checks on them (`make checks`, `make clock-insertion`). Setup is at SS, hold at FF,
 with extracted parasitics and 5% OCV. (est.) marks figures that rest on the
 memories' typical-only views.
 
 | target | 1.125 GHz | 1.25 GHz | state |
 |---|---|---|---|
-| clock | setup +39.2 ps partition, +111.1 ps top; hold +7.0 and +9.0 ps (est.) | setup +32.2 ps partition, +22.2 ps top; hold +7.0 and +9.0 ps (est.) | met |
+| clock | setup +41.1 ps partition, +115.2 ps top; hold +4.2 and +8.3 ps (est.) | setup +32.2 ps partition, +26.3 ps top; hold +4.2 and +8.3 ps (est.) | met |
 | throughput, latency, pass-through | 3 cycles a header; 25 cycles with the credit rule (30 allowed); 2 cycles | the same, in cycles | met |
-| size | 5,266 cells a partition, 11,698 the top's own, 32,734 in all (`all_levels_cells`), 20 SRAMs | same layout | within the estimates |
+| size | 5,510 cells a partition, 11,808 the top's own, 33,820 in all (`all_levels_cells`), 20 SRAMs | same layout | within the estimates |
 | outlines | 95.256 x 87.21 um partition, 331.592 x 203.60 um die | same | met |
-| SLVT share, under 25% | 12.1% partition, 18.9% top, 14.7% whole block | same layout | met |
+| SLVT share, under 25% | 11.7% partition, 20.6% top, 15.0% whole block | same layout | met |
 | static IR drop, 0.5% and 2.5% | 0.34% partition; 1.92% VDD and 1.83% VSS top | 0.38% partition; 2.13% VDD and 2.03% VSS top | met |
-| power (typical, workload) | 27.81 mW partition, 151.20 mW block (est.) | 30.85 mW partition, 167.72 mW block (est.) | |
-| clock insertion at SS, 130 and 255 ps | 122.9 ps partition, 243.7 ps top | the same | met |
-| flat timing, both modes, SS and FF | setup +111.1 ps, hold +7.0 ps; every port within the 1.125 GHz revision 1 (least +38 ps); partitions -2.0 to +1.9 ps from the top's mean at SS, +0.4 to +1.4 ps at FF (bound 5 ps) | setup +22.2 ps, hold +7.0 ps; every port within the grade's revision 1 (least +29 ps); the same clock offsets | met |
-| DRC, LVS, scan, four-state | clean; 20 chains flushed, 12,042 flops; no unknown control output after reset | same layout | met |
+| power (typical, workload) | 27.79 mW partition, 151.18 mW block (est.) | 30.83 mW partition, 167.70 mW block (est.) | |
+| clock insertion at SS, 130 and 255 ps | 127.8 ps partition, 249.0 ps top | the same | met |
+| flat timing, both modes, SS and FF | setup +115.1 ps, hold +7.5 ps; every port within the 1.125 GHz revision 1 (least +24 ps); partitions -3.4 to -0.9 ps from the top's mean at SS, -1.6 to -1.0 ps at FF (bound 5 ps) | setup +26.2 ps, hold +7.5 ps; every port within the grade's revision 1 (least +26 ps); the same clock offsets | met |
+| DRC, LVS, scan, four-state | clean; 20 chains flushed, 12,054 flops; no unknown control output after reset | same layout | met |
 | bench coverage and mutants | 100% of lines and branches; mutants 100% and 95% (control) at the top, the survivor proved equivalent (`make mutant-proof`), 100% and 100% in the partition | the same | met |
 
 Sizes are the synthesized counts without tie cells. The size estimate of
@@ -49,16 +49,16 @@ and margins).
 
 ## Status
 
-**Release 2.0 passes sign-off in all four configurations, `trie_partition`,
+**Release 2.1 passes sign-off in all four configurations, `trie_partition`,
 `mashhad_pcl`, `trie_partition_1250` and `mashhad_pcl_1250`, on one final
-DEF and GDS of each level, and every own check passes at both grades.** It
-folds release 1.4's count of dropped headers into the RTL (result bits
-15:12), adds the 1.25 GHz grade and lays both levels out anew at 800 ps
-([1.25 GHz grade](runs/grade_1250.rst)). Nothing is pending.
+DEF and GDS of each level, and every own check passes at both grades.** A
+later node write under a shallower level name is no longer lost, and the
+1.125 GHz partition budgets are back to one revision. Both levels are laid
+out anew ([Node write order](runs/write_order.rst)). Nothing is pending.
 
 Open items, none of which fails a limit:
 
-- The top's SLVT share is 18.9%. Repair still takes SLVT for slew and
+- The top's SLVT share is 20.6%. Repair still takes SLVT for slew and
   rebuffering on paths with room, so the share is not kept to the critical
   cones (design review, R79).
 - With the intake as built, a result reports at most 13 drops, so the
@@ -67,10 +67,13 @@ Open items, none of which fails a limit:
   tightest configuration path (R78). The top's balance against the
   partitions now needs four delay cells and 7 minutes of feed sizing in the
   top's layout (plan, Clock trees).
+- The 1.25 GHz budget of `rst_n` and `scan_enable` lies 2 ps above its
+  band (partition budgets, 1.25 GHz grade). The least port margin at
+  1.125 GHz is there, +24 ps.
 - Sign-off's extraction gives wires routed wider than the least width the
   resistance of least-width ones, so the feed is routed at the least width.
 
-The RTL is frozen at the commit that folded release 1.4's change in; a
+The RTL is frozen at the commit that mended the node write order; a
 change needs a reason from a report, a review or a failing test. The
 [table of runs](runs/index.rst) lists every run that decided something. The
 [integration notes](doc/integration.rst) tell a chip team how to place and
