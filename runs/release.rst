@@ -40,6 +40,10 @@ release's fresh-clone run, release runs and CI.
      - 109b564
      - SIGNOFF PASS for trie_partition, trie_partition_1250, mashhad_pcl and mashhad_pcl_1250 on one layout of each level (runs p20 and t40), each also with ``--release``; a fresh clone's ``make signoff`` passes sign-off and every own check at both grades and rebuilds p20 and t40 bit for bit; hand-off sets of both grades read back equal to sign-off (run h8); CI passes; pending list empty (record Release 2.0)
      - release 1.4's change folded into the RTL and bench; the 1.25 GHz grade: constraints by grade, the grade's partition budgets revised once, four sign-off configurations, own checks and hand-off at both grades, the top's clock balance with a four-cell delay chain; review rows R74 to R86
+   * - 2.1
+     - the commit of its record
+     - SIGNOFF PASS for trie_partition, trie_partition_1250, mashhad_pcl and mashhad_pcl_1250 on one new layout of each level (runs p21 and t41), each also with ``--release``; a fresh clone's ``make signoff`` passes sign-off and every own check at both grades and rebuilds p21 and t41 bit for bit; hand-off sets of both grades read back equal to sign-off (run h9); CI passes; pending list empty (record Release 2.1)
+     - a node write that would land after a younger write to the same bank word is dropped, with the bench's level-name test; the 1.125 GHz partition budgets back to revision 1 as first set; interface and integration notes on reset, reserved bits and cross-level reads; release 1.4's change scripts kept outside the build
 
 Release 1.0
 -----------
@@ -636,3 +640,73 @@ grades, ended with CI PASS in 7 minutes 11 seconds on 12cc61d and in 4
 minutes 27 seconds on cf371a3. The pending list is empty. Release 2.0 is
 commit 109b564, which carries these records; the repository holds no tag for
 it.
+
+Release 2.1
+-----------
+
+Release 2.1 mends the order of node writes under different level names of
+one bank and restores the 1.125 GHz partition budgets to one revision. Both
+levels are laid out anew at 800 ps from 49bcb11 (runs p21 and t41, run
+record Node write order) and signed off at both grades on the same DEF and
+GDS.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone of commit 0de4714 beside the
+specification's lock, with an empty build folder, on 8 threads, and ended
+with exit status 0 after 69 minutes 42 seconds, while the working checkout's
+release runs and CI shared the machine. It laid out both levels, signed off
+the partition at both grades, wrote each grade's partition views, signed off
+the top at both grades, and ran the floorplan check, the own checks, the
+clock insertion tables and both grades' hand-off sets with their read-back:
+
+::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trie_partition_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mashhad_pcl_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS: trie_partition
+   FLOORPLAN CHECK PASS: mashhad_pcl
+   FOUR-STATE PASS
+   SCAN-SHIFT PASS
+   FLAT TIMING PASS at grades 1125 1250
+   VT SHARE PASS: SLVT 11.7% (partition), 20.6% (top), 15.0% (whole block), limit under 25%
+   CLOCK INSERTION PASS at grades 1125 1250
+   HANDOFF CHECK PASS, grades 1125 1250, levels trie_partition mashhad_pcl
+
+The record check compared every run with the figures recorded from p21 and
+t41. The clone's layouts equal those of the working checkout bit for bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - trie_partition final.def
+     - b9fd8a95c9d66a5b64767bae3da04cb01a4cfc4490ade49c1446eb7ef4d7ad59
+   * - trie_partition final.gds
+     - 51f1521f3ad4bfee3bab389cfb5acdd900a4bc6c0f69da6a7b970f1aa1890411
+   * - mashhad_pcl final.def
+     - e39c13435fd276c7f6ea24a689c9293be2d1a777099c38397fa0d527eb168a7e
+   * - mashhad_pcl final.gds
+     - ffb3207a80274026cc79c6e5450d973cfe2f6837c1079df08402d26ed4f7819d
+
+Release runs and CI
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the working checkout's layouts of p21 and t41,
+each into a folder of its own, the partition's runs first:
+
+::
+
+   SIGNOFF PASS trie_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trie_partition_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mashhad_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mashhad_pcl_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's CI (``.ci/run`` from a fresh clone, with an empty environment)
+ended with CI PASS in 8 minutes 12 seconds on 1b43c36. The pending list is
+empty. Release 2.1 is the commit that carries these records; the repository
+holds no tag for it.
