@@ -41,7 +41,7 @@ release's fresh-clone run, release runs and CI.
      - SIGNOFF PASS for trie_partition, trie_partition_1250, mashhad_pcl and mashhad_pcl_1250 on one layout of each level (runs p20 and t40), each also with ``--release``; a fresh clone's ``make signoff`` passes sign-off and every own check at both grades and rebuilds p20 and t40 bit for bit; hand-off sets of both grades read back equal to sign-off (run h8); CI passes; pending list empty (record Release 2.0)
      - release 1.4's change folded into the RTL and bench; the 1.25 GHz grade: constraints by grade, the grade's partition budgets revised once, four sign-off configurations, own checks and hand-off at both grades, the top's clock balance with a four-cell delay chain; review rows R74 to R86
    * - 2.1
-     - the commit of its record
+     - 21a1ffd
      - SIGNOFF PASS for trie_partition, trie_partition_1250, mashhad_pcl and mashhad_pcl_1250 on one new layout of each level (runs p21 and t41), each also with ``--release``; a fresh clone's ``make signoff`` passes sign-off and every own check at both grades and rebuilds p21 and t41 bit for bit; hand-off sets of both grades read back equal to sign-off (run h9); CI passes; pending list empty (record Release 2.1)
      - a node write that would land after a younger write to the same bank word is dropped, with the bench's level-name test; the 1.125 GHz partition budgets back to revision 1 as first set; interface and integration notes on reset, reserved bits and cross-level reads; release 1.4's change scripts kept outside the build
 
@@ -708,5 +708,5 @@ each into a folder of its own, the partition's runs first:
 
 The project's CI (``.ci/run`` from a fresh clone, with an empty environment)
 ended with CI PASS in 8 minutes 12 seconds on 1b43c36. The pending list is
-empty. Release 2.1 is the commit that carries these records; the repository
-holds no tag for it.
+empty. Release 2.1 is commit 21a1ffd, which carries these records; the
+repository holds no tag for it.

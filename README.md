@@ -89,13 +89,13 @@ connect the block and which constraints and views go with each grade.
 | 1.3 | 4382e7f | change folded in, SLVT trees, spare cells; partition clock insertion pending |
 | 1.4 | eeb8958 | dropped-header count as a metal-only change on release 1.3's top |
 | 2.0 | 109b564 | 1.25 GHz grade on one layout with 1.125 GHz; release 1.4 folded in |
+| 2.1 | 21a1ffd | node write order mended, new layouts; one 1.125 GHz budget revision |
 
 Each release rebuilds from its own commit with `make signoff` beside the
 specification's lock and an empty build folder. Verdicts, fresh-clone runs
-and checksums are in [Releases](runs/release.rst). The scripts and patches
-of release 1.4's metal-only change stay in `eco/`, outside the build and CI.
-They run at commit eeb8958, which also holds their design and sign-off
-configurations.
+and checksums are in [Releases](runs/release.rst). Release 1.4's metal-only
+change scripts and patches stay in `eco/`, outside the build and CI, and
+run at commit eeb8958.
 
 ## Using the repository
 
