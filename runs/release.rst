@@ -707,6 +707,6 @@ each into a folder of its own, the partition's runs first:
    SIGNOFF PASS mashhad_pcl_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The project's CI (``.ci/run`` from a fresh clone, with an empty environment)
-ended with CI PASS in 8 minutes 12 seconds on 1b43c36. The pending list is
-empty. Release 2.1 is commit 21a1ffd, which carries these records; the
+ended with CI PASS in 8 minutes 12 seconds on 1b43c36 and in 4 minutes 50
+seconds on bb4fa6e. The pending list is empty. Release 2.1 is commit 21a1ffd, which carries these records; the
 repository holds no tag for it.
